@@ -526,48 +526,58 @@ placement reached 52.3%. The keep-out is the northeast
 square of a fifth of the core side, 368.93 um, blocked for cells, pins, wires
 and straps on every layer.
 
-The six 784 um macros stand in one west column in facing pairs, so that each
-pair's pins share a channel: the bank channels hold the bank read and write
-registers and the sample port at their west mouths. The accumulators sit at the
-east edge level with the lane states, and all four face one 130 um channel that
-holds the lane-state load and store buffers, the squarer and the
-read-modify-write. The loop state sits in the northwest corner, pins south
-towards the loop engine.
+Five of the six 784 um macros stand in one west column in facing pairs, so that
+each pair's pins share a channel: the bank channels hold the bank read and write
+registers and the sample port at their west mouths. Lane state 0 tops the
+column, pins north. The accumulators sit at the east edge, the first level with
+lane state 0, and the three face one 130 um channel that holds the lane-state
+load and store buffers, the squarer and the read-modify-write. The loop state
+sits in the northwest corner and lane state 1 on the north edge beside it, both
+with their pins south towards the logic.
 
 ================ ========================== =============
 Macro            Position from the core's   Orientation
-                 southwest corner, run P3
+                 southwest corner, run P9
                  (um)
 ================ ========================== =============
 bank 0, 1        (10.08, 11.34), (10.08,    MX, R0
                  230.58)
 bank 2, 3        (10.08, 370.44), (10.08,   MX, R0
                  589.68)
-lane state 0, 1  (10.08, 729.54), (10.08,   MX, R0
-                 922.32)
-accumulator 0, 1 (1,131.84, 657.72),        MX, R0
-                 (1,131.84, 922.32)
-loop state       (10.08, 1,716.12)          R0
+lane state 0     (10.08, 729.54)            MX
+lane state 1     (446.88, 1,829.52)         R0
+accumulator 0, 1 (1,192.32, 657.72),        MX, R0
+                 (1,192.32, 922.32)
+loop state       (10.08, 1,776.60)          R0
 ================ ========================== =============
 
-The script places the column from the southwest corner and the accumulators
-from the east edge, so only their x and the loop state's y follow the core side.
+The script places the column from the southwest corner, the accumulators from
+the east edge and the loop state and lane state 1 from the north edge, so only
+those positions follow the core side.
 
-Two changes were made to the plan's macro table, both from global routing of an
-earlier placement. The first accumulator and its halo closed the east end of
-the lane-state channel in the plan's layout, and routing overflowed there, so
-the accumulators now face the lane-state channel. They stand flush with the
-east edge, which leaves a gap of more than 200 um beside the north-south spine for routes between the north of the die and the lanes.
+Three changes were made to the plan's macro table, all from routing. The first
+accumulator and its halo closed the east end of the lane-state channel in the
+plan's layout, and global routing overflowed there, so the accumulators now
+face the lane-state channel. They stand flush with the east edge, which leaves
+a gap of more than 200 um beside the north-south spine for routes between the
+north of the die and the lanes.
 
-Lane state 1 is the top of the column, and the routes between the logic north
-of it and the lane-state channel cross it or pass round its ends. Global
-routing counted the gaps between an SRAM's Metal4 obstructions and supply
-stripes, and the free Metal5 between its straps, as tracks, and changed layer
-in gcells inside the macro. Detailed routing of run R2 could not drop those
-via stacks among the macro's ``VDD!`` and ``VSS!`` stripes and stopped at about
-500 shorts along lane state 1. Metal2 to Metal5 over every macro are therefore
-blocked while the guides are built, so that routes cross a macro on TopMetal1
-and TopMetal2 only, and the blockages are removed once the guides are written.
+Routes over an SRAM were the second. Global routing counted the gaps between
+an SRAM's Metal4 obstructions and supply stripes, and the free Metal5 between
+its straps, as tracks, and changed layer in gcells inside the macro. Metal2 to
+Metal5 over every macro are therefore blocked while the guides are built, so
+that routes cross a macro on TopMetal1 and TopMetal2 only, and the blockages
+are removed once the guides are written.
+
+Lane state 1 stood at the top of the column in the plan, across the path of
+every route between the lane-state channel and the logic north of it. Detailed
+routing of runs R2 and P8 could not fit those routes among the macro's
+``VDD!`` and ``VSS!`` stripes and the Metal5 straps over them, and stopped at
+255 to 555 markers, every one of them over lane state 1 (367 after 20 rounds
+in run P8). Blocking Metal4 and Metal5 over the macros in detailed routing
+only moved the markers to TopMetal1. Lane state 1 therefore moved to the
+north edge, where only the few pad nets of the north side pass it, and the
+lane-state channel opens to the north over lane state 0.
 
 Power
 -----

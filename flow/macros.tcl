@@ -65,7 +65,10 @@ proc place_at {inst x y orient} {
     return [list $x $y]
 }
 
-# west column from the south edge: banks 0 to 3, then the lane states
+# West column from the south edge: banks 0 to 3, then lane state 0. The last lane
+# state leaves the column for the north edge, beside the loop state (below).
+set north_state [lindex $column end]
+set column [lrange $column 0 end-1]
 set y $edge
 set index 0
 foreach inst $column {
@@ -104,7 +107,17 @@ place_at [lindex $accumulators 1] $x [expr {$state_channel_y + $state_channel}] 
 
 # loop state in the northwest corner, pins south towards the loop engine
 lassign [size_of $loop_state] width height
-place_at $loop_state $edge [expr {$side - $edge - $height}] R0
+lassign [place_at $loop_state $edge [expr {$side - $edge - $height}] R0] loop_x loop_y
+
+# The last lane state stands on the north edge east of the loop state, pins south. At
+# the top of the column (run P8) it stood between the lane-state channel and the logic
+# to its north, whose routes crossed it, and detailed routing left 367 markers over it
+# where they met the macro's supply stripes and straps. On the north edge only the few
+# pad nets of the north side have to pass it.
+lassign [size_of $north_state] width height
+place_at $north_state [expr {$loop_x + [lindex [size_of $loop_state] 0] + $back_gap}] \
+    [expr {$side - $edge - $height}] R0
+lappend column $north_state
 
 # halos, and a check that the table fits this core beside the keep-out
 set keepout [expr {$side - $side / 5.0}]
