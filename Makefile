@@ -64,7 +64,7 @@ run-place:
 BACKEND := NUM_CORES=8
 CTS_INPUTS := flow/config.mk flow/post_cts.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl
-FINISH_INPUTS := flow/config.mk scripts/fill_front_end.py
+FINISH_INPUTS := flow/config.mk flow/keepout_fill.tcl scripts/fill_front_end.py
 SEAL_RING := $(BUILD)/sealring.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
@@ -89,9 +89,10 @@ run-route:
 	$(ORFS) $(BACKEND) $(DETAIL_ROUTE) do-route
 
 # The seal ring follows the die outline of the routed database. The flow fills the
-# metals; Activ, GatPoly and the metals still under their density go in afterwards.
+# metals, and the fill that reaches into the keep-out is taken out again; Activ,
+# GatPoly and the metals still under their density go in afterwards.
 run-finish:
-	$(ORFS) $(BACKEND) do-finish
+	$(ORFS) $(BACKEND) do-finish POST_DENSITY_FILL_TCL=$(CURDIR)/flow/keepout_fill.tcl
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0, ($$8 - $$4) / 1000.0; exit}' $(RESULTS)/6_final.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$${die% *} -rd height=$${die#* } -rd output=$(CURDIR)/$(SEAL_RING)
