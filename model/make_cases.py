@@ -458,12 +458,14 @@ def dumps():
     configs[7] = (IF_RATE_WORD, 1 << 28, None)
 
     # Both lanes close all six arms in the word of the second mark, before its last sample,
-    # so that the prompts wait in the squarer's queue while the next parity arrives.
-    fast = 3 << 28
-    chip, fraction = triple_close_seed(targets[10], marks[1] // BANK_SAMPLES, 255, 600_020, fast)
+    # so that the prompts wait in the squarer's queue while the next parity arrives. The rate
+    # is the fastest supported one less a 1 kHz Doppler. Its low bits are then not zero, so
+    # the prompt boundary exactly at sample 3 also checks the low part of the lane's 3 rate_k.
+    fast = (3 << 28) + round(-1000 / stimulus.SAMPLE_RATE / stimulus.L2_CHIPS_PER_CYCLE * 2**32)
     for c, prn in ((10, 16), (11, 23)):
-        offset = 2048 * (targets[c] - targets[10]) * fast >> 32
-        seeds[c] = seed_for(prn, chip + offset, fraction)
+        chip, fraction = triple_close_seed(targets[c], marks[1] // BANK_SAMPLES, 255, 600_020,
+                                           fast)
+        seeds[c] = seed_for(prn, chip, fraction)
         configs[c] = (IF_RATE_WORD, fast, None)
 
     # A full-scale signal at the slowest code rate on lane 0, where half the words advance no
