@@ -151,3 +151,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      -
      - 86.7% and 85.0% of mutants caught, two new survivors open
+   * - M4
+     - 2026-12-22
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 90.0% and 85.0% caught; survivor 16 caught by case dumps, survivor 14 equivalent
