@@ -124,18 +124,40 @@ test-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # The whole sign-off on the final database, then the project's own checks. Every
-# step runs even when one before it fails, and the last line lists the failures.
+# step runs even when another fails, side by side under make -j, and the last line
+# lists the failures.
 FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-gate-scan signoff-gate-xcheck \
+	signoff-gate-mbist signoff-gate-tests
 
-signoff: finish
-	@mkdir -p build/signoff; rm -f build/signoff/*.failed
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || touch build/signoff/signoff.failed
-	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb || touch build/signoff/floorplan.failed
-	python3 scripts/ir_mbist.py $(RESULTS)/6_final.odb --work build/signoff/ir_mbist || touch build/signoff/ir_mbist.failed
-	python3 scripts/gate_scan.py $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan || touch build/signoff/gate_scan.failed
-	python3 scripts/gate_xcheck.py $(FINAL_NETLIST) --work build/signoff/gate_xcheck || touch build/signoff/gate_xcheck.failed
-	python3 scripts/gate_mbist.py $(FINAL_NETLIST) --work build/signoff/gate_mbist || touch build/signoff/gate_mbist.failed
-	GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
-		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate || touch build/signoff/gate_tests.failed
+.PHONY: signoff signoff-start $(SIGNOFF_STEPS)
+
+signoff: $(SIGNOFF_STEPS)
 	@failed=$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; else echo "signoff: every step passed"; fi
+
+signoff-start: finish
+	@mkdir -p build/signoff; rm -f build/signoff/*.failed
+
+signoff-run: signoff-start
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || touch build/signoff/signoff.failed
+
+signoff-floorplan: signoff-start
+	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb || touch build/signoff/floorplan.failed
+
+signoff-ir: signoff-start
+	python3 scripts/ir_mbist.py $(RESULTS)/6_final.odb --work build/signoff/ir_mbist || touch build/signoff/ir_mbist.failed
+
+signoff-gate-scan: signoff-start
+	python3 scripts/gate_scan.py $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan \
+		|| touch build/signoff/gate_scan.failed
+
+signoff-gate-xcheck: signoff-start
+	python3 scripts/gate_xcheck.py $(FINAL_NETLIST) --work build/signoff/gate_xcheck || touch build/signoff/gate_xcheck.failed
+
+signoff-gate-mbist: signoff-start
+	python3 scripts/gate_mbist.py $(FINAL_NETLIST) --work build/signoff/gate_mbist || touch build/signoff/gate_mbist.failed
+
+signoff-gate-tests: signoff-start
+	GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
+		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate || touch build/signoff/gate_tests.failed

@@ -81,3 +81,11 @@ reason = "epoch pin, two-flop synchronizer in the sample domain"
 name = "tdo"
 modes = ["shift", "capture"]
 output_ns = [0.0, 22.0]
+
+# The board load of 10 pF lies above the output pads' own 2.1 pF limit, inside the
+# 15 pF range of their delay tables.
+[[timing.macro_pin]]
+name = ["g_scan_out[0].u_pad/pad", "g_scan_out[1].u_pad/pad", "g_scan_out[2].u_pad/pad",
+        "g_scan_out[3].u_pad/pad", "g_scan_out[4].u_pad/pad", "g_scan_out[5].u_pad/pad",
+        "g_scan_out[6].u_pad/pad", "g_scan_out[7].u_pad/pad", "u_pad_tdo/pad"]
+reason = "output pad driving the board load given by the specification"

@@ -74,7 +74,7 @@ IHP SG13G2 PDK at `$PDK_ROOT`.
 |---|---|
 | `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan check, the IR check's failing case and `signoff run --early` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `finish` adds fill and the seal ring to the GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own checks (floorplan and hold buffers, MBIST IR drop, scan shift, X check, MBIST and IDCODE in gate-level simulation); the last line lists what failed |
+| `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan shift, X check, MBIST and IDCODE in gate-level simulation); the last line lists what failed |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
 ## Layout of the repository
