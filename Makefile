@@ -140,7 +140,7 @@ signoff-start: finish
 	@mkdir -p build/signoff; rm -f build/signoff/*.failed
 
 signoff-run: signoff-start
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || touch build/signoff/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD) -j 4 --out build/signoff/full || touch build/signoff/signoff.failed
 
 signoff-floorplan: signoff-start
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb || touch build/signoff/floorplan.failed
@@ -161,3 +161,14 @@ signoff-gate-mbist: signoff-start
 signoff-gate-tests: signoff-start
 	GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
 		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate || touch build/signoff/gate_tests.failed
+
+# picture of the routed layout for the run records
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+		RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: picture
+picture: finish
+	$(PYTHON_EXE) flow/picture.py --size=640 $(BUILD)/6_final.png $(RESULTS)/6_final.def $(KIT_LEFS) 2> $(BUILD)/picture.log

@@ -82,6 +82,9 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Left to itself the tree builder takes the strongest buffer for root, trunk and leaves:
+# 2,734 sg13g2_buf_16 in run P9, 0.12 mm2, each leaf driving at most eight flops.
+export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -16,7 +16,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
+# The TopMetal2 stripes are 10 um wide: with 3 um ones the routed design of run P9 dropped
+# 2.03% on VDD and 2.16% on VSS with the nine macros in MBIST at 1.25 times the load.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
 
 # Metal4 straps midway between the TopMetal1 stripes halve the run along the Metal1 rails,

@@ -1,4 +1,4 @@
-"""usage: picture.py OUT.png DEF LEF..."""
+"""usage: picture.py [--size=PIXELS] OUT.png DEF LEF..."""
 
 import sys
 
@@ -17,7 +17,11 @@ STYLES = {
 
 
 def main():
-    out, def_file, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    args = sys.argv[1:]
+    size = 2000
+    if args and args[0].startswith("--size="):
+        size = int(args.pop(0).split("=", 1)[1])
+    out, def_file, lefs = args[0], args[1], args[2:]
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -50,7 +54,7 @@ def main():
         view.insert_layer(view.end_layers(), props)
 
     view.zoom_fit()
-    view.save_image(out, 2000, 2000)
+    view.save_image(out, size, size)
 
 
 if __name__ == "__main__":
