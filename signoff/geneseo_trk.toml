@@ -64,16 +64,82 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
 
+# resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "chip reset pin, synchronized into each domain with asynchronous assertion"
+reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.g_lane[*].u_lane.u_clock_gate.u_gate.GATE"]
+modes = ["shift", "capture"]
+reason = "in test mode the lane clock gate is held open in reset straight from the pin, which the tester keeps steady while it clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers so that every reset comes straight from the pin, which the tester keeps steady while it clocks"
+
+# pins
 [[crossing]]
 scheme = "synchroniser"
 from = ["epoch"]
 reason = "epoch pin, two-flop synchronizer in the sample domain"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_data"]
+to = ["u_core.u_smp_port.shift"]
+modes = ["shift"]
+reason = "the sample pads are the scan inputs in shift, where the tester drives every clock in phase with them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_ring.data_shift", "u_core.u_tap_ctrl.idcode_shift", "u_core.u_tck_reset.u_sync.q"]
+to = ["scan_out"]
+modes = ["shift", "capture"]
+reason = "chains that end on tck flops, strobed by the tester only while shifting with every clock in phase"
+
+# handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_port.toggle", "u_core.u_reg_ring.request_toggle", "u_core.u_reg_ring.start_toggle",
+        "u_core.u_reg_ring.response_toggle", "u_core.u_reg_ring.status_toggle", "u_core.u_reg_ring.status_ack"]
+reason = "handshake toggles, two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ctrl_regs.packer_reset", "u_core.u_reg_ring.core_ready_q"]
+reason = "control levels that change rarely, two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_port.held_data", "u_core.u_smp_port.held_mark", "u_core.u_smp_port.held_mark_sample",
+        "u_core.u_smp_port.held_dropped", "u_core.u_smp_port.held_restart"]
+to = ["u_core.u_smp_port.word_data", "u_core.u_smp_port.word_mark", "u_core.u_smp_port.word_mark_sample",
+      "u_core.u_smp_port.word_mark_dropped", "u_core.u_smp_port.word_restart"]
+reason = "sample word held for eight sample clocks, taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.req_we", "u_core.u_reg_ring.req_addr", "u_core.u_reg_ring.req_wdata"]
+reason = "ring request held by the tap until its response, used only in the cycle the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.response_data"]
+to = ["u_core.u_reg_ring.result_data"]
+reason = "response held by the core until the next request, taken when the synchronized response toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.status_held"]
+to = ["u_core.u_reg_ring.status_copy"]
+reason = "self-test status held by the core until acknowledged, taken when the synchronized status toggle changes"
 
 # the specification gives TDO one budget whatever the mode; the locked
 # limits name only func and mbist, where the TAP can run
