@@ -16,17 +16,15 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
-# The TopMetal2 stripes are 10 um wide: with 3 um ones the routed design of run P9 dropped
-# 2.03% on VDD and 2.16% on VSS with the nine macros in MBIST at 1.25 times the load.
+# The TopMetal2 stripes are 10 um wide, and the mesh has no Metal4 straps. With 3 um
+# stripes and Metal4 straps the routed design of run P9 dropped 2.03% on VDD and 2.16% on
+# VSS with the nine macros in MBIST at 1.25 times the load. Wider stripes alone cut that
+# to 1.53% and 1.65%, but global routing then overflowed (run P10): the via stacks from the
+# Metal4 straps grew with the stripes and closed Metal5 around the accumulator channel.
+# Without the straps the drop is 1.66% and 1.74% on the same design.
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
-
-# Metal4 straps midway between the TopMetal1 stripes halve the run along the Metal1 rails,
-# where the drop of a dense row of cells is concentrated.
-add_pdn_stripe -grid core -layer Metal4 -width 1.44 -spacing 3.0 -pitch 60.48 -offset 45.36
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes, which the core grid never
