@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 if {$sdc_mode eq "shift"} {
     set periods {core_clk 40.0 smp_clk 40.0 tck 40.0}
@@ -64,16 +62,20 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Pad ports are timed against their clock at its own pin, where the board sees both. With a
+# reference pin at the mean register arrival (run P9) every budget moved by the tree's
+# latency, 1.9 ns for smp_clk, and the input hold checks lost that much.
+
 # sample port
 if {$sdc_mode ne "shift"} {
-    set outside [at_mean_arrival smp_clk]
+    set outside {-clock smp_clk}
     set_input_delay {*}$outside -max 5.5 [get_ports {smp_data[*]}]
     set_input_delay {*}$outside -min 0.0 [get_ports {smp_data[*]}]
 }
 
 # scan port
 if {$sdc_mode in {shift capture flow}} {
-    set outside [at_mean_arrival core_clk]
+    set outside {-clock core_clk}
     set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 }
@@ -86,7 +88,7 @@ if {$sdc_mode eq "shift"} {
 }
 
 # tap
-set outside [at_mean_arrival tck]
+set outside {-clock tck}
 if {$sdc_mode in {func mbist flow}} {
     set_input_delay {*}$outside -max 20.0 [get_ports {tdi tms}]
     set_input_delay {*}$outside -min 0.0 [get_ports {tdi tms}]

@@ -1,5 +1,5 @@
-# Port delays count from the mean arrival of the built tree, so the constraints are
-# read again before repair, this time with reference pins on the ports.
+# The constraints are read again once the tree is built, so that repair sees propagated
+# clocks, and the pad ports' hold against their clock pins.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
