@@ -41,8 +41,10 @@ DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 FRONT_END_SPACE = 1.5
 # Seal.b: Activ space to the seal ring
 SEAL_SPACE = 4.9
-# MFil.c 0.42 (Metal(n)), MFil.d 1.0 (TRANS) with the 0.3 inset of the fill box in its tile
-METAL_SPACE = 0.7
+# MFil.c 0.42 (Metal(n)) and MFil.d 1.0 (TRANS, and kept-out cells, which may hold it), with
+# the 0.3 inset of the fill box in its tile
+METAL_SPACE = 0.15
+METAL_TRANS_SPACE = 0.7
 
 # Activ over GatPoly in one 5.8 x 4.8 tile, apart so that no filler gate is formed (GFil.j).
 # AFil.a <= 5, AFil.a1 >= 1, AFil.b 0.42; GFil.a <= 5, GFil.b >= 0.7, GFil.c 0.8.
@@ -51,9 +53,20 @@ FRONT_END_TILE = (5.8, 4.8)
 ACTIV_BOX = (0.4, 0.25, 5.4, 2.45)
 GATPOLY_BOX = (0.4, 2.95, 5.4, 4.55)
 
-# MFil.a1 >= 1, MFil.a2 bbox <= 5, MFil.b 0.42; 77% of a tile
+# MFil.a1 >= 1, MFil.a2 bbox <= 5, MFil.b 0.42; 77% of a tile. Smaller tiles follow in
+# what the large ones leave, since the routed lower metals leave few gaps of 6 um.
 METAL_TILE = (5.0, 5.0)
 METAL_BOX = (0.3, 0.3, 4.7, 4.7)
+METAL_SMALL_TILE = (2.0, 2.0)
+METAL_SMALL_BOX = (0.3, 0.3, 1.7, 1.7)
+# the narrowest squares, only for a metal still under METAL_MIN + METAL_MARGIN; in run P9
+# Metal2 missed MFil.h in two windows over the northwest logic without them
+METAL_TINY_TILE = (1.6, 1.6)
+METAL_TINY_BOX = (0.3, 0.3, 1.3, 1.3)
+# strips along each metal's routing direction go first into the gaps between its wires
+VERTICAL = {"Metal2", "Metal4"}
+METAL_STRIP_TILE = {True: (1.6, 5.0), False: (5.0, 1.6)}
+METAL_STRIP_BOX = {True: (0.3, 0.3, 1.3, 4.7), False: (0.3, 0.3, 4.7, 1.3)}
 
 # global density limits: AFil.g 35% to AFil.g1 55%, GFil.g 15%, M1.j and Mn.j 35% to M1.k and Mn.k 60%
 ACTIV_MIN = 0.35
@@ -61,8 +74,9 @@ GATPOLY_MIN = 0.15
 METAL_MIN = 0.35
 # A metal is filled when its density is less than this above Mn.j, because the edge
 # windows of MnFil.h (25% of 800 x 800 um) reach into the pad ring, which the flow's
-# metal fill leaves empty.
-METAL_MARGIN = 0.02
+# metal fill leaves empty. In run P9, Metal5 at 37.7% over the chip still missed it in
+# three windows.
+METAL_MARGIN = 0.15
 
 # A placement blockage bars Activ and GatPoly fill too, so that the square kept for the
 # foundry's process monitor stays empty on every layer.
@@ -207,15 +221,25 @@ outline_indices = [index for index in outline_indices if index is not None]
 die_area = top.bbox().area()
 devices = {}
 outlines = kdb.Region()
+metal_indices = {metal: [layout.find_layer(number, datatype) for datatype in (DRAWING, PIN)]
+                 for metal, number in METALS.items()}
+metal_outlines = {metal: kdb.Region() for metal in METALS}
+metals_of = {}
 for instance in top.each_inst():
     index = instance.cell_index
     if index not in devices:
         cell = layout.cell(index)
         placed = any(not cell.bbox(layer).empty() for layer in outline_indices)
         devices[index] = placed and cell.bbox().area() < 0.25 * die_area
+        metals_of[index] = [metal for metal, indices in metal_indices.items()
+                            if any(layer is not None and not cell.bbox(layer).empty() for layer in indices)]
     if devices[index]:
         outlines.insert(instance.bbox())
+        for metal in metals_of[index]:
+            metal_outlines[metal].insert(instance.bbox())
 outlines.merge()
+for region in metal_outlines.values():
+    region.merge()
 skipped = list(index for index, outline in devices.items() if outline)
 log(f"{outlines.count()} merged outlines of {len(skipped)} cell masters")
 
@@ -258,15 +282,38 @@ for metal, number in METALS.items():
             (metals_option != "auto" and metal not in metals_option.split(",")):
         log(f"{metal} {area / chip_area:.2%}, left to the metal fill")
         continue
-    layers = [(number, datatype) for datatype in (DRAWING, PIN, FILLER, NOFILL, SLIT)] + [TRANS]
-    keep_out = outlines.sized(um(METAL_SPACE)) + flat(layout, top, layers, skipped).sized(um(METAL_SPACE))
+    # Cells are kept out only where they draw this metal: the standard cells draw no
+    # Metal3 to Metal5, and a TRANS shape stands only in cells that are kept out.
+    layers = [(number, datatype) for datatype in (DRAWING, PIN, FILLER, NOFILL, SLIT)]
+    keep_out = metal_outlines[metal].sized(um(METAL_TRANS_SPACE)) + \
+        flat(layout, top, [TRANS], skipped).sized(um(METAL_TRANS_SPACE)) + \
+        flat(layout, top, layers, skipped).sized(um(METAL_SPACE))
     keep_out += blocked.get(metal, kdb.Region())
     metal_free = interior - keep_out
     cell, tile = fill_cell(layout, f"{top.name}_{metal.upper()}_FILL", METAL_TILE, [((number, FILLER), METAL_BOX)], um)
-    top.fill_region(metal_free, cell.cell_index(), tile, None)
-    fill = tiles_of(cell) * (METAL_BOX[2] - METAL_BOX[0]) * (METAL_BOX[3] - METAL_BOX[1])
+    left = kdb.Region()
+    top.fill_region(metal_free, cell.cell_index(), tile, None, left, kdb.Vector(), None)
+    vertical = metal in VERTICAL
+    strip, strip_tile = fill_cell(layout, f"{top.name}_{metal.upper()}_FILL_STRIP", METAL_STRIP_TILE[vertical],
+                                  [((number, FILLER), METAL_STRIP_BOX[vertical])], um)
+    rest = kdb.Region()
+    top.fill_region(left, strip.cell_index(), strip_tile, None, rest, kdb.Vector(), None)
+    small, small_tile = fill_cell(layout, f"{top.name}_{metal.upper()}_FILL_SMALL", METAL_SMALL_TILE,
+                                  [((number, FILLER), METAL_SMALL_BOX)], um)
+    last = kdb.Region()
+    top.fill_region(rest, small.cell_index(), small_tile, None, last, kdb.Vector(), None)
+    fill = 0.0
+    for filled, box in ((cell, METAL_BOX), (strip, METAL_STRIP_BOX[vertical]), (small, METAL_SMALL_BOX)):
+        fill += tiles_of(filled) * (box[2] - box[0]) * (box[3] - box[1])
+    tiny = None
+    if (area + fill) / chip_area < METAL_MIN + METAL_MARGIN:
+        tiny, tiny_tile = fill_cell(layout, f"{top.name}_{metal.upper()}_FILL_TINY", METAL_TINY_TILE,
+                                    [((number, FILLER), METAL_TINY_BOX)], um)
+        top.fill_region(last, tiny.cell_index(), tiny_tile, None)
+        fill += tiles_of(tiny) * (METAL_TINY_BOX[2] - METAL_TINY_BOX[0]) * (METAL_TINY_BOX[3] - METAL_TINY_BOX[1])
     log(f"{metal} {area / chip_area:.2%} to {(area + fill) / chip_area:.2%} (min {METAL_MIN:.0%}), "
-        f"{tiles_of(cell)} tiles in {metal_free.area() * dbu ** 2:.0f} um2 free")
+        f"{tiles_of(cell)}, {tiles_of(strip)}, {tiles_of(small)} and {tiles_of(tiny) if tiny else 0} tiles "
+        f"in {metal_free.area() * dbu ** 2:.0f} um2 free")
 
 layout.write(output_path)
 log(f"wrote {output_path}")
