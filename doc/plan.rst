@@ -452,6 +452,12 @@ strobes it. Against the next rising edge the window would be 3 ns, which the
 pad pair alone exceeds, so this reading is an assumption of the design and is
 stated here.
 
+Every pad port's delays are taken against its clock at the chip's pin, so the
+clock tree's latency counts inside the chip, as a board sees it. Run P9 took
+them against the mean arrival at the registers, which moved every budget by the
+tree's latency (1.93 ns for ``smp_clk`` at the slow corner) and failed the
+sign-off's budget check, so the constraints changed after it.
+
 Clocks, modes and crossings
 ---------------------------
 
@@ -586,9 +592,14 @@ The core ring is 16 um wide on TopMetal1 and TopMetal2, and each of the twelve
 core supply pads feeds it through one 30 um strap of its own. The ring is not
 joined to the pad ring by the grid generator, because those joins reach every
 pad cell and cut most of the TopMetal2 stripes off the west and east ring
-sides. The mesh is 3 um TopMetal1 and TopMetal2 stripes at a 60.48 um pitch,
-with a pair of 1.44 um Metal4 straps midway between the TopMetal1 stripes that
-halve the run of current along the Metal1 follow-pins. Metal5 straps cross every
+sides. The mesh is 3 um TopMetal1 and 10 um TopMetal2 stripes at a 60.48 um
+pitch. The TopMetal2 stripes were 3 um until run P9, whose routed design
+dropped 2.03% on VDD and 2.16% on VSS in the MBIST case below, once the clock
+tree's power counted. A pair of 1.44 um Metal4 straps midway between the
+TopMetal1 stripes went with that change: their via stacks up to the wider
+TopMetal2 closed Metal5 at every strap, and global routing of run P10
+overflowed west of the accumulators. Grids rebuilt on run P9's routed database
+set the choice, and run P9 gives the table. Metal5 straps cross every
 macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes. The lane-state
 macros, 64.36 um tall, get a 45.36 um strap pitch of their own, because the
 30.24 um pitch of the others left the ``VDDARRAY!`` band of a macro placed R0
