@@ -161,3 +161,24 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      -
      - 90.0% and 85.0% caught; survivor 16 caught by case dumps, survivor 14 equivalent
+   * - P9
+     - 2026-12-22
+     - F, P, C, G, R, finish, sign-off
+     - -0.065; -1.519 (sign-off)
+     -
+     - -1.083 (sign-off)
+     - 0
+     - 0
+     - 78,983 cells, 1,368,408 um2, 57.4%
+     - lane state 1 on the north edge routes clean; grid, fill, port budgets and clock tree change
+   * - P10
+     - 2026-12-22
+     - F, P, C, G
+     - -0.125
+     -
+     -
+     - 42
+     -
+     -
+     - Metal4 straps under 10 um TopMetal2 close Metal5; straps dropped
+
