@@ -37,7 +37,7 @@ First review
      - The first pass read lane-state and accumulator words that nothing had written, so results depended on power-up contents.
      - serious
      - After ``rst_n`` an initialization sequence writes zero to the accumulators, loop state and lane states.
-     - sign-off gate simulation from three random starts and all ones, every run (not yet run on netlists); every bench run passed on the RTL from random starts 3, 5, 7 and 11 and from all ones
+     - sign-off gate simulation of the synthesized and final netlists from three random starts and all ones, which passed in runs P9 and P11; every bench run passed on the RTL from random starts 3, 5, 7 and 11 and from all ones
    * - DR-5
      - Marks a few samples apart flipped a channel's parity twice in one bank; a pin high at reset release looked like an edge.
      - serious
@@ -67,7 +67,7 @@ First review
      - The TDO budget against the next rising edge left 3 ns for two pads.
      - minor
      - The 22 ns output delay is taken against the falling edge one period later, as a tester strobe, and the plan records the assumption.
-     - sign-off timing of ``tdo`` in ``func`` and ``mbist`` (not yet run; the early run holds its budget)
+     - sign-off timing of ``tdo`` in ``func`` and ``mbist``: 21.3 ns of setup slack at the slow corner in run P9
    * - DR-11
      - Two placement regions overlapped, one inside a macro halo.
      - minor

@@ -181,4 +181,14 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      -
      - Metal4 straps under 10 um TopMetal2 close Metal5; straps dropped
+   * - P11
+     - 2026-12-22
+     - S to finish, sign-off
+     - -0.453; -0.518 (sign-off)
+     - -7.1 (sign-off)
+     - -0.162; -3.362 in shift (sign-off)
+     - 0
+     - 0 (router); 164 (sign-off DRC)
+     - 78,946 cells, 1,308,048 um2, 55.8%
+     - routed, filled GDS signed off in every mode with the misses listed
 

@@ -11,57 +11,57 @@ loop engine closes a half-wavelength carrier loop and an early-minus-late power
 code loop once per epoch. The host configures, seeds and reads the channels
 through the TAP, which also runs memory self-test.
 
-![placed layout, run P7](runs/p7/layout.png)
+![routed layout, run P11](runs/p11/layout.png)
 
-The picture is the placed design of run P7: the bank and lane-state macros in
-the west column, the accumulators at the east edge, the loop state in the
-northwest, the keep-out in the northeast corner and the pad ring around them.
+The picture is the routed design of run P11: the bank macros and lane state 0
+in the west column, lane state 1 and the loop state on the north edge, the
+accumulators at the east edge, the keep-out in the northeast corner and the
+pad ring around them, with the signal wiring on Metal5 and the top metals.
 
 ## Status
 
-The design is **not signed off**. The RTL, its reference model and bench, the
-constraints of the four modes and the flow through placement meet their
-goals: placed worst setup slack at the slow corner is -0.064 ns against the
-goal of -0.38 ns (run P7). The clock trees and global routing of that
-placement are built (run P8), but detailed routing leaves 367 markers along
-lane state 1, the top macro of the west column, so there is no GDS and no
-whole sign-off run yet. Every check that waits for them is listed in
-`signoff/pending`.
+The design is **not signed off**. Run P11 took it from the RTL to a routed GDS
+with metal and front-end fill and the seal ring, and ran the whole sign-off
+and the project's own checks on it. Routing, antennas, LVS, the grid, power,
+IR drop, equivalence, crossings, the constraint checks and the gate-level
+simulations pass. Timing, a few electrical limits, clock slew at the typical
+corner, DRC in the top power vias and utilization do not; each is listed in `signoff/pending` with its
+figure and cause.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | channel throughput | at least 1,309.44 Msps | 1,952.8 Msps | bench run `workload` |
-| bench, every run | pass | 10 of 10 pass | run M3 |
-| line and branch coverage | 90% | passed | run M3 |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | run M3 |
-| setup at the slow corner, placed | no worse than -0.38 ns | -0.064 ns, TNS -0.306 ns | run P7 |
-| setup after the clock tree | met | -0.24 ns (flow's view) | run P8 |
-| utilization | 53% | 52.3% after placement | run P7 |
-| chain lengths | within 2% | 987 to 988 flops, 9 lockup latches | run P7 |
-| hold buffers | under 8% of cell area | 0.57% placed; 2,648 more (+2.1%) after the clock tree | runs P7, P8 |
+| bench, every run | pass | 10 of 10 pass | run P11 sign-off |
+| line and branch coverage | 90% | 99.0% and 98.47% | run M4 |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | run M4 |
+| setup at the slow corner, routed | met | -0.518 ns in `func`, 56 endpoints | run P11 |
+| hold, routed | met | -0.162 ns at the fast corner; -3.36 ns in `shift` (scan enable and scan inputs) | run P11 |
+| detailed routing and antennas | clean | no marker, no antenna violation | run P11 |
+| DRC, LVS | clean | 164 DRC markers in the top power vias and stripes, density clean; LVS clean | run P11 |
+| utilization | 53% +/- 2 | 52% placed, 55.76% routed | run P11 |
+| chain lengths | within 2% | 987 to 988 flops, 6 lockup latches | run P11 |
+| hold buffers | under 8% of cell area | 3.30% | run P11 |
 | accumulator write after a dump | at most 8 cycles | 8 cycles, asserted on every dump | squarer assertion, bench |
-| static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 0.93% VDD, 0.97% VSS on the placed database | run P7, `scripts/ir_mbist.py` |
-| detailed routing | no marker | 367 markers after 20 rounds | run P8 |
-| setup and hold in all four modes, routed | met | not run | |
-| DRC, LVS, antennas, power | clean | not run | |
-| scan shift, X check, MBIST and IDCODE on the final netlist | pass | not run (pass on run P5's placed and clock-tree netlists) | |
-| cell count | about 31,000 (estimate) | 59,618 logic cells at LANES = 2 | run P7 |
+| static IR drop on the workload | 1.6% at unit load | 0.35% (4.21 mV) at 90.3 mW | run P11 sign-off |
+| static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 1.59% VDD, 1.64% VSS | run P11, `scripts/ir_mbist.py` |
+| scan shift, X check, MBIST and IDCODE on the final netlist | pass | pass | run P11 |
+| cell count | about 31,000 (estimate) | 59,659 logic cells at LANES = 2 | run P11 sign-off |
 
 `LANES` is 2, the smallest setting; the design is 1.9 times the
 specification's cell estimate, as `doc/plan.rst` explains. The figures come
-from the RTL and flow at commit bb0603f (runs P7 and P8; the flow's later
-commits change only routing and finishing).
+from the flow at commit 263a031 (run P11); the commits after it change only documents and records.
 
 **RTL freeze.** The RTL is frozen at commit bb0603f. The outline that the 53%
 utilization gives for it is a core of 1,905.12 um and a die of 2,631 um square
 (run P7). Later RTL changes need a reason from a report, a review or a failing
-test.
+test; none was made since.
 
-Open items, in order: the floorplan around lane state 1, whose crossing nets
-leave the detailed-routing markers (runs R2 and P8); the finishing stage (fill,
-seal ring, GDS) and the whole sign-off in the four modes; the gate-level and
-IR scripts on the final netlist; two new mutation survivors (run M3); the
-flow's metal fill inside the northeast keep-out.
+Open items, in order: setup in `func` (-0.518 ns) and hold at the fast corner;
+hold of `scan_en` and the scan inputs in `shift`, which the flow does not yet
+repair; the SRAM outputs' load and the tdo pad's board load; clock slew at the
+typical corner on 26 lane flops; the TopVia2 arrays and TopMetal2 spacing of the power grid (164 DRC markers); utilization after the clock tree and repair;
+the mutation survivors listed in run M4. A last repair on the routed database
+(an ECO stage) has not been written yet.
 
 ## Using it
 
