@@ -76,5 +76,12 @@ The floorplan check passes everything but utilization, 55.76% against
 (38,922 fill shapes were taken out of it), and the chains hold 987 to 988
 flops with 6 lockup latches.
 
+The worst setup path (``p11/worst_paths.txt``) runs from the squarer's
+``queued[2]`` through five gates and then twelve wire buffers in a row into
+``issue_q[25]``: the two registers stand far apart, and the cost is the wire,
+not the logic. The worst hold paths are a lane register into a scan input of
+``bank_ctrl`` at the fast corner and ``smp_data`` into a chain head in
+``shift``.
+
 Not done in this run: a repair stage on the routed database for the setup,
 hold, load and slew misses, and the fix of the TopVia2 arrays at the ring.
