@@ -6,124 +6,175 @@ import random
 import re
 
 import gatesim
+import scan_description
 
 NAME = "gate_scan"
 CHAIN_COUNT = 8
-SCAN_FLOP = r"sg13g2_sdf"
-LATCH = re.compile(r"^sg13g2_dl\w+_\d+$")
-# cells that may lie between the last flop and the scan_out pad
-OUTPUT_DEPTH = 4
+PORT = re.compile(r"^(smp_data|scan_out)\[(\d)\]$")
+CHAIN_KEYS = ("chain", "scan_in", "scan_out", "length", "lockup_latches", "shift_cycles", "scan_out_inverted", "cells")
 
 
-# scan flops and lockup latches fed by a chain net, through buffers
-def successors(netlist, net):
-    found = []
-    for name, pin in netlist.buffered_loads(net):
-        master = netlist.instances[name][0]
-        if (pin == "SCD" and master.startswith(SCAN_FLOP)) or (pin == "D" and LATCH.match(master)):
-            found.append(name)
-    return found
-
-
-def reaches(netlist, net, target):
-    level = {net}
-    for _ in range(OUTPUT_DEPTH):
-        if target in level:
-            return True
-        following = set()
-        for source in level:
-            for name, _ in netlist.loads.get(source, []):
-                master, pins = netlist.instances[name]
-                if master.startswith(("sg13g2_IOPad", "RM_IHPSG13")):
-                    continue
-                following.update(net for pin, nets in pins.items() if pin in gatesim.OUTPUT_PINS for net in nets)
-        level = following
-    return target in level
-
-
-# flops and latches of each chain in shift order, from smp_data to scan_out
-def trace_chains(netlist):
-    flops = set(netlist.of_master(SCAN_FLOP))
-    seen = set()
-    chains = []
-    for index in range(CHAIN_COUNT):
-        net = netlist.pad_net(f"smp_data[{index}]")
-        cells = []
-        while True:
-            following = successors(netlist, net)
-            if len(following) > 1:
-                raise gatesim.CheckError(f"chain {index} forks after {len(cells)} cells into {', '.join(following[:3])}")
-            if not following:
-                break
-            cell = following[0]
-            if cell in seen:
-                raise gatesim.CheckError(f"chain {index} reaches {cell} a second time")
-            seen.add(cell)
-            cells.append(cell)
-            net = netlist.net(cell, "Q")
-            if net is None:
-                raise gatesim.CheckError(f"chain {index} stops at {cell}, whose Q is open")
-        if not reaches(netlist, net, netlist.pad_net(f"scan_out[{index}]")):
-            raise gatesim.CheckError(f"chain {index} ends at {cells[-1] if cells else 'its input'}, "
-                                     f"which does not reach scan_out[{index}]")
-        chains.append(cells)
-    missing = flops - seen
+def load_description(path):
+    try:
+        with open(gatesim.need(path, "scan description")) as handle:
+            chains = json.load(handle)["chains"]
+        missing = [f"{key} of chain {chain.get('chain')}" for chain in chains for key in CHAIN_KEYS if key not in chain]
+        for chain in chains:
+            for cell in chain.get("cells", []):
+                keys = ("name", "kind", "clock", "inverted", "edge" if cell.get("kind") == "flop" else "transparent")
+                missing += [f"{key} of {cell.get('name')}" for key in keys if key not in cell]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        raise gatesim.CheckError(f"scan description {path} is unreadable ({error!r})")
     if missing:
-        raise gatesim.CheckError(f"{len(missing)} scan flops are on no chain, for example {sorted(missing)[0]}")
-    return chains
+        raise gatesim.CheckError(f"scan description {path} lacks {len(missing)} entries, first {missing[0]}")
+    if sorted(chain["chain"] for chain in chains) != list(range(CHAIN_COUNT)):
+        raise gatesim.CheckError(f"scan description {path} does not hold chains 0 to {CHAIN_COUNT - 1}")
+    return sorted(chains, key=lambda chain: chain["chain"])
+
+
+def bit_of(port, kind):
+    match = PORT.match(port)
+    if not match or match.group(1) != kind:
+        raise gatesim.CheckError(f"{port} is no {kind} port")
+    return int(match.group(2))
+
+
+# The first place where a chain of the netlist leaves its description. Each link is
+# followed from the cell before it, so a cell that is swapped, missing or added, a fork,
+# another inversion or another clock all show up.
+def chain_difference(netlist, chain, cache):
+    index = chain["chain"]
+    cells = chain["cells"]
+    following = scan_description.successors(netlist, None, netlist.pad_net(chain["scan_in"]))
+    previous = chain["scan_in"]
+    for position, cell in enumerate(cells):
+        expected = [(cell["name"], cell["inverted"])]
+        if following != expected:
+            seen = ", ".join(f"{name}{' inverted' if inverted else ''}" for name, inverted in following) or "nothing"
+            return (f"chain {index} position {position}: the description has {cell['name']}"
+                    f"{' inverted' if cell['inverted'] else ''} behind {previous}, the netlist feeds {seen}")
+        master = netlist.instances[cell["name"]][0]
+        kind = "flop" if scan_description.SCAN_FLOP.match(master) else "lockup"
+        if kind != cell["kind"]:
+            return f"chain {index} position {position}: {cell['name']} is a {kind} ({master}), not a {cell['kind']}"
+        timing = scan_description.timing(netlist, cell["name"], cache)
+        for key in ("clock", "edge", "transparent"):
+            if key in timing and timing[key] != cell.get(key):
+                return (f"chain {index} position {position}: {cell['name']} has {key} {timing[key]} "
+                        f"in the netlist, {cell.get(key)} in the description")
+        previous = cell["name"]
+        following = scan_description.successors(netlist, cell["name"])
+    if following:
+        return f"chain {index} continues in the netlist behind {previous} to {following[0][0]}"
+    source, inverted = scan_description.scan_out_source(netlist, chain["scan_out"])
+    if (source, inverted) != (cells[-1]["name"] if cells else None, chain["scan_out_inverted"]):
+        return (f"chain {index}: {chain['scan_out']} is driven from {source}"
+                f"{' inverted' if inverted else ''}, the description ends at {previous}"
+                f"{' inverted' if chain['scan_out_inverted'] else ''}")
+    flops = sum(cell["kind"] == "flop" for cell in cells)
+    if (chain["length"], chain["lockup_latches"]) != (flops, len(cells) - flops):
+        return (f"chain {index} lists {flops} flops and {len(cells) - flops} lockup latches, "
+                f"but gives {chain['length']} and {chain['lockup_latches']}")
+    if chain["shift_cycles"] != scan_description.shift_cycles(cells):
+        return (f"chain {index} gives {chain['shift_cycles']} shift cycles, its cells take "
+                f"{scan_description.shift_cycles(cells)}")
+    return None
+
+
+def check_description(netlist, chains):
+    cache = {}
+    differences = []
+    for chain in chains:
+        try:
+            difference = chain_difference(netlist, chain, cache)
+        except (gatesim.CheckError, KeyError) as error:
+            difference = f"chain {chain['chain']}: {error}"
+        if difference:
+            differences.append(difference)
+    listed = [cell["name"] for chain in chains for cell in chain["cells"]]
+    if len(set(listed)) != len(listed):
+        differences.append(f"{len(listed) - len(set(listed))} cells stand on more than one place of the description")
+    missing = set(netlist.of_master(scan_description.SCAN_FLOP.pattern)) - set(listed)
+    if missing:
+        differences.append(f"{len(missing)} scan flops of the netlist are on no chain of the description, "
+                           f"for example {sorted(missing)[0]}")
+    return differences
 
 
 # differences from the record written at stitching
-def compare_record(path, chains, flops):
+def compare_record(path, chains):
     try:
         with open(path) as handle:
             record = {chain["chain"]: chain for chain in json.load(handle)["chains"]}
     except (OSError, ValueError, KeyError) as error:
         raise gatesim.CheckError(f"chain record {path} is unreadable ({error})")
     differences = []
-    for index, cells in enumerate(chains):
+    for chain in chains:
+        index = chain["chain"]
         entry = record.get(index, {})
-        traced = [cell for cell in cells if cell in flops]
+        described = [cell["name"] for cell in chain["cells"] if cell["kind"] == "flop"]
         listed = [cell["name"] for cell in entry.get("cells", []) if cell["kind"] == "flop"]
-        if entry.get("length") != len(traced):
-            differences.append(f"chain {index} has {len(traced)} flops in the netlist, {entry.get('length')} in the record")
-        elif listed != traced:
+        if entry.get("length") != len(described):
+            differences.append(f"chain {index} has {len(described)} flops in the netlist, "
+                               f"{entry.get('length')} in the record")
+        elif listed != described:
             differences.append(f"chain {index} holds its flops in another order than the record")
-        if entry.get("lockup_latches") != len(cells) - len(traced):
-            differences.append(f"chain {index} has {len(cells) - len(traced)} lockup latches in the netlist, "
+        if entry.get("lockup_latches") != chain["lockup_latches"]:
+            differences.append(f"chain {index} has {chain['lockup_latches']} lockup latches in the netlist, "
                                f"{entry.get('lockup_latches')} in the record")
     return differences
 
 
 def main():
-    parser = argparse.ArgumentParser(description="scan shift through every chain of a netlist")
+    parser = argparse.ArgumentParser(description="scan shift through every chain of a netlist, as its scan "
+                                                 "description gives them")
     parser.add_argument("netlist")
-    parser.add_argument("--chains", help="chain record of the stitching, by default scan_chains.json beside the netlist")
+    parser.add_argument("--description",
+                        help="scan description of the netlist, by default scan_description.json beside it")
+    parser.add_argument("--chains",
+                        help="chain record of the stitching, by default scan_chains.json beside the netlist")
     parser.add_argument("--work", default=os.path.join(gatesim.ROOT, "build", "gate", "scan"))
     parser.add_argument("--bits", type=int, default=512, help="pattern bits compared on each chain")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     arguments.work = os.path.abspath(arguments.work)
-    record = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.netlist)), "scan_chains.json")
+    folder = os.path.dirname(os.path.abspath(arguments.netlist))
+    description_path = arguments.description or os.path.join(folder, "scan_description.json")
+    record = arguments.chains or os.path.join(folder, "scan_chains.json")
 
     try:
         netlist = gatesim.Netlist(arguments.netlist)
-        chains = trace_chains(netlist)
-        flops = set(netlist.of_master(SCAN_FLOP))
-        lengths = [sum(cell in flops for cell in cells) for cells in chains]
-        latches = [len(cells) - length for cells, length in zip(chains, lengths)]
-        for index, length in enumerate(lengths):
-            print(f"{NAME}: chain {index} traced, {length} flops and {latches[index]} lockup latches")
-        differences = compare_record(record, chains, flops) if os.path.isfile(record) else None
+        chains = load_description(description_path)
+
+        # the netlist must hold exactly the described chains before any shift is simulated
+        mismatches = check_description(netlist, chains)
+        for mismatch in mismatches:
+            print(f"{NAME}: {mismatch}")
+        if mismatches:
+            raise gatesim.CheckError(f"the netlist differs from the scan description {description_path} "
+                                     f"in {len(mismatches)} places; first: {mismatches[0]}")
+
+        lengths = [chain["length"] for chain in chains]
+        latches = [chain["lockup_latches"] for chain in chains]
+        delays = [chain["shift_cycles"] for chain in chains]
+        inversions = [(sum(cell["inverted"] for cell in chain["cells"]) + chain["scan_out_inverted"]) % 2
+                      for chain in chains]
+        inputs = [bit_of(chain["scan_in"], "smp_data") for chain in chains]
+        outputs = [bit_of(chain["scan_out"], "scan_out") for chain in chains]
+        for chain in chains:
+            print(f"{NAME}: chain {chain['chain']} matches the description, {chain['length']} flops and "
+                  f"{chain['lockup_latches']} lockup latches, {chain['shift_cycles']} shift cycles"
+                  f"{', inverted' if inversions[chain['chain']] else ''}")
+        differences = compare_record(record, chains) if os.path.isfile(record) else None
         if differences is None:
-            print(f"{NAME}: no chain record at {record}, lengths from the netlist alone")
+            print(f"{NAME}: no chain record at {record}, checked against the description alone")
         for difference in differences or []:
             print(f"{NAME}: {difference}")
 
         vvp = gatesim.build(NAME, arguments.work, netlist, "scan_tb.v")
 
-        # one pseudo-random bit a cycle on each chain
-        cycles = max(lengths) + arguments.bits
+        # one pseudo-random bit a cycle on each scan input
+        cycles = max(delays) + arguments.bits
         generator = random.Random(arguments.seed)
         stimulus = [[generator.getrandbits(1) for _ in range(CHAIN_COUNT)] for _ in range(cycles)]
         stimulus_file = os.path.join(arguments.work, "stimulus.hex")
@@ -143,27 +194,27 @@ def main():
     except gatesim.CheckError as error:
         gatesim.finish(NAME, False, str(error))
 
-    # scan_out[k] read before edge t carries the bit shifted in before edge t - length
+    # the scan output read before edge t carries the bit shifted in before edge t - delay
     failures = []
-    for index, length in enumerate(lengths):
-        output = [line[CHAIN_COUNT - 1 - index] for line in response]
-        expected = [str(bits[index]) for bits in stimulus]
-        wrong = sum(output[cycle] != expected[cycle - length] for cycle in range(length, cycles))
+    for index, (length, delay) in enumerate(zip(lengths, delays)):
+        output = [line[CHAIN_COUNT - 1 - outputs[index]] for line in response]
+        expected = [str(bits[inputs[index]] ^ inversions[index]) for bits in stimulus]
+        wrong = sum(output[cycle] != expected[cycle - delay] for cycle in range(delay, cycles))
         if wrong:
-            matches = [delay for delay in range(cycles - arguments.bits + 1)
-                       if output[delay:] == expected[:cycles - delay]]
+            matches = [shift for shift in range(cycles - arguments.bits + 1)
+                       if output[shift:] == expected[:cycles - shift]]
             seen = f"the output is the input {matches[0]} cycles later" if matches else "no delay matches"
-            unknown = sum(bit not in "01" for bit in output[length:])
-            failures.append(f"chain {index} ({length} flops): {wrong} of {cycles - length} bits wrong, "
+            unknown = sum(bit not in "01" for bit in output[delay:])
+            failures.append(f"chain {index} ({length} flops): {wrong} of {cycles - delay} bits wrong, "
                             f"{unknown} unknown, {seen}")
             print(f"{NAME}: {failures[-1]}")
         else:
-            print(f"{NAME}: chain {index} shifts {cycles - length} bits through {length} flops, "
-                  f"out after exactly {length} cycles")
+            print(f"{NAME}: chain {index} shifts {cycles - delay} bits through {length} flops, "
+                  f"out after exactly {delay} cycles")
 
     figure = (f"{CHAIN_COUNT - len(failures)} of {CHAIN_COUNT} chains shift correctly, "
               f"{min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all, {sum(latches)} lockup latches), "
-              f"{cycles} shift cycles")
+              f"{cycles} shift cycles, as described in {os.path.basename(description_path)}")
     if differences:
         figure += f"; {len(differences)} chains differ from the record"
     failures = (differences or []) + failures

@@ -106,6 +106,8 @@ def write_small(folder, netlist, lengths):
     path = folder / "small.v"
     path.write_text(netlist)
     (folder / "scan_chains.json").write_text(json.dumps(small_record(lengths)))
+    code, _ = run_script("scan_description.py", path, "--output", folder / "scan_description.json")
+    assert code == 0
     return path
 
 
@@ -142,11 +144,14 @@ def broken_copy(folder, edits):
 @pytest.mark.gate
 @pytest.mark.usefixtures("needs_netlist")
 def test_scan_enable_lost_fails(tmp_path):
-    chains = gate_scan.trace_chains(gatesim.Netlist(NETLIST))
-    victim = [cell for cell in chains[5] if not cell.startswith("scan_lockup")][400]
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    chain = gate_scan.load_description(description)[5]
+    victim = [cell["name"] for cell in chain["cells"] if cell["kind"] == "flop"][400]
     path = broken_copy(tmp_path, lambda text: [(victim, "SCE", tie_low(text))])
     record = CHAINS or os.path.join(os.path.dirname(os.path.abspath(NETLIST)), "scan_chains.json")
-    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--chains", record)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--chains", record,
+                              "--description", description)
     assert code == 1
     assert re.search(r"gate_scan: chain 5 \(\d+ flops\): \d+ of \d+ bits wrong", output)
     assert "gate_scan: FAIL, 7 of 8 chains shift correctly" in output

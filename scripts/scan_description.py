@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+
+import gatesim
+
+NAME = "scan_description"
+CHAIN_COUNT = 8
+CLOCKS = ("core_clk", "smp_clk", "tck")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+_\d+$")
+FLOP = re.compile(r"^sg13g2_s?df\w+_\d+$")
+LATCH = re.compile(r"^sg13g2_dl[hl]r?q?_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+TEST_MODE_GATE = re.compile(r"^sg13g2_(and2|nand2)_\d+$")
+
+
+def is_buffer(master):
+    return bool(gatesim.BUFFER.match(master))
+
+
+# scan flop SCD pins and latch D pins reached from a net through buffers and
+# inverters, each with the parity of the inverters passed
+def chain_loads(netlist, net, inverted=False):
+    found = []
+    pending = [(net, inverted)]
+    visited = set()
+    while pending:
+        net, parity = pending.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            master = netlist.instances[name][0]
+            if is_buffer(master):
+                pending.append((netlist.net(name, "X"), parity))
+            elif INVERTER.match(master):
+                pending.append((netlist.net(name, "Y"), not parity))
+            elif (pin == "SCD" and SCAN_FLOP.match(master)) or (pin == "D" and LATCH.match(master)):
+                found.append((name, parity))
+    return sorted(found)
+
+
+# chain cells fed by a cell's outputs, or by the scan input net for no cell
+def successors(netlist, cell, scan_in_net=None):
+    if cell is None:
+        return chain_loads(netlist, scan_in_net)
+    found = []
+    for pin, inverted in (("Q", False), ("Q_N", True)):
+        net = netlist.net(cell, pin)
+        if net is not None:
+            found += chain_loads(netlist, net, inverted)
+    return sorted(found)
+
+
+def port_of_pad(netlist, name):
+    pins = netlist.instances[name][1]
+    return pins["pad"][0] if pins.get("pad") else None
+
+
+# the chain cell that drives a scan output, back through buffers, inverters and
+# the gate that passes it in test mode; returns the cell and the parity
+def scan_out_source(netlist, port):
+    net = netlist.pad_net(port)
+    test_mode = netlist.pad_net("test_mode")
+    parity = False
+    gated = False
+    for _ in range(64):
+        if net not in netlist.drivers:
+            raise gatesim.CheckError(f"{port} is driven by nothing at net {net}")
+        name, pin = netlist.drivers[net]
+        master, pins = netlist.instances[name]
+        if is_buffer(master):
+            net = pins["A"][0]
+        elif INVERTER.match(master):
+            net = pins["A"][0]
+            parity = not parity
+        elif TEST_MODE_GATE.match(master) and not gated:
+            inputs = [pins["A"][0], pins["B"][0]]
+            controls = [input_net for input_net in inputs if unbuffered(netlist, input_net) == test_mode]
+            if len(controls) != 1:
+                raise gatesim.CheckError(f"{port} passes {name} ({master}), which test_mode does not control")
+            net = inputs[1 - inputs.index(controls[0])]
+            parity ^= master.startswith("sg13g2_nand")
+            gated = True
+        elif (SCAN_FLOP.match(master) or LATCH.match(master)) and pin in ("Q", "Q_N"):
+            return name, parity ^ (pin == "Q_N")
+        else:
+            raise gatesim.CheckError(f"{port} is driven through {name} ({master}), "
+                                     f"which is no buffer, inverter or test_mode gate")
+    raise gatesim.CheckError(f"{port} is more than 64 cells from any chain cell")
+
+
+def unbuffered(netlist, net):
+    while net in netlist.drivers:
+        name, _ = netlist.drivers[net]
+        master, pins = netlist.instances[name]
+        if not is_buffer(master):
+            break
+        net = pins["A"][0]
+    return net
+
+
+# clock port behind a net, through buffers, inverters, clock gates and its pad;
+# returns the port, whether the net sees it inverted, and the last clock gate
+def trace_clock(netlist, net, cache=None):
+    if cache is not None and net in cache:
+        return cache[net]
+    start = net
+    parity = False
+    gate = None
+    for _ in range(256):
+        if net not in netlist.drivers:
+            raise gatesim.CheckError(f"clock net {net} is driven by nothing")
+        name, pin = netlist.drivers[net]
+        master, pins = netlist.instances[name]
+        if master.startswith("sg13g2_IOPadIn"):
+            port = port_of_pad(netlist, name)
+            if port not in CLOCKS:
+                raise gatesim.CheckError(f"clock net {start} comes from port {port}, which is no clock")
+            result = (port, parity, gate)
+            break
+        if is_buffer(master):
+            net = pins["A"][0]
+        elif INVERTER.match(master):
+            net = pins["A"][0]
+            parity = not parity
+        elif CLOCK_GATE.match(master) and pin == "GCLK":
+            gate = gate or name
+            net = pins["CLK"][0]
+        else:
+            raise gatesim.CheckError(f"clock net {start} comes from {name} ({master}), "
+                                     f"which is no clock buffer, inverter, clock gate or clock pad")
+    else:
+        raise gatesim.CheckError(f"clock net {start} passes more than 256 cells")
+    if cache is not None:
+        cache[start] = result
+    return result
+
+
+# clock, edge or open phase, and clock gate of a flop or latch
+def timing(netlist, name, cache=None):
+    master, pins = netlist.instances[name]
+    if FLOP.match(master):
+        pin, active = "CLK", ("rise", "fall")
+    elif LATCH.match(master):
+        pin = "GATE_N" if "GATE_N" in pins else "GATE"
+        active = ("low", "high") if pin == "GATE_N" else ("high", "low")
+    else:
+        raise gatesim.CheckError(f"{name} ({master}) is no flop or latch")
+    if len(pins.get(pin, [])) != 1:
+        raise gatesim.CheckError(f"{name} has no net on {pin}")
+    clock, inverted, gate = trace_clock(netlist, pins[pin][0], cache)
+    entry = {"clock": clock}
+    entry["edge" if pin == "CLK" else "transparent"] = active[inverted]
+    if gate:
+        entry["gate"] = gate
+    return entry
+
+
+# Cycles from the scan input to the scan output with every clock rising at mid-cycle
+# and the output read just before it. Time counts half cycles from the input change,
+# so rising edges fall on odd counts and falling edges on even ones.
+def shift_cycles(cells):
+    time = 0
+    for cell in cells:
+        if cell["kind"] == "flop":
+            parity = 1 if cell["edge"] == "rise" else 0
+            time += 1
+            if time % 2 != parity:
+                time += 1
+        else:
+            open_parity = 0 if cell["transparent"] == "low" else 1
+            if time % 2 != open_parity:
+                time += 1
+    return (time + 1) // 2
+
+
+def describe(netlist):
+    cache = {}
+    scan_flops = set(netlist.of_master(SCAN_FLOP.pattern))
+    seen = set()
+    chains = []
+    for index in range(CHAIN_COUNT):
+        scan_in = f"smp_data[{index}]"
+        scan_out = f"scan_out[{index}]"
+        cells = []
+        last = None
+        following = successors(netlist, None, netlist.pad_net(scan_in))
+        while following:
+            if len(following) > 1:
+                names = ", ".join(name for name, _ in following[:3])
+                raise gatesim.CheckError(f"chain {index} forks after {last or scan_in} into {names}")
+            name, inverted = following[0]
+            if name in seen:
+                raise gatesim.CheckError(f"chain {index} reaches {name} a second time")
+            seen.add(name)
+            master = netlist.instances[name][0]
+            cell = {"name": name, "kind": "flop" if SCAN_FLOP.match(master) else "lockup", "master": master}
+            cell.update(timing(netlist, name, cache))
+            cell["inverted"] = inverted
+            cells.append(cell)
+            last = name
+            following = successors(netlist, name)
+
+        source, output_inverted = scan_out_source(netlist, scan_out)
+        if source != last:
+            raise gatesim.CheckError(f"chain {index} is broken: it ends at {last or scan_in}, "
+                                     f"but {scan_out} is driven from {source}")
+
+        # a lockup latch holds the launching flop's value while that flop's clock is high
+        launch = None
+        for cell in cells:
+            if cell["kind"] == "lockup":
+                if launch and (cell["clock"] != launch["clock"] or cell["transparent"] != "low"
+                               or launch["edge"] != "rise"):
+                    raise gatesim.CheckError(f"chain {index}: lockup latch {cell['name']} is open while "
+                                             f"{cell['clock']} is {cell['transparent']}, behind {launch['name']} "
+                                             f"on the {launch['edge']} of {launch['clock']}")
+                launch = None
+                continue
+            if launch and launch["clock"] != cell["clock"]:
+                raise gatesim.CheckError(f"chain {index} passes from {launch['clock']} at {launch['name']} "
+                                         f"to {cell['clock']} at {cell['name']} without a lockup latch")
+            launch = cell
+
+        flops = sum(cell["kind"] == "flop" for cell in cells)
+        chains.append({
+            "chain": index,
+            "scan_in": scan_in,
+            "scan_out": scan_out,
+            "length": flops,
+            "lockup_latches": len(cells) - flops,
+            "shift_cycles": shift_cycles(cells),
+            "inverted_links": sum(cell["inverted"] for cell in cells) + output_inverted,
+            "scan_out_inverted": output_inverted,
+            "cells": cells,
+        })
+
+    missing = scan_flops - seen
+    if missing:
+        raise gatesim.CheckError(f"{len(missing)} scan flops are on no chain, for example {sorted(missing)[0]}")
+
+    off_chain = []
+    for name in netlist.of_master(FLOP.pattern):
+        if name not in seen:
+            entry = {"name": name, "master": netlist.instances[name][0]}
+            entry.update(timing(netlist, name, cache))
+            off_chain.append(entry)
+
+    return {
+        "design": "geneseo_trk",
+        "generator": "scripts/scan_description.py",
+        "netlist": os.path.basename(netlist.path),
+        "shift": {"test_mode": 1, "scan_en": 1, "clocks": list(CLOCKS)},
+        "chains": chains,
+        "off_chain": off_chain,
+    }
+
+
+# clock runs in shift order, such as "smp_clk 21, lockup, core_clk 967"
+def runs(cells):
+    parts = []
+    previous = None
+    count = 0
+    for cell in cells + [None]:
+        key = None if cell is None else ("lockup" if cell["kind"] == "lockup" else f"{cell['clock']} {cell['edge']}")
+        if key != previous and previous is not None:
+            parts.append("lockup" if previous == "lockup" else f"{previous.replace(' rise', '')} {count}")
+            count = 0
+        previous = key
+        count += 1
+    return ", ".join(parts)
+
+
+def table(description):
+    chains = description["chains"]
+    rows = [("chain", "scan in", "scan out", "flops", "lockups", "shift cycles", "inversions", "clocks in shift order")]
+    for chain in chains:
+        rows.append((str(chain["chain"]), chain["scan_in"], chain["scan_out"], str(chain["length"]),
+                     str(chain["lockup_latches"]), str(chain["shift_cycles"]), str(chain["inverted_links"]),
+                     runs(chain["cells"])))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    lines = ["  ".join(text.ljust(width) for text, width in zip(row, widths)) + "  " + row[-1] for row in rows]
+
+    lengths = [chain["length"] for chain in chains]
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    lines.append(f"{sum(lengths)} flops on {len(chains)} chains, {min(lengths)} to {max(lengths)} a chain "
+                 f"({spread:.2f}% apart), {sum(chain['lockup_latches'] for chain in chains)} lockup latches")
+    off_chain = description["off_chain"]
+    lines.append(f"{len(off_chain)} flops off the chains:")
+    for entry in off_chain:
+        lines.append(f"  {entry['name']}  {entry['master']}  {entry['clock']} {entry['edge']}")
+    return "\n".join(line.rstrip() for line in lines) + "\n"
+
+
+# one cell a line
+def write(description, handle):
+    lines = ["{"]
+    for key, value in description.items():
+        if key in ("chains", "off_chain"):
+            continue
+        lines.append(f" {json.dumps(key)}: {json.dumps(value)},")
+    lines.append(' "chains": [')
+    for number, chain in enumerate(description["chains"]):
+        lines.append("  {")
+        for key, value in chain.items():
+            if key != "cells":
+                lines.append(f"   {json.dumps(key)}: {json.dumps(value)},")
+        lines.append('   "cells": [')
+        lines += [f"    {json.dumps(cell)}," for cell in chain["cells"]]
+        lines[-1] = lines[-1].rstrip(",")
+        lines.append("   ]")
+        lines.append("  }" + ("," if number < len(description["chains"]) - 1 else ""))
+    lines.append(" ],")
+    lines.append(' "off_chain": [')
+    lines += [f"  {json.dumps(entry)}," for entry in description["off_chain"]]
+    lines[-1] = lines[-1].rstrip(",")
+    lines.append(" ]")
+    lines.append("}")
+    handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan chain description of a netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("--output", required=True, help="description in JSON")
+    parser.add_argument("--table", help="text table, by default the output with .txt in place of .json")
+    arguments = parser.parse_args()
+    table_path = arguments.table or os.path.splitext(arguments.output)[0] + ".txt"
+
+    # a failed run leaves no description behind, not even an earlier one
+    for path in (arguments.output, table_path):
+        if os.path.exists(path):
+            os.remove(path)
+
+    try:
+        description = describe(gatesim.Netlist(arguments.netlist))
+    except gatesim.CheckError as error:
+        gatesim.finish(NAME, False, str(error))
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        write(description, handle)
+    text = table(description)
+    with open(table_path, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+
+    chains = description["chains"]
+    lengths = [chain["length"] for chain in chains]
+    gatesim.finish(NAME, True, f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+                               f"{sum(chain['lockup_latches'] for chain in chains)} lockup latches, "
+                               f"{len(description['off_chain'])} flops off the chains, written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()

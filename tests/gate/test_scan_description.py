@@ -1,0 +1,198 @@
+import json
+import re
+
+import pytest
+
+from test_gate import NETLIST, broken_copy, needs_netlist, rewire, run_script, small_netlist  # noqa: F401
+
+
+def describe(folder, text):
+    path = folder / "small.v"
+    path.write_text(text)
+    code, output = run_script("scan_description.py", path, "--output", folder / "scan_description.json")
+    return path, code, output
+
+
+def small_description(folder, text=None):
+    path, code, _ = describe(folder, text or small_netlist())
+    assert code == 0
+    return path, json.loads((folder / "scan_description.json").read_text())
+
+
+def test_small_description(tmp_path):
+    _, description = small_description(tmp_path)
+    chains = description["chains"]
+    assert [chain["length"] for chain in chains] == [3, 3, 3, 3, 3, 3, 4, 3]
+    assert [chain["shift_cycles"] for chain in chains] == [3, 3, 3, 3, 3, 3, 4, 3]
+    assert [cell["name"] for cell in chains[1]["cells"]] == ["flop_1_0", "scan_lockup_1_0", "flop_1_1", "flop_1_2"]
+    assert chains[1]["cells"][0]["clock"] == "smp_clk"
+    assert chains[1]["cells"][1] == {"name": "scan_lockup_1_0", "kind": "lockup", "master": "sg13g2_dllrq_1",
+                                     "clock": "smp_clk", "transparent": "low", "inverted": False}
+    assert chains[3]["cells"][2]["clock"] == "core_clk"
+    assert (tmp_path / "scan_description.txt").read_text().startswith("chain  scan in")
+
+
+def test_inverted_link_is_described(tmp_path):
+    # an inverter between flop_0_1 and flop_0_2 is carried into the chain's parity
+    text = rewire(small_netlist(), "flop_0_2", "SCD", "flop_0_1_n")
+    text = text.replace("endmodule", " sg13g2_inv_1 extra (.A(flop_0_1_q), .Y(flop_0_1_n));\nendmodule")
+    _, description = small_description(tmp_path, text)
+    chain = description["chains"][0]
+    assert [cell["inverted"] for cell in chain["cells"]] == [False, False, True]
+    assert chain["inverted_links"] == 1
+
+
+# bad netlists that the description refuses
+
+def test_broken_chain_fails(tmp_path):
+    _, code, output = describe(tmp_path, rewire(small_netlist(), "flop_5_1", "SCD", "low"))
+    assert code == 1
+    assert "scan_description: FAIL, chain 5 is broken: it ends at flop_5_0, but scan_out[5] is driven from flop_5_2" \
+        in output
+
+
+def test_fork_fails(tmp_path):
+    small_description(tmp_path)
+    _, code, output = describe(tmp_path, rewire(small_netlist(), "flop_0_2", "SCD", "flop_0_0_q"))
+    assert code == 1
+    assert not (tmp_path / "scan_description.json").exists()
+    assert "scan_description: FAIL, chain 0 forks after flop_0_0 into flop_0_1, flop_0_2" in output
+
+
+def test_unknown_clock_fails(tmp_path):
+    _, code, output = describe(tmp_path, rewire(small_netlist(), "flop_7_1", "CLK", "rst_n_p2c"))
+    assert code == 1
+    assert "scan_description: FAIL, clock net rst_n_p2c comes from port rst_n, which is no clock" in output
+
+
+def test_missing_lockup_fails(tmp_path):
+    _, code, output = describe(tmp_path, rewire(small_netlist(), "flop_0_1", "CLK", "smp_clk_p2c"))
+    assert code == 1
+    assert "scan_description: FAIL, chain 0 passes from core_clk at flop_0_0 to smp_clk at flop_0_1 " \
+           "without a lockup latch" in output
+
+
+def test_missing_netlist_fails(tmp_path):
+    code, output = run_script("scan_description.py", tmp_path / "absent.v", "--output", tmp_path / "out.json")
+    assert code == 1
+    assert "scan_description: FAIL, netlist" in output and "is missing" in output
+    assert not (tmp_path / "out.json").exists()
+
+
+# gate_scan takes chains only from a description that the netlist agrees with
+
+def test_swapped_cells_fail(tmp_path):
+    path, description = small_description(tmp_path)
+    cells = description["chains"][2]["cells"]
+    cells[0], cells[1] = cells[1], cells[0]
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 2 position 0: the description has flop_2_1 behind smp_data[2], " \
+           "the netlist feeds flop_2_0" in output
+    assert "gate_scan: FAIL, the netlist differs from the scan description" in output
+    assert not (tmp_path / "work" / "gate_scan.vvp").exists()
+
+
+def test_wrong_inversion_fails(tmp_path):
+    path, description = small_description(tmp_path)
+    description["chains"][4]["scan_out_inverted"] = True
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 4: scan_out[4] is driven from flop_4_2, the description ends at flop_4_2 inverted" \
+        in output
+
+
+def test_missing_description_fails(tmp_path):
+    path = tmp_path / "small.v"
+    path.write_text(small_netlist())
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work")
+    assert code == 1
+    assert "gate_scan: FAIL, scan description" in output and "is missing" in output
+
+
+def test_inverted_chain_shifts(tmp_path):
+    text = rewire(small_netlist(), "flop_0_2", "SCD", "flop_0_1_n")
+    text = text.replace("endmodule", " sg13g2_inv_1 extra (.A(flop_0_1_q), .Y(flop_0_1_n));\nendmodule")
+    path, _ = small_description(tmp_path, text)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 0
+    assert "gate_scan: chain 0 matches the description, 3 flops and 0 lockup latches, 3 shift cycles, inverted" \
+        in output
+
+
+def test_falling_flop_shifts(tmp_path):
+    # a falling-edge flop between two rising ones takes the bit in the same shift cycle
+    text = rewire(small_netlist(), "flop_0_1", "CLK", "core_clk_n")
+    text = text.replace("endmodule", " sg13g2_inv_1 clock_inverter (.A(core_clk_p2c), .Y(core_clk_n));\nendmodule")
+    path, description = small_description(tmp_path, text)
+    assert [cell["edge"] for cell in description["chains"][0]["cells"]] == ["rise", "fall", "rise"]
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 0
+    assert re.search(r"gate_scan: chain 0 shifts \d+ bits through 3 flops, out after exactly 2 cycles", output)
+
+
+# scan enable reaches every SCE pin through buffers only
+
+def test_scan_enable_small(tmp_path):
+    # flop_2_1 takes the sample clock's flop_1_0 at D, through a gate
+    text = rewire(small_netlist(), "flop_2_1", "D", "crossing")
+    text = text.replace("endmodule", " sg13g2_nand2_1 cross (.A(flop_1_0_q), .B(flop_2_0_q), .Y(crossing));\n"
+                                     " sg13g2_buf_2 enable_buffer (.A(scan_en_p2c), .X(scan_en_buffered));\nendmodule")
+    text = rewire(text, "flop_6_3", "SCE", "scan_en_buffered")
+    path, _ = small_description(tmp_path, text)
+    code, output = run_script("check_scan_enable.py", path)
+    assert code == 0
+    assert "check_scan_enable: 25 SCE pins (25 scan flops, 0 clock gates) driven from scan_en through 0 to 1 " \
+           "buffers and nothing else" in output
+    assert "check_scan_enable:   smp_clk to core_clk: 1" in output
+    assert "check_scan_enable:   flop_2_1  core_clk  from smp_clk" in output
+    assert "check_scan_enable: PASS" in output
+
+
+def test_inverted_scan_enable_fails(tmp_path):
+    text = rewire(small_netlist(), "flop_5_1", "SCE", "scan_en_n")
+    text = text.replace("endmodule", " sg13g2_inv_1 wrong (.A(scan_en_p2c), .Y(scan_en_n));\nendmodule")
+    path, _ = small_description(tmp_path, text)
+    code, output = run_script("check_scan_enable.py", path)
+    assert code == 1
+    assert "check_scan_enable: flop_5_1 SCE is not driven from scan_en through buffers only: " \
+           "it passes wrong (sg13g2_inv_1)" in output
+    assert "check_scan_enable: FAIL, 1 of 25 SCE pins are not driven from scan_en through buffers only" in output
+
+
+# the chip's netlist
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_chip_description_swap_fails(tmp_path):
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    content = json.loads(description.read_text())
+    cells = content["chains"][3]["cells"]
+    first, second = cells[500]["name"], cells[501]["name"]
+    cells[500], cells[501] = cells[501], cells[500]
+    swapped = tmp_path / "swapped.json"
+    swapped.write_text(json.dumps(content))
+    code, output = run_script("gate_scan.py", NETLIST, "--description", swapped, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"gate_scan: chain 3 position 500: the description has {second} behind {cells[499]['name']}, " \
+           f"the netlist feeds {first}" in output
+    assert "gate_scan: FAIL, the netlist differs from the scan description" in output
+
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_chip_scan_enable_from_test_mode_fails(tmp_path):
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    cells = json.loads(description.read_text())["chains"][6]["cells"]
+    victim = [cell["name"] for cell in cells if cell["kind"] == "flop"][300]
+    path = broken_copy(tmp_path, lambda text: [(victim, "SCE", "test_mode_p2c")])
+    code, output = run_script("check_scan_enable.py", path, "--description", description,
+                              "--list", tmp_path / "crossing.txt")
+    assert code == 1
+    assert f"check_scan_enable: {victim} SCE is not driven from scan_en through buffers only: " \
+           f"it passes u_pad_test_mode (sg13g2_IOPadIn)" in output
+    assert re.search(r"check_scan_enable: FAIL, 1 of \d+ SCE pins are not driven from scan_en", output)
