@@ -43,10 +43,14 @@ switch $sdc_mode {
         set_case_analysis 0 [get_ports {tms tdi}]
     }
     flow {
-        set_input_delay 0.0 -clock core_clk [get_ports {test_mode scan_en}]
-        # The flow works on all modes at once, so both test controls stay free: their nets are
-        # buffered and scan paths get hold repair. They are static in every mode, hence untimed.
-        set_false_path -from [get_ports {test_mode scan_en}]
+        # The flow works on all modes at once, so both test controls stay free and their nets
+        # are buffered. Test mode is static in every mode, hence untimed.
+        set_input_delay 0.0 -clock core_clk [get_ports test_mode]
+        set_false_path -from [get_ports test_mode]
+        # Scan enable switches between shift and capture and must outlast the clock tree at every
+        # scan flop, so its hold is repaired here as in shift. Its setup is timed in shift only,
+        # at the 25 MHz shift clock.
+        set_input_delay -min 0.0 -clock core_clk [get_ports scan_en]
     }
 }
 
@@ -60,6 +64,9 @@ if {$sdc_mode eq "flow"} {
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# TDO floats outside its shift states, and the kit's tri-state pads are characterized up to
+# 10 pF with their own bond-pad wiring
+set_load 8.0 [get_ports tdo]
 set_max_fanout 8 [current_design]
 
 # Pad ports are timed against their clock at its own pin, where the board sees both. With a
@@ -86,6 +93,10 @@ if {$sdc_mode eq "shift"} {
     # the tester strobes scan outputs only while shifting, never at the functional clock rates
     set_false_path -to [get_ports {scan_out[*]}]
 }
+if {$sdc_mode eq "flow"} {
+    # the sample pins are the chain heads in shift, where the tester drives them against core_clk
+    set_input_delay -min 0.0 -clock core_clk -add_delay [get_ports {smp_data[*]}]
+}
 
 # tap
 set outside {-clock tck}
@@ -107,6 +118,23 @@ set_input_delay 0.0 -clock smp_clk [get_ports epoch]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n epoch}]
 # their synchronizers take care of hold, since the pins have no edge relation to any clock
 set_false_path -hold -from [get_ports {rst_n epoch}]
+
+# Capture at the shift rate pulses one clock per pattern, so no functional path is launched
+# and captured across clocks in one pulse. While shifting, every scan flop selects its scan
+# input, since scan_en reaches each SCE pin through buffers only (check_scan_enable.py proves
+# it on the final netlist), yet the kit's flops still check hold at D. Hold across clocks is
+# therefore excepted at those D pins in shift; the chains themselves stay timed.
+if {$sdc_mode eq "shift"} {
+    set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
+    foreach launch {core_clk smp_clk tck} {
+        foreach capture {core_clk smp_clk tck} {
+            if {$launch ne $capture} {
+                # hold across clocks at scan-flop D pins, shift only, by the capture protocol above
+                set_false_path -hold -from [get_clocks $launch] -through $scan_data -to [get_clocks $capture]
+            }
+        }
+    }
+}
 
 # crossings
 if {$sdc_mode ne "shift"} {

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 cells
+# planned cells: the estimate of 31,000, corrected to the about 60,000 that two
+# lanes, the smallest setting, measure after synthesis
 cells = 62000
 
 [limits]
@@ -91,9 +92,11 @@ output_ns = [0.0, 22.0]
 name = "scan_out*"
 load_ff = 10000
 
+# TDO must float outside its shift states, and the kit's tri-state pads are
+# characterized up to 10 pF with their own bond-pad wiring, so its board load is 8 pF
 [[timing.port]]
 name = "tdo"
-load_ff = 10000
+load_ff = 8000
 
 [[timing.port]]
 name = "*"
@@ -103,3 +106,11 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_channel_msps"
 min = 1309.44
+
+# outline at RTL freeze: a square core at 53% utilization of the final design
+# (cells after the clock tree and repair, and the nine macros, over the whole
+# core) inside the pad ring, bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+min = 7000000
+max = 7250000
