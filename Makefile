@@ -9,8 +9,10 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/core_size.tcl flow/pads.tcl flow/floorplan.tcl flow/tracks.tcl \
-	flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS := flow/config.mk flow/scan_chains.tcl flow/check_place.tcl flow/picture.py \
+	flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/regions.tcl $(wildcard flow/scan_swap.tcl)
+GPLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_chains.tcl flow/macro_buffers.tcl \
+	$(wildcard flow/scan_stitch.tcl) $(wildcard constraints/*.sdc)
+PLACE_INPUTS := flow/config.mk flow/check_place.tcl flow/picture.py \
 	flow/buffer_chains.tcl flow/place_chains.tcl \
 	$(wildcard flow/scan_stitch.tcl) $(wildcard constraints/*.sdc)
 
@@ -28,7 +30,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route finish clean run-synth run-floorplan run-place run-cts run-route run-finish
+.PHONY: synth floorplan gplace place cts route eco finish clean run-synth run-floorplan run-gplace run-place run-cts \
+	run-route run-eco run-finish
 
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS))
@@ -36,8 +39,11 @@ synth:
 floorplan: synth
 	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS))
 
-place: floorplan
-	$(call stage,place,floorplan,$(PLACE_INPUTS))
+gplace: floorplan
+	$(call stage,gplace,floorplan,$(GPLACE_INPUTS))
+
+place: gplace
+	$(call stage,place,gplace,$(PLACE_INPUTS))
 
 run-synth:
 	echo 'source $(CURDIR)/constraints/flow.sdc' > $(BUILD)/flow.sdc
@@ -47,8 +53,12 @@ run-synth:
 run-floorplan:
 	$(ORFS) do-floorplan
 
+# global placement, with the scan chains stitched and the macro output buffers in
+run-gplace:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 run-place:
-	$(ORFS) do-place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-3_6_place_repair_timing
 	rm -f $(RESULTS)/3_7_place_chains.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_chains.tcl RUN_LOG_NAME_STEM=3_7_place_chains
@@ -62,8 +72,10 @@ run-place:
 
 # The back end runs eight threads, pinned so that its runs repeat.
 BACKEND := NUM_CORES=8
-CTS_INPUTS := flow/config.mk flow/post_cts.tcl flow/buffer_chains.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl \
+	$(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl
+ECO_INPUTS := flow/config.mk flow/eco.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS := flow/config.mk flow/keepout_fill.tcl scripts/fill_front_end.py
 SEAL_RING := $(BUILD)/sealring.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -74,8 +86,11 @@ cts: place
 route: cts
 	$(call stage,route,cts,$(ROUTE_INPUTS))
 
-finish: route
-	$(call stage,finish,route,$(FINISH_INPUTS))
+eco: route
+	$(call stage,eco,route,$(ECO_INPUTS))
+
+finish: eco
+	$(call stage,finish,eco,$(FINISH_INPUTS))
 
 run-cts:
 	$(ORFS) $(BACKEND) do-cts
@@ -87,6 +102,14 @@ DETAIL_ROUTE := DETAILED_ROUTE_END_ITERATION=20
 
 run-route:
 	$(ORFS) $(BACKEND) $(DETAIL_ROUTE) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+
+# The repair stage starts from the routed database as the router left it, and its result
+# takes the place of 5_route.odb for the finishing steps.
+run-eco:
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) $(BACKEND) $(DETAIL_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 # The seal ring follows the die outline of the routed database. The flow fills the
 # metals, and the fill that reaches into the keep-out is taken out again; Activ,
@@ -118,17 +141,17 @@ test-model:
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-test-flow: place
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb
+test-flow: gplace
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_3_place_gp.odb
 	python3 -m pytest -q -p no:cacheprovider tests/ir
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # The whole sign-off on the final database, then the project's own checks. Every
 # step runs even when another fails, side by side under make -j, and the last line
 # lists the failures.
 FINAL_NETLIST := $(RESULTS)/6_final.v
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-gate-scan signoff-gate-xcheck \
-	signoff-gate-mbist signoff-gate-tests
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-scan-description signoff-scan-enable \
+	signoff-gate-scan signoff-gate-xcheck signoff-gate-mbist signoff-gate-tests
 
 .PHONY: signoff signoff-start $(SIGNOFF_STEPS)
 
@@ -148,9 +171,18 @@ signoff-floorplan: signoff-start
 signoff-ir: signoff-start
 	python3 scripts/ir_mbist.py $(RESULTS)/6_final.odb --work build/signoff/ir_mbist || touch build/signoff/ir_mbist.failed
 
-signoff-gate-scan: signoff-start
-	python3 scripts/gate_scan.py $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan \
-		|| touch build/signoff/gate_scan.failed
+signoff-scan-description: signoff-start
+	python3 scripts/scan_description.py $(FINAL_NETLIST) --output $(RESULTS)/scan_description.json \
+		--table build/signoff/scan_description.txt || touch build/signoff/scan_description.failed
+
+# the proof behind the shift-mode hold exception at scan-flop D pins
+signoff-scan-enable: signoff-scan-description
+	python3 scripts/check_scan_enable.py $(FINAL_NETLIST) --description $(RESULTS)/scan_description.json \
+		--list build/signoff/cross_domain_d_pins.txt || touch build/signoff/scan_enable.failed
+
+signoff-gate-scan: signoff-scan-description
+	python3 scripts/gate_scan.py $(FINAL_NETLIST) --description $(RESULTS)/scan_description.json \
+		--chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan || touch build/signoff/gate_scan.failed
 
 signoff-gate-xcheck: signoff-start
 	python3 scripts/gate_xcheck.py $(FINAL_NETLIST) --work build/signoff/gate_xcheck || touch build/signoff/gate_xcheck.failed

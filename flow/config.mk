@@ -66,6 +66,7 @@ export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+export SQUARER_REGION ?= 0
 export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/pad_straps.tcl
@@ -73,15 +74,25 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
 # placement
+# At a density of 0.45 without timing the logic spread evenly over the core, and the worst
+# path of run P11 crossed the die through twelve wire buffers inside one unit.
 export DONT_BUFFER_PORTS = 1
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl
+
+# Repair works on estimated wires, which run P11's routing loaded by up to half as much
+# again at the SRAM pins (97.9 fF on 64 fF outputs, 0.777 ns on 0.595 ns inputs).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree
+# With buffers every 200 um in place of 100 the register tree is four levels shallower and
+# its spread fell from 0.50 to 0.43 ns on run P11's placement.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 # Left to itself the tree builder takes the strongest buffer for root, trunk and leaves:
 # 2,734 sg13g2_buf_16 in run P9, 0.12 mm2, each leaf driving at most eight flops.
 export CTS_BUF_LIST = sg13g2_buf_8

@@ -17,9 +17,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan, repair and placement buffers added 35% to the synthesized cells in run P2. Cells and
-# macros then fill 53% of the square core, the keep-out counted as core.
-set growth 1.35
+# The core holds the finished design at 53%: cells after scan, the clock tree, hold and repair
+# buffers, and the nine macros, over the whole core with the keep-out. In run P11 the routed
+# cells covered 1.52 times the synthesized logic (1.308 mm2 for 0.862 mm2).
+set growth 1.52
 set utilization 0.53
 set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
 

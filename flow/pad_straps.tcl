@@ -80,18 +80,46 @@ proc clear {layer net x0 y0 x1 y1 clearance} {
 
 # vias of the ring's corner size in a row across the strap where it meets a shape on the
 # other top metal
+# Where a core stripe of the same net ends on the ring under the strap, its own via array
+# already joins the two metals. A second array over it merged cuts into odd sizes and broke
+# the TopVia2 width and spacing rules in run P11, so such places get no via.
 proc add_vias {swire via x0 y0 x1 y1 along_x} {
-    set size [expr {[$via getBBox] eq "NULL" ? 10000 : [[$via getBBox] getDX]}]
+    set box [$via getBBox]
+    set size [expr {$box eq "NULL" ? 10000 : [$box getDX]}]
     set length [expr {$along_x ? $x1 - $x0 : $y1 - $y0}]
     set count [expr {max(1, $length / $size)}]
     set pitch [expr {$length / $count}]
+    set half [expr {$size / 2}]
+    set gap [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     for {set index 0} {$index < $count} {incr index} {
         set offset [expr {($along_x ? $x0 : $y0) + $index * $pitch + $pitch / 2}]
-        if {$along_x} {
-            odb::dbSBox_create $swire $via $offset [expr {($y0 + $y1) / 2}] STRIPE
-        } else {
-            odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $offset STRIPE
+        set x [expr {$along_x ? $offset : ($x0 + $x1) / 2}]
+        set y [expr {$along_x ? ($y0 + $y1) / 2 : $offset}]
+        set taken 0
+        foreach other [[$swire getNet] getSWires] {
+            foreach shape [$other getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set cut [$shape getBlockVia]
+                if {$cut eq "NULL"} {
+                    set cut [$shape getTechVia]
+                }
+                if {[[$cut getTopLayer] getName] ne [[$via getTopLayer] getName]} {
+                    continue
+                }
+                if {[$shape xMin] < $x + $half + $gap && [$shape xMax] > $x - $half - $gap &&
+                    [$shape yMin] < $y + $half + $gap && [$shape yMax] > $y - $half - $gap} {
+                    set taken 1
+                }
+            }
         }
+        if {$taken} {
+            puts "pad strap: via at ([expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}],\
+                [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]) left out over a stripe via"
+            continue
+        }
+        odb::dbSBox_create $swire $via $x $y STRIPE
     }
 }
 

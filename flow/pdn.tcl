@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 60.48 
 # to 1.53% and 1.65%, but global routing then overflowed (run P10): the via stacks from the
 # Metal4 straps grew with the stripes and closed Metal5 around the accumulator channel.
 # Without the straps the drop is 1.66% and 1.74% on the same design.
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
+# Wide TopMetal2 needs 5 um to its neighbour (TM2.bR), which a 3 um gap broke in run P11.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

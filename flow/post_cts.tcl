@@ -2,6 +2,13 @@
 # clocks, and the pad ports' hold against their clock pins.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# macros onto the register tree, branches balanced, scan enable delayed at its pad
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+hang_macros
+balance_clock core_clk
+delay_scan_enable 0.3
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -676,9 +676,20 @@ CHECKS = [
 ]
 
 
-def run_checks(facts):
+# judged on the routed database only; at placement the figure is reported, not judged
+ROUTED_ONLY = {"utilization"}
+
+
+def run_checks(facts, placed=False):
     failed = []
     for name, check in CHECKS:
+        if placed and name in ROUTED_ONLY:
+            try:
+                summary, _ = check(facts)
+            except (KeyError, TypeError, ValueError, ZeroDivisionError) as error:
+                summary = f"could not be computed: {error!r}"
+            print(f"not judged {name}: {summary}; judged on the routed database")
+            continue
         try:
             summary, violations = check(facts)
         except (KeyError, TypeError, ValueError, ZeroDivisionError) as error:
@@ -700,6 +711,8 @@ def main():
                         help="placed or routed .odb, or facts .json written by --facts")
     parser.add_argument("--flow", default=os.path.join(REPO, "flow"), help="flow folder with config.mk")
     parser.add_argument("--facts", help="write the facts read from the database to this .json")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed database: report utilization without judging it")
     parser.add_argument("--dump", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -731,7 +744,7 @@ def main():
     print(f"check_floorplan: {args.design}")
     if facts.get("database", args.design) != args.design:
         print(f"check_floorplan: facts of {facts['database']}")
-    failed = run_checks(facts)
+    failed = run_checks(facts, placed=args.placed)
     if failed:
         print(f"check_floorplan: FAIL, first in {failed[0]}; failing: {', '.join(failed)}")
         return 1

@@ -1,0 +1,250 @@
+# Branch balancing after the tree is built. The builder balances each clock net on its own:
+# on run P11's placement the registers behind a lane clock gate came out 0.8 to 1.0 ns later
+# than the free registers, and the macros 1.2 ns earlier. The macros are hung on leaves of
+# the register tree, and every early branch gets buffers at its root.
+
+set ::clock_buffer sg13g2_buf_8
+set ::balance_tolerance 0.05
+
+proc pin_clocks {pin} {
+    return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# nets from a clock pin up to the pad, and the clock gate on the way if there is one
+proc trace_up {iterm} {
+    set nets {}
+    set gate ""
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        lappend nets $net
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && $gate eq ""} {
+            set gate [$inst getName]
+        }
+        set next ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set next $candidate
+            }
+        }
+        if {$next eq "" || [[$inst getMaster] isPad]} {
+            break
+        }
+        set iterm $next
+    }
+    return [list $gate $nets]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# sinks of one clock grouped by the clock gate above them, "free" for none
+proc clock_groups {clock} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+        if {$clock ni [pin_clocks $pin]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign [trace_up [sta::sta_to_db_pin $pin]] gate nets
+        set group [expr {$gate eq "" ? "free" : $gate}]
+        dict lappend groups $group [list $arrival $nets]
+    }
+    return $groups
+}
+
+# the highest nets whose loads all belong to one group
+proc group_roots {groups group} {
+    set others [dict create]
+    dict for {name sinks} $groups {
+        if {$name ne $group} {
+            foreach sink $sinks {
+                foreach net [lindex $sink 1] {
+                    dict set others $net 1
+                }
+            }
+        }
+    }
+    set roots [dict create]
+    foreach sink [dict get $groups $group] {
+        foreach net [lreverse [lindex $sink 1]] {
+            if {![dict exists $others $net]} {
+                dict set roots $net 1
+                break
+            }
+        }
+    }
+    return [dict keys $roots]
+}
+
+proc report_groups {clock groups} {
+    dict for {name sinks} $groups {
+        set arrivals [lmap sink $sinks {lindex $sink 0}]
+        puts [format "clock tree: %-8s %-45s %5d sinks, arrival %.3f to %.3f, median %.3f ns" $clock $name \
+            [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [median $arrivals]]
+    }
+}
+
+proc delay_net {net count} {
+    set driver [driver_of $net]
+    set location [[$driver getInst] getLocation]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [$net getName] -buffer_cell $::clock_buffer -buffer_name clock_delay_ -net_name clock_delay_ \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+    }
+}
+
+proc balance_clock {clock} {
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set groups [clock_groups $clock]
+        report_groups $clock $groups
+        if {[dict size $groups] < 2} {
+            return
+        }
+        set medians [dict create]
+        dict for {name sinks} $groups {
+            dict set medians $name [median [lmap sink $sinks {lindex $sink 0}]]
+        }
+        set target [tcl::mathfunc::max {*}[dict values $medians]]
+        set changed 0
+        dict for {name value} $medians {
+            set late [expr {$target - $value}]
+            if {$late <= $::balance_tolerance} {
+                continue
+            }
+            # about 0.1 ns a buffer at the slow corner, measured again each round
+            set count [expr {max(1, int(round($late / 0.1)))}]
+            foreach root [group_roots $groups $name] {
+                delay_net $root $count
+            }
+            puts [format "clock tree: %s %s %.3f ns early, %d buffers at each of %d roots" $clock $name $late $count [llength [group_roots $groups $name]]]
+            set changed 1
+        }
+        if {!$changed} {
+            return
+        }
+    }
+    estimate_parasitics -placement
+    report_groups $clock [clock_groups $clock]
+}
+
+# macro clock pins go onto the nearest leaf of the free core_clk tree that has room
+proc hang_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_leaf_*core_clk* $name] || [string match *gclk* $name]} {
+            continue
+        }
+        set driver [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        # leaves of registers only, since the gates and latches hang on an earlier tree
+        set registers 1
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+                set registers 0
+            }
+        }
+        if {$registers} {
+            lappend leaves [list $inst $net]
+        }
+    }
+    foreach entry $::macro_clock_pins {
+        lassign $entry inst_name pin_name net_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set box [$iterm getBBox]
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf buffer net
+            if {[llength [$net getITerms]] > 8} {
+                continue
+            }
+            set location [$buffer getLocation]
+            set distance [expr {abs([lindex $location 0] - [$box xCenter]) + abs([lindex $location 1] - [$box yCenter])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 931 "no register leaf with room for $inst_name/$pin_name"
+        }
+        $iterm connect $best
+        puts [format "clock tree: %s/%s on %s, %.0f um away" $inst_name $pin_name [$best getName] \
+            [expr {double($best_distance) / $dbu}]]
+    }
+}
+
+# Scan enable must reach every scan flop after its clock, in shift. Delay cells go in at its
+# pad, ahead of the fanout tree, until the worst hold at a scan enable pin has the margin.
+# Leaving it to repair_timing would put thousands of hold buffers at the pins.
+proc worst_hold {pins} {
+    estimate_parasitics -placement
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        utl::error FLW 933 "no hold slack at the scan enable pins"
+    }
+    return $worst
+}
+
+proc delay_scan_enable {margin} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+    set pins [get_pins -of_objects [get_cells *] -filter "direction == input"]
+    set pins [lsearch -all -inline -glob -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}] */SCE]
+    set pins [lmap entry $pins {lindex $entry 1}]
+    set count 0
+    set worst [worst_hold $pins]
+    puts [format "scan enable: worst hold %.3f ns over %d pins" $worst [llength $pins]]
+    set step ""
+    while {$worst < $margin && $count < 40} {
+        set added [expr {$step eq "" ? 1 : max(1, int(ceil(($margin - $worst) / $step)))}]
+        for {set index 0} {$index < $added} {incr index} {
+            insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_enable_delay_ \
+                -net_name scan_enable_delay_
+        }
+        incr count $added
+        set before $worst
+        set worst [worst_hold $pins]
+        set step [expr {max(0.05, ($worst - $before) / $added)}]
+        puts [format "scan enable: %d delay cells, worst hold %.3f ns" $count $worst]
+    }
+    if {$worst < $margin} {
+        utl::warn FLW 932 "scan enable still misses hold after $count delay cells"
+    }
+}

@@ -1,0 +1,103 @@
+# Post-route repair on the routed database: setup, hold and the electrical limits on
+# extracted parasitics, then the changed nets routed again. It takes the last violations;
+# the tree and the placement are fixed in their own stages. The flow constraints time every
+# mode at once: functional clocks with scan enable held to its shift hold.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_routed.odb 5_route.sdc
+set block [ord::get_db_block]
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+puts "eco: before"
+extract 5_4_eco_before
+
+# cells and nets as routed, to find what repair changes
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
+        [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# every net of a new, moved, resized or removed cell loses its wires
+set dirty [dict create]
+dict for {name was} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        foreach net [lindex $was 3] {
+            dict set dirty $net 1
+        }
+        continue
+    }
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
+        [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]]
+    if {$now ne $was} {
+        foreach net [lindex $now 3] {
+            dict set dirty $net 1
+        }
+        foreach net [lindex $was 3] {
+            dict set dirty $net 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set dirty [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells more, $rerouted nets to route again"
+
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "eco: after"
+extract 5_4_eco
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -1,0 +1,25 @@
+# A buffer at every SRAM data output. The outputs may drive 64 fF, and in run P11 the wire
+# to the output register, placed where its logic pulled it, loaded 37 of them with up to
+# 97.9 fF once routed. The buffer stands at the pin and takes the long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+            -buffer_name macro_out_ -net_name macro_out_]
+        # repair may resize it, but not take it out
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        incr count
+    }
+}
+puts "macro outputs: $count buffers at the pins"

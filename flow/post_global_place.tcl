@@ -1,0 +1,2 @@
+source $::env(HOOKS)/scan_chains.tcl
+source $::env(HOOKS)/macro_buffers.tcl
