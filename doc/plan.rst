@@ -286,7 +286,10 @@ A memory access is presented on the macro pins during cycle ``c`` and sampled at
 the edge that ends it. Read data leaves the macro 5.15 to 5.45 ns later at the
 slow corner and is captured by the wrapper's output register at the end of
 cycle ``c + 1``, so it is available from the wrapper during cycle ``c + 2``.
-Nothing else lies between the macro output and that register. ``A_DLY`` and
+Nothing else lies between the macro output and that register but one
+``sg13g2_buf_2`` at the pin, which the flow places there because the outputs may
+drive only 64 fF and the wire to a register placed by its logic loaded 37 of
+them with up to 97.9 fF in run P11. ``A_DLY`` and
 ``B_DLY`` are tied high, and the bit masks are all ones. A wrapper forces every
 functional enable low while ``mem_block`` is high.
 
@@ -396,7 +399,9 @@ pipelining for timing of runs P3 to P7 took it to 59,618 cells in 856,426 um2
 with 7,917 flip-flops (run P7), most of the growth in the lanes, whose
 accumulators, rate multiples and run sums gained registers. That is 1.9 times
 the specification's estimate of 31,000 cells, and two lanes is the smallest
-setting, so the design stays at this size. At run P3 each lane was about
+setting, so the design stays at this size. The planned size is therefore 62,000
+cells, the estimate corrected to what two lanes measure after synthesis, and the
+sign-off's cell limit is set from it. At run P3 each lane was about
 15,000 cells, of which a third of the area was its flip-flops (the prefilter
 state, the generator window and the pipeline of eight samples by three arms),
 the squarer about 7,000 and the loop engine about 8,500. The lane change of
@@ -519,11 +524,17 @@ are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.5 ns with
 Floorplan
 ---------
 
-The core is square at 53% utilization, counted as cell and macro area over the
-whole core with the keep-out included. Scan, repair and placement buffers added
-35% to the synthesized cells in run P2, so the core side is derived as
-``sqrt((1.35 * cells + macros) / 0.53)`` and rounded up to a whole number of
-30.24 um steps (a step that fits the site, row and track grids). In run P3,
+The core is square at 53% utilization of the finished design: the cells after
+scan, the clock tree, hold and repair buffers, and the nine macros, over the
+whole core with the keep-out included. In run P11 the routed cells covered 1.52
+times the synthesized logic (1.308 mm2 for 0.862 mm2, ABC's buffers left out),
+so the core side is derived as ``sqrt((1.52 * cells + macros) / 0.53)`` and
+rounded up to a whole number of 30.24 um steps (a step that fits the site, row
+and track grids). For the frozen RTL that is ``sqrt((1.52 * 0.8617 + 0.7157) /
+0.53)`` = 1,954.9 um, rounded up to 1,965.60 um (65 steps), with a die of 2,692
+um (7.247 mm2). Until run P11 the factor was 1.35, taken from the placed design
+of run P2, and the routed design of run P11 reached 55.76% of its 1,905.12 um
+core. Earlier figures follow. In run P3,
 780,666 um2 of synthesized cells and 715,722 um2 of macros gave a core of
 1,844.64 um, and placement reached 52.2%. The pad ring, bond pads and seal ring
 add 362.88 um a side, so the die is 2,571 um. With the RTL at its freeze (run P7), 856,426 um2 of
@@ -585,6 +596,47 @@ only moved the markers to TopMetal1. Lane state 1 therefore moved to the
 north edge, where only the few pad nets of the north side pass it, and the
 lane-state channel opens to the north over lane state 0.
 
+Clock trees
+-----------
+
+Each clock enters at its pad on the south (``core_clk``), west (``smp_clk``)
+or north (``tck``) side, and the tree builder takes it from there to the
+registers with ``sg13g2_buf_8`` alone, a buffer every 200 um and at most eight
+sinks a leaf, since the kit's fanout limit of 8 binds the tree too. With buffers
+every 100 um (run P11) the register tree of ``core_clk`` was four levels deeper
+and spread 0.07 ns more on the same placement.
+
+The builder balances each clock net on its own, which leaves three things to the
+flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
+
+* The SRAM clock pins are taken off the net while the tree is built. Left on it,
+  they got a small tree of their own that clocked them 1.2 ns ahead of the
+  registers around them on run P11's placement, which costs the write paths into
+  the macros that much. After the tree each pin is hung on the nearest register
+  leaf that drives fewer than eight loads.
+* The registers behind the two lane clock gates (1,802 each) came out 0.8 to
+  1.0 ns later than the free registers. Every branch of a clock is grouped by
+  the gate above it, and each early group gets ``sg13g2_buf_8`` buffers at its
+  roots, the highest nets that feed no other group, until every group's median
+  arrival is within 0.05 ns of the latest.
+* ``scan_en`` reaches 7,905 scan enable pins and must arrive after the clock in
+  shift. Delay cells (``sg13g2_dlygate4sd3_1``) go in at its pad, ahead of the
+  fanout tree, until the worst hold at those pins has 0.3 ns to spare. Repair
+  at the pins would have needed thousands of hold buffers.
+
+The skew target follows from the budgets. A core stage leaves about 6.2 ns for
+logic with no allowance for skew, so skew between a late launch and an early
+capture comes straight off the slack, and run P11's worst path lost 1.15 ns
+that way. Hold at the fast corner has a flop's clock-to-output of about 0.15 ns
+and the hold uncertainty of 0.05 ns before repair. The targets are therefore
+0.5 ns between any two ``core_clk`` registers at the slow corner (6.7% of the
+period), group medians within 0.05 ns, and 0.35 ns within ``smp_clk`` and
+``tck``. The sign-off's own check on registers at the pad ports (2% of the
+period or 300 ps of the mean) is tighter and holds only for those registers.
+``scripts/clock_report.py`` reports insertion delay and skew per clock at the
+slow and fast corners from each routed database, and the run records carry its
+table.
+
 Power
 -----
 
@@ -616,17 +668,244 @@ resistances. The figures are in the run records.
 Test
 ----
 
-Every flip-flop is on eight scan chains except the TAP controller's state,
-instruction register and output stage. Chains run from ``smp_data`` to
-``scan_out`` in placement order, west to east, and are balanced within 2%. A
-lockup latch (``sg13g2_dllrq_1``, reset tied high) sits wherever a chain passes
-between clock domains, and each synchronizer's first stage is followed in the
-chain by its own second stage. Run P3 gave chains of 834 to 836 flops with ten
-lockup latches, which is 33.4 us a pattern at 25 MHz. In test mode the TAP is
-held in Test-Logic-Reset, internal resets come straight from ``rst_n`` and the
-clock gates are opened by ``scan_en``. Flops are swapped to scan flops after
-the floorplan and stitched by location after global placement, by the project's
-own scripts.
+Every flip-flop except the TAP controller's state, instruction registers and
+output stage is a scan flop (``sg13g2_sdfrbp``) on one of eight chains. Chain *i* runs from the ``smp_data[i]`` pad to the
+``scan_out[i]`` pad, whose gate holds the output low while ``test_mode`` is
+low. Chains run west to east in placement order and are balanced within 2%.
+A chain that holds sample-clock flops starts with them, and TCK flops end a
+chain, so no chain joins ``smp_clk`` and ``tck`` directly. Each synchronizer's
+first stage is followed in the chain by its own second stage. Flops are
+swapped to scan flops after the floorplan and stitched by location after
+global placement, by the project's own scripts.
+
+A lockup latch (``sg13g2_dllrq_1``, reset tied high) sits wherever a chain
+passes from one clock domain to the next. It takes the clock of the flop ahead
+of it and is open while that clock is low, so its output changes half a period
+after the launching edge. The first flop of the next domain then has half a
+shift period of hold margin against the skew between the two clock trees.
+
+.. list-table:: Chains of run P11
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clocks in shift order
+   * - 0
+     - 988
+     - 1
+     - smp_clk 97, core_clk 891
+   * - 1
+     - 988
+     - 1
+     - smp_clk 29, core_clk 959
+   * - 2
+     - 988
+     - 1
+     - smp_clk 40, core_clk 948
+   * - 3
+     - 988
+     - 0
+     - core_clk 988
+   * - 4
+     - 988
+     - 1
+     - core_clk 970, tck 18
+   * - 5
+     - 988
+     - 0
+     - core_clk 988
+   * - 6
+     - 988
+     - 1
+     - core_clk 983, tck 5
+   * - 7
+     - 987
+     - 1
+     - core_clk 812, tck 175
+
+Run P11 has 7,903 scan flops, of which 7,539 are clocked by ``core_clk``,
+166 by ``smp_clk`` and 198 by ``tck``. 3,604 of the core flops sit behind the
+two lane clock gates. Every flop captures on the rising edge, and no link of a
+chain inverts. A load and unload takes 988 shift cycles, 39.5 us at 25 MHz.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The chains serve stuck-at patterns and launch-on-capture transition patterns.
+The fault models are those of *Test Introduction, Defects and Fault Modeling*
+(stuck-at faults, after section 1.3.2.1 of *VLSI Test Principles and
+Architectures*, and delay faults, after its section 1.3.2.4) and of *ATPG Test
+Flow* (section "At-speed fault model: transition"). *ATPG Test Flow* applies a
+transition test in a launch cycle and a capture cycle, and the delay faults of
+the first document are tested by a pair of vectors of which the second is
+applied at speed. Neither names the launch scheme. Launch-on-capture is chosen
+here because ``scan_en`` then changes only between pulses at the shift rate
+and needs no at-speed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Stuck-at capture
+     - Transition capture
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``core_clk``
+     - 40 ns, in phase
+     - one pulse, or low
+     - two pulses 7.518 ns apart
+   * - ``smp_clk``
+     - 40 ns, in phase
+     - one pulse, or low
+     - low
+   * - ``tck``
+     - 40 ns, in phase
+     - one pulse, or low
+     - low
+   * - ``rst_n``
+     - 1
+     - 1
+     - 1
+   * - ``tms``, ``tdi``
+     - 0
+     - 0
+     - 0
+
+During shift the tester pulses ``core_clk``, ``smp_clk`` and ``tck``
+together, in phase, at 40 ns (25 MHz). Every scan flop takes SCD, and both lane
+clock gates are open because their SCE pins take ``scan_en`` as well. The
+scan inputs and ``scan_en`` change while the clocks are low, and the scan
+outputs are strobed before the rising edge.
+
+A stuck-at capture lowers ``scan_en`` and then pulses exactly one of the three
+clocks once, at least one shift period after the last shift edge. The other
+two clocks stay low, so their flops keep the loaded values and are unloaded
+unchanged. No capture pulse therefore launches in one domain and captures in
+another. Every pattern names the clock it pulses.
+
+A transition capture lowers ``scan_en`` and then pulses ``core_clk`` twice,
+7.518 ns apart (133 MHz). The first pulse launches transitions from the loaded
+state through the functional paths and the second captures them, while
+``smp_clk`` and ``tck`` stay low. Transition faults are therefore tested at
+speed in the ``core_clk`` domain only. The sample and TCK domains and the
+paths between domains are covered by stuck-at patterns alone.
+
+Timing of shift
+~~~~~~~~~~~~~~~
+
+The kit's scan flops check setup and hold at D whatever SCE holds, and the
+shift mode leaves ``scan_en`` free so that a capture at the shift rate is timed
+too. The shift mode therefore times every path into a D pin with the three
+clocks in phase, also where the path comes from another clock. Setup between
+clocks is a real check, because the last shift edge launches in every domain
+and a stuck-at capture pulse takes the result one period later. Hold from one
+clock to another at a D pin is not. On a shift edge every scan flop takes SCD,
+and a capture pulse clocks one domain alone, so no single edge launches a D
+input in one domain and captures it in another.
+
+The shift mode therefore excepts hold between different clocks at the D pins
+of scan flops, and only there. Hold within one clock, hold at the SCD pins and
+lockup latches, and every check of the other three modes stay in force.
+
+The exception rests on the scan enable network, which
+``scripts/check_scan_enable.py`` proves on the final netlist. Every SCE pin of
+a scan flop and of a clock gate must be driven from the ``scan_en`` pad through
+buffers alone, with no inverter and no other logic, so that ``scan_en`` high
+selects SCD in every scan flop. The script fails on any SCE pin reached in
+another way. It also lists the scan flops whose D fan-in, traced through the
+combinational logic, reaches a register of another clock, which are the pins
+the exception covers.
+
+.. list-table:: Scan flops whose D pin sees another clock, run P11
+   :header-rows: 1
+
+   * - From
+     - To
+     - Flops
+   * - ``tck``
+     - ``core_clk``
+     - 445
+   * - ``smp_clk``
+     - ``core_clk``
+     - 71
+   * - ``core_clk``
+     - ``tck``
+     - 48
+   * - ``core_clk``
+     - ``smp_clk``
+     - 1
+
+These are 565 flops in all. Most are the configuration registers that take
+the ring's held words, the core's copy of the held sample word, the ring's
+response register and the first stages of the synchronizers. In run P11 all
+7,905 SCE pins (7,903 scan flops and two clock gates) are reached through 4 to
+10 buffers.
+
+TAP and resets in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is high the TAP controller enters Test-Logic-Reset at the
+next rising edge of TCK and stays there. The instruction register then holds
+IDCODE, and no Capture-DR, Shift-DR or Update-DR reaches the register ring or
+the MBIST controller. The TDO enable falls at the next falling edge of TCK, so
+``tdo`` is high impedance through shift and capture. The shift and capture
+constraints hold ``tms`` and ``tdi`` low, as the tester does.
+
+Each ``reset_sync`` passes ``rst_n`` straight to its domain while
+``test_mode`` is high, in place of its synchronized release, so the tester
+drives every asynchronous reset of the core directly. ``rst_n`` must stay high
+through shift and capture. Taken low in test mode, it clears every flop with a
+reset at once, the chains included.
+
+Flops off the chains
+~~~~~~~~~~~~~~~~~~~~
+
+The final netlist of run P11 has 14 flops on no chain, all in the TAP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - Clock
+   * - controller state ``state[3:0]``
+     - 4
+     - ``tck``, rising
+   * - instruction register ``ir[3:0]``
+     - 4
+     - ``tck``, rising
+   * - instruction shift register ``ir_shift[3:0]``
+     - 4
+     - ``tck``, rising
+   * - TDO output stage ``tdo``, ``tdo_en``
+     - 2
+     - ``tck``, falling
+
+The state and the two instruction registers stay off the chains so that scan
+never moves the TAP. With ``test_mode`` high they hold Test-Logic-Reset and
+IDCODE, which no pattern has to load, and the TAP outputs that reach the ring
+and the MBIST controller stay constant through shift and capture. The output
+stage fires on the falling edge of TCK, so on a chain it would leave half a
+shift period for the scan enable path, and it drives only the TDO pad, which
+is disabled in test mode. Scan cannot observe faults in these flops and in the
+TAP's next-state logic. The IDCODE read in the gate-level simulation of the
+final netlist exercises them instead.
+
+The chain description handed over with the netlist is written from the final
+netlist by ``scripts/scan_description.py``. It gives each chain's ports,
+length and shift cycles and its cells in shift order, each with its clock
+traced through the tree and the clock gates to a clock pad, its edge (or the
+phase in which a lockup latch is open) and any inversion on the link into it,
+and it lists the flops off the chains. The scan shift simulation takes its
+chains from this description and fails if the netlist differs from it.
 
 Memory self-test runs March C- with solid backgrounds on all nine macros at
 once through their BIST ports, in 2,569 core cycles from the halt to the end.
