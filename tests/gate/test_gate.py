@@ -184,9 +184,62 @@ def test_stuck_bank_bit_fails(tmp_path):
     assert "gate_mbist: FAIL, 8 of 9 macros passed MBIST" in output
 
 
+# copies of the self-test manual with one edit each
+
+MANUAL = os.path.join(HERE, "..", "..", "doc", "mbist.rst")
+
+
+def edited_manual(folder, *edits):
+    with open(MANUAL) as handle:
+        text = handle.read()
+    for old, new in edits:
+        assert text.count(old) >= 1, f"no '{old}' in the manual"
+        text = text.replace(old, new)
+    path = folder / "mbist.rst"
+    path.write_text(text)
+    return path
+
+
+def test_manual_disagreement_fails(tmp_path):
+    # the sequence shifts a code that the instruction table does not give for MBIST
+    manual = edited_manual(tmp_path, ("IR scan MBIST              10  0011", "IR scan MBIST              10  0111"))
+    code, output = run_script("gate_mbist.py", tmp_path / "absent.v", "--work", tmp_path / "work",
+                              "--manual", manual)
+    assert code == 1
+    assert "gate_mbist: FAIL, manual: step 7 shifts 0111 for MBIST, whose code is 0011" in output
+
+
+def test_manual_early_capture_fails(tmp_path):
+    # 60 TCK cycles taken from the wait before step 12, which then captures before done is certain
+    manual = edited_manual(tmp_path, ("9    Run-Test/Idle              380", "9    Run-Test/Idle              300"),
+                           ("11   Run-Test/Idle              20", "11   Run-Test/Idle              40"),
+                           ("sequence, TCK cycles                         569",
+                            "sequence, TCK cycles                         509"))
+    code, output = run_script("gate_mbist.py", tmp_path / "absent.v", "--work", tmp_path / "work",
+                              "--manual", manual)
+    assert code == 1
+    assert "gate_mbist: FAIL, manual: step 12 expects done at capture edge 364, before edge 392" in output
+
+
 @pytest.mark.gate
 @pytest.mark.usefixtures("needs_netlist")
 def test_wrong_idcode_fails(tmp_path):
-    code, output = run_script("gate_mbist.py", NETLIST, "--work", tmp_path / "work", "--idcode", "0x10E50003")
+    # part number 0x0E51 in the fields and in both reads
+    manual = edited_manual(tmp_path, ("27:12 part number  ``0x0E50``", "27:12 part number  ``0x0E51``"),
+                           ("0x10E50001  IDCODE", "0x10E51001  IDCODE"))
+    code, output = run_script("gate_mbist.py", NETLIST, "--work", tmp_path / "work", "--manual", manual)
     assert code == 1
-    assert "idcode loaded reads 0x10e50001, not 0x10e50003" in output
+    assert "gate_mbist: step 4 captured 0x10E50001 from IDCODE, the manual gives 0x10E51001" in output
+
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_wrong_instruction_code_fails(tmp_path):
+    # MBIST given the unlisted code 0100 in the instruction table and the sequence, which selects BYPASS
+    manual = edited_manual(tmp_path, ("MBIST       0011", "MBIST       0100"),
+                           ("IR scan MBIST              10  0011", "IR scan MBIST              10  0100"))
+    code, output = run_script("gate_mbist.py", NETLIST, "--work", tmp_path / "work", "--manual", manual)
+    assert code == 1
+    assert "gate_mbist: step 8 captured 0x0002 from MBIST, the manual gives 0x0000" in output
+    assert "gate_mbist: step 12 captured 0x0000 from MBIST, the manual gives 0x2002" in output
+    assert "gate_mbist: FAIL, 0 of 9 macros passed MBIST" in output
