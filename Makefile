@@ -69,6 +69,7 @@ run-place:
 			RUN_LOG_NAME_STEM=3_check_$$mode; \
 		test -f $(BUILD)/checks/$$mode.ok || exit 1; \
 	done
+	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/3_place.odb $(BUILD)/3_place_units.png
 
 # The back end runs eight threads, pinned so that its runs repeat.
 BACKEND := NUM_CORES=8
@@ -103,6 +104,7 @@ DETAIL_ROUTE := DETAILED_ROUTE_END_ITERATION=20
 run-route:
 	$(ORFS) $(BACKEND) $(DETAIL_ROUTE) do-route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+	python3 scripts/clock_report.py $(RESULTS)/5_3_routed.odb --out $(BUILD)/clock_report/route
 
 # The repair stage starts from the routed database as the router left it, and its result
 # takes the place of 5_route.odb for the finishing steps.
@@ -123,6 +125,8 @@ run-finish:
 	klayout -b -r scripts/fill_front_end.py -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD)/6_final_fill.gds \
 		-rd def=$(RESULTS)/6_final.def -rd threads=4
 	mv $(BUILD)/6_final_fill.gds $(RESULTS)/6_final.gds
+	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out $(BUILD)/clock_report/finish
+	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.odb $(BUILD)/6_final_units.png
 
 clean:
 	rm -rf $(BUILD)
@@ -136,7 +140,7 @@ SIGNOFF_CONFIG := signoff/geneseo_trk.toml
 test: test-model test-function test-flow
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate
+	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -153,9 +157,14 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-scan-description signoff-scan-enable \
 	signoff-gate-scan signoff-gate-xcheck signoff-gate-mbist signoff-gate-tests
 
-.PHONY: signoff signoff-start $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-start signoff-excerpt $(SIGNOFF_STEPS)
 
-signoff: $(SIGNOFF_STEPS)
+# the committed excerpt of a run: every check, every failing item, the worst paths per mode
+signoff-excerpt: $(SIGNOFF_STEPS)
+	python3 scripts/signoff_excerpt.py build/signoff/full --out build/signoff/excerpt.txt \
+		|| touch build/signoff/excerpt.failed
+
+signoff: signoff-excerpt
 	@failed=$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; else echo "signoff: every step passed"; fi
 
