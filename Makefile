@@ -140,7 +140,7 @@ SIGNOFF_CONFIG := signoff/geneseo_trk.toml
 test: test-model test-function test-flow
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports
+	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -202,6 +202,11 @@ signoff-gate-mbist: signoff-start
 signoff-gate-tests: signoff-start
 	GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
 		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate || touch build/signoff/gate_tests.failed
+
+# views for chip integration, each read back once by the tool that would use it
+.PHONY: handoff
+handoff: finish
+	python3 scripts/handoff.py $(BUILD)/handoff --results $(RESULTS) --threads 4
 
 # picture of the routed layout for the run records
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -98,7 +98,10 @@ export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# The sign-off takes the slow corner at 1.12 times the nominal capacitance, which cost run
+# P11's worst path 0.4 ns against the flow's own view, so repair aims above zero.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl

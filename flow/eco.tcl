@@ -6,11 +6,32 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
 set block [ord::get_db_block]
 
+# Extraction with the kit's rules, and the slow and fast corners at 1.12 and 0.88 times the
+# nominal capacitance, as the sign-off takes them. With the platform's rules at nominal, run
+# P11's worst setup path read -0.118 ns against the sign-off's -0.518.
+set ::kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::corner_scales {slow 1.12 fast 0.88}
+
 proc extract {name} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+    extract_parasitics -ext_model_file $::kit_rules
+    set nominal $::env(RESULTS_DIR)/$name.spef
+    write_spef $nominal
+    dict for {corner scale} $::corner_scales {
+        set source [open $nominal r]
+        set target [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+                fcopy $source $target
+                break
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+    }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
@@ -65,6 +86,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The router reads back its own wires at SRAM pins as non-orthogonal and stops
+# (DRT-1010 on run P11's database), so the nets at macro pins are routed again as well.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set dirty [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
 set rerouted 0
 foreach name [dict keys $dirty] {
     set net [$block findNet $name]
@@ -76,7 +108,13 @@ foreach name [dict keys $dirty] {
         incr rerouted
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells more, $rerouted nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+        incr added
+    }
+}
+puts "eco: $added cells added, $rerouted nets to route again"
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]

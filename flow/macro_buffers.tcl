@@ -1,6 +1,8 @@
 # A buffer at every SRAM data output. The outputs may drive 64 fF, and in run P11 the wire
 # to the output register, placed where its logic pulled it, loaded 37 of them with up to
 # 97.9 fF once routed. The buffer stands at the pin and takes the long wire.
+# the chains were just stitched, so the estimate is taken again before the netlist changes
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
