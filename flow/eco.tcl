@@ -86,15 +86,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The router reads back its own wires at SRAM pins as non-orthogonal and stops
-# (DRT-1010 on run P11's database), so the nets at macro pins are routed again as well.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set dirty [[$iterm getNet] getName] 1
-            }
+# The router reads back some of its own wires as non-orthogonal and stops (DRT-1010 on
+# run P11's database, at SRAM and pad pins). Every such wire holds an extended point, so the
+# nets with one are routed again as well (2,342 of them in run P11).
+proc extended_wire {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            return 0
         }
+        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            return 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [extended_wire [$net getWire]]} {
+        dict set dirty [$net getName] 1
     }
 }
 set rerouted 0

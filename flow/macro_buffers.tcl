@@ -6,6 +6,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
+set buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -19,9 +20,15 @@ foreach inst [$block getInsts] {
         set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
             -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
             -buffer_name macro_out_ -net_name macro_out_]
-        # repair may resize it, but not take it out
-        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        lappend buffers [$block findInst [get_full_name $buffer]]
         incr count
     }
 }
 puts "macro outputs: $count buffers at the pins"
+
+# supplies first, since global_connect passes over dont_touch cells; repair may resize the
+# buffers but not take them out
+global_connect
+foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+}

@@ -8,6 +8,7 @@ source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 hang_macros
 balance_clock core_clk
 delay_scan_enable 0.3
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
