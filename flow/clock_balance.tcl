@@ -152,55 +152,106 @@ proc balance_clock {clock} {
     report_groups $clock [clock_groups $clock]
 }
 
-# macro clock pins go onto the nearest leaf of the free core_clk tree that has room
+# Each macro clock pin gets a leaf buffer of its own at the pin, fed from the net above the
+# nearest register leaf, so that it sees the stages of the registers around it. Hung on a
+# leaf with room, the pins of run P12 ended up to 305 um from their leaf, since the leaves
+# near a macro are full.
 proc hang_macros {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::clock_buffer]
     set leaves {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match clkbuf_leaf_*core_clk* $name] || [string match *gclk* $name]} {
             continue
         }
-        set driver [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set net [$driver getNet]
-        if {$net eq "NULL"} {
+        set input [$inst findITerm A]
+        set output [$inst findITerm X]
+        if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
-        # leaves of registers only, since the gates and latches hang on an earlier tree
+        # leaves of the register tree only, since the gates and latches hang on an earlier one
         set registers 1
-        foreach load [$net getITerms] {
+        foreach load [[$output getNet] getITerms] {
             if {[$load isInputSignal] && ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
                 set registers 0
             }
         }
         if {$registers} {
-            lappend leaves [list $inst $net]
+            lappend leaves [list $inst [$input getNet]]
         }
     }
+    set index 0
     foreach entry $::macro_clock_pins {
         lassign $entry inst_name pin_name net_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         set box [$iterm getBBox]
-        set best ""
+        set ranked {}
         foreach leaf $leaves {
-            lassign $leaf buffer net
-            if {[llength [$net getITerms]] > 8} {
-                continue
-            }
+            lassign $leaf buffer parent
             set location [$buffer getLocation]
-            set distance [expr {abs([lindex $location 0] - [$box xCenter]) + abs([lindex $location 1] - [$box yCenter])}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            lappend ranked [list [expr {abs([lindex $location 0] - [$box xCenter]) + \
+                abs([lindex $location 1] - [$box yCenter])}] $parent]
+        }
+        set parent ""
+        foreach candidate [lsort -integer -index 0 $ranked] {
+            lassign $candidate distance net
+            if {[llength [$net getITerms]] <= 8} {
+                set parent $net
+                break
             }
         }
-        if {$best eq ""} {
-            utl::error FLW 931 "no register leaf with room for $inst_name/$pin_name"
+        if {$parent eq ""} {
+            utl::error FLW 931 "no clock net with room for $inst_name/$pin_name"
         }
-        $iterm connect $best
-        puts [format "clock tree: %s/%s on %s, %.0f um away" $inst_name $pin_name [$best getName] \
-            [expr {double($best_distance) / $dbu}]]
+        set name clock_macro_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [$box xCenter] [$box yCenter]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block $name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf
+        $iterm connect $leaf
+        puts [format "clock tree: %s/%s on %s from %s, %.0f um from its leaf" $inst_name $pin_name $name \
+            [$parent getName] [expr {double($distance) / $dbu}]]
+        incr index
+    }
+    global_connect
+}
+
+# The sign-off holds clock slew at the sinks to 150 ps at the typical corner. The builder
+# left leaves and branch nets with sinks up to 600 um apart, and single registers on long
+# branch nets (49 sinks over the limit on run P12's tree). Each sink over the target gets a
+# buffer of its own beside it, which costs it about 0.1 ns of latency. Well-driven sinks see
+# 1.45 times their typical slew at the slow corner (run P12's tree), so 0.19 ns there stands
+# for about 0.13 ns at the typical corner. Cutting every clock wire at 150 um instead
+# (repair_clock_nets) doubled the tree's latency and spread it over 2 ns, and splitting the
+# sinks of a net in halves left single far sinks over the limit.
+proc repair_clock_slew {target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $target} {
+                lappend slow $pin
+            }
+        }
+        puts "clock slew: [llength $slow] sinks over $target ns"
+        if {[llength $slow] == 0} {
+            return
+        }
+        foreach pin $slow {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+                -buffer_cell $::clock_buffer -location [list [expr {double([$box xCenter]) / $dbu}] \
+                [expr {double([$box yCenter]) / $dbu}]] -buffer_name clock_sink_ -net_name clock_sink_
+        }
+        global_connect
+        detailed_placement
     }
 }
 

@@ -3,7 +3,10 @@
 # the tree and the placement are fixed in their own stages. The flow constraints time every
 # mode at once: functional clocks with scan enable held to its shift hold.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_route.sdc
+set constraints [open $::env(RESULTS_DIR)/5_4_eco_input.sdc w]
+puts $constraints "set ::clock_tree_built 1\nsource $::env(FLOW_SDC)"
+close $constraints
+load_design 5_3_routed.odb 5_4_eco_input.sdc
 set block [ord::get_db_block]
 
 # Extraction with the kit's rules, and the slow and fast corners at 1.12 and 0.88 times the
@@ -41,98 +44,50 @@ proc extract {name} {
 puts "eco: before"
 extract 5_4_eco_before
 
-# cells and nets as routed, to find what repair changes
 set placed [dict create]
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
-        [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]]
+    dict set placed [$inst getName] 1
 }
 
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# every net of a new, moved, resized or removed cell loses its wires
-set dirty [dict create]
-dict for {name was} $placed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        foreach net [lindex $was 3] {
-            dict set dirty $net 1
-        }
-        continue
-    }
-    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
-        [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]]
-    if {$now ne $was} {
-        foreach net [lindex $now 3] {
-            dict set dirty $net 1
-        }
-        foreach net [lindex $was 3] {
-            dict set dirty $net 1
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $placed [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set dirty [[$iterm getNet] getName] 1
-            }
-        }
-    }
-}
-# The router reads back some of its own wires as non-orthogonal and stops (DRT-1010 on
-# run P11's database, at SRAM and pad pins). Every such wire holds an extended point, so the
-# nets with one are routed again as well (2,342 of them in run P11).
-proc extended_wire {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {1} {
-        set op [$decoder next]
-        if {$op == $::odb::dbWireDecoder_END_DECODE} {
-            return 0
-        }
-        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
-            return 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [extended_wire [$net getWire]]} {
-        dict set dirty [$net getName] 1
-    }
-}
-set rerouted 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+# Every signal net is routed again, globally and in detail, as in the routing stage. Routing
+# only the nets that repair touched, along incremental guides, left the router at 630,000
+# markers after two rounds on run P11's database, where moved cells met the old wires of
+# their neighbours and its own extended points read back as non-orthogonal (DRT-1010).
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
         incr added
     }
 }
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
 puts "eco: $added cells added, $rerouted nets to route again"
 
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
+source $::env(HOOKS)/global_route.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+source $::env(HOOKS)/post_global_route.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
