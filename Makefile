@@ -9,7 +9,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/core_size.tcl flow/pads.tcl flow/floorplan.tcl flow/tracks.tcl \
-	flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/regions.tcl $(wildcard flow/scan_swap.tcl)
+	flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
 GPLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_chains.tcl flow/macro_buffers.tcl \
 	$(wildcard flow/scan_stitch.tcl) $(wildcard constraints/*.sdc)
 PLACE_INPUTS := flow/config.mk flow/check_place.tcl flow/picture.py \

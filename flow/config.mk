@@ -66,7 +66,6 @@ export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
-export SQUARER_REGION ?= 0
 export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/pad_straps.tcl

@@ -146,7 +146,3 @@ foreach placement $placements {
     }
     puts [format "macro %-36s %8.2f %8.2f %8.2f %8.2f %s" $name $x0 $y0 $x1 $y1 [[$block findInst $name] getOrient]]
 }
-
-if {$::env(SQUARER_REGION)} {
-    source [file join $::env(HOOKS) regions.tcl]
-}
