@@ -301,15 +301,110 @@ it floats.
 Hand-off
 --------
 
-The flow leaves the views of a run beside its routed database: the GDS with
-fill and seal ring (``6_final.gds``), the netlist (``6_final.v``), the
-parasitics (``6_final.spef``), the DEF and the chain description
-(``scan_description.json``). The timing
-views of the four modes are ``constraints/func.sdc``, ``shift.sdc``,
-``capture.sdc`` and ``mbist.sdc``. The ``6_final.sdc`` beside the database is
-the flow's own view, with the test controls untimed, and is not a sign-off
-constraint. No LEF or Liberty view of the chip is built yet, and no make target
-gathers the views.
+``make handoff`` builds the views of the routed chip into
+``build/flow/handoff`` after the finish stage, from the flow's final database
+and GDS, and reads each view back once with the tool that would use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - File
+     - Written and read back
+   * - layout
+     - ``geneseo_trk.gds``
+     - the finished GDS with fill and seal ring. KLayout must find one top
+       cell, ``geneseo_trk``, holding the seal ring and the fill cells.
+   * - netlist
+     - ``geneseo_trk.v``
+     - written by OpenROAD and read by OpenSTA with each corner's SPEF and each
+       mode's SDC
+   * - netlist with supplies
+     - ``geneseo_trk.pg.v``
+     - the same netlist with supply pins. OpenROAD reads it with the kit's LEF
+       views alone, and every instance must connect to VDD and VSS.
+   * - abstract
+     - ``geneseo_trk.lef``
+     - OpenROAD must read one macro whose pins are the netlist's ports
+   * - timing models
+     - ``geneseo_trk_func_slow.lib``, ``geneseo_trk_func_fast.lib``,
+       ``geneseo_trk_shift_slow.lib``, ``geneseo_trk_shift_fast.lib``
+     - written from the routed database with that corner's Liberty and SPEF
+       and that mode's constraints, with propagated clocks. OpenSTA must read
+       one cell with timing arcs and the abstract's pins.
+   * - parasitics
+     - ``geneseo_trk_slow.spef``, ``geneseo_trk_fast.spef``
+     - extracted by OpenROAD. OpenSTA reads them with the netlist and each
+       mode's SDC, and every net with a load must be annotated.
+   * - constraints
+     - ``geneseo_trk_func.sdc``, ``geneseo_trk_shift.sdc``,
+       ``geneseo_trk_capture.sdc``, ``geneseo_trk_mbist.sdc``
+     - each mode's constraints read on the netlist with propagated clocks, as
+       the sign-off reads them, and written flat by OpenSTA
+   * - chain description
+     - ``scan_description.json``, ``scan_description.txt``
+     - written from the hand-off netlist by ``scripts/scan_description.py``,
+       which fails on a broken chain
+   * - MBIST description
+     - ``mbist.rst``
+     - a copy of *geneseo-trk memory self-test*
+
+A view fails when it is missing or empty, when its writer or its reader logs a
+warning or an error, or when its read-back does not parse. The netlist read by
+OpenSTA must hold as many instances as the one with supplies. Views left from an
+earlier run are removed before they are written, and ``scripts/handoff.py
+--check-only`` reads back a folder of views without building them. The
+read-back reports the worst setup and hold slack of every mode at both corners
+but does not judge them, since timing is judged by the sign-off. No tool reads
+the two descriptions back. The chain description's writer fails on a broken
+chain, and the MBIST description is checked only for being present and not
+empty.
+
+On run P11's routed database all 17 views were written and read back, and the
+figures below come from that run. Run P11 came before the flow's ECO stage,
+whereas ``make handoff`` takes the database after it.
+
+Both SPEF files hold the same parasitics. The platform's extraction rules hold
+a single process corner, so the fast SPEF is a copy of the slow one, extracted
+at nominal capacitance. The sign-off extracts afresh and takes 1.12 times the
+nominal capacitance at the slow corner and 0.88 times at the fast corner. The
+views were also timed with the present constraints, which add the ``shift``
+hold exception at scan-flop D pins and 8 pF on ``tdo`` to those of run P11's
+sign-off. Timing on the views therefore differs from the sign-off's:
+
+=============================== ============== ===========
+Worst slack, run P11            Hand-off views Sign-off
+=============================== ============== ===========
+setup, ``func``, slow corner    -0.118 ns      -0.518 ns
+hold, ``func``, fast corner     -0.193 ns      -0.162 ns
+hold, ``shift``, slow corner    -3.227 ns      -3.362 ns
+=============================== ============== ===========
+
+The timing models exist for ``func`` and ``shift`` only, at the slow and fast
+corners. ``capture`` launches and captures between the chip's own flops while
+the tester holds every pin, and ``mbist`` runs behind the TAP, whose pins keep
+the constraints of ``func``, so the ``func`` model stands for both. The fast
+models take the fast cells with the nominal parasitics above. No model is
+given for the typical corner.
+
+The abstract is a block of 2,631 x 2,631 um (run P11) with 30 pins: the 26
+signal ports and VDD, VSS, IOVDD and IOVSS. Every pin is a 70 um bond pad on
+TopMetal2, and each supply pin has six such ports. Every layer from Metal1 to
+TopMetal2 is obstructed over the die inside the seal ring, bond pads
+included, so the abstract allows no routing over the chip and it is reached
+by bond wires only.
+
+The netlists leave out the cells without devices (core fill, pad fillers,
+corner cells and bond pads), which the GDS does contain. Antenna diodes stay in
+both, because the SPEF names their pins. The supply check covers VDD and VSS
+only, so the pad cells' IOVDD and IOVSS connections are not checked. In run
+P11 the netlist held 79,005 instances and 30 ports. The flat SDC of each mode
+names the pins of this netlist, and the ``shift`` file lists each scan-flop D
+pin of its hold exception, so a netlist with other instance names needs the
+constraints in ``constraints/`` instead. The ``6_final.sdc`` beside the
+database is the flow's own view, with the test controls untimed, and is not a
+sign-off constraint.
 
 Open items
 ----------

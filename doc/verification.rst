@@ -233,43 +233,349 @@ synthesized and final netlists, from three random starts and from all ones.
 Gate-level checks of the final netlist
 --------------------------------------
 
-Three scripts simulate the final netlist (``6_final.v``) in Icarus Verilog with
-the kit's cell, SRAM and pad models. Each copies the kit's models into its work
-folder with a 0.1 ns delay on every flip-flop and latch output, because the
-models' zero-delay outputs lose bits behind a clock tree. ``make signoff`` runs
-all three.
+Five scripts check the final netlist (``6_final.v``). Two read its structure
+only: ``scripts/scan_description.py`` writes the scan description, and
+``scripts/check_scan_enable.py`` proves the scan enable network. Three simulate
+it in Icarus Verilog with the kit's cell, pad and functional SRAM models, which
+have no timing checks: ``scripts/gate_scan.py``, ``scripts/gate_xcheck.py``
+and ``scripts/gate_mbist.py``. Each simulation copies the kit's cell models
+into its work folder with a 0.1 ns delay on every flip-flop and latch output
+but the latch inside a clock gate. With zero-delay outputs, a flop whose clock
+passes a few more buffers than its neighbour's takes the neighbour's new value
+in the same step. No routed delay is simulated, so the hold misses of the
+``shift`` mode cannot show in these runs.
 
-================================ =============================================
-Script                           Check
-================================ =============================================
-``scripts/gate_scan.py``         traces each of the eight chains from its
-                                 ``smp_data`` pad to its ``scan_out`` pad
-                                 through buffers and lockup latches, compares
-                                 it with the stitching record, and shifts a
-                                 random pattern with ``test_mode`` and
-                                 ``scan_en`` high and the three clocks in phase
-                                 at 40 ns. Every bit must arrive after exactly
-                                 the chain length.
-``scripts/gate_xcheck.py``       runs 1,000 core cycles and 150 TCK cycles
-                                 after reset with every input driven and the
-                                 rest of the chip four-state. ``scan_out`` must
-                                 be low, and ``tdo`` known in Shift-IR and
-                                 Shift-DR and high-impedance elsewhere. The
-                                 clock-gate pins and the macros' enables and
-                                 clocks are probed too.
-``scripts/gate_mbist.py``        reads IDCODE after reset and after loading it,
-                                 starts MBIST through the TAP, polls the status
-                                 word until done and requires no fail bit, the
-                                 time from halted to done within 10% of 2,569
-                                 core cycles, and at least 10 accesses to every
-                                 word of each macro.
-================================ =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-``tests/gate`` holds their failing cases: a small eight-chain netlist with a
-broken scan enable and a short record, which CI runs, and four cases on a copy
-of the chip's netlist (a scan enable tied low in chain 5, the ``tdo`` pad
-enable and an accumulator's memory enable left open, a bank read bit held low,
-a wrong IDCODE), which ``make signoff`` runs with ``GATE_NETLIST`` set.
-``scripts/ir_mbist.py`` is the static IR check of the MBIST case, described
-in *geneseo-trk plan*, section Power, and ``tests/ir`` holds its failing case
-(a limit of 0.1%).
+   * - Script
+     - Check
+   * - ``scan_description.py``
+     - Traces each chain from its ``smp_data`` pad through buffers and
+       inverters to the next scan input (SCD of a scan flop, D of a lockup
+       latch), and each cell's clock through buffers, inverters and clock
+       gates to the ``core_clk``, ``smp_clk`` or ``tck`` pad. It fails on a
+       fork, on a cell reached twice, on a chain whose last cell does not drive
+       its ``scan_out`` pad (through buffers, inverters and the ``test_mode``
+       gate), on a clock from any other port, on a change of clock without a
+       lockup latch that is open while the launching clock is low, and on a
+       scan flop that is on no chain. It writes every cell in shift order with
+       its clock, edge or open phase and inversion, the shift cycles of each
+       chain and the flops off the chains, as JSON and as a table. A failed
+       run leaves no description behind, not even an earlier one.
+   * - ``check_scan_enable.py``
+     - Every SCE pin, of scan flops and clock gates alike, must be driven from
+       the ``scan_en`` pad through buffers (``sg13g2_buf``,
+       ``sg13g2_dlygate``) and nothing else, and no other cell may have an SCE
+       pin. It then traces the D input of every scan flop back through the
+       combinational logic to registers, latches, clock gates and macro outputs
+       and lists the scan flops that see another clock there.
+   * - ``gate_scan.py``
+     - Checks the netlist against the scan description and the stitching
+       record, and then shifts a random pattern through all eight chains.
+   * - ``gate_xcheck.py``
+     - Runs 1,000 core cycles and 150 TCK cycles after reset, with every input
+       driven, ``test_mode`` and ``scan_en`` low and the rest of the chip
+       four-state, and takes the TAP through reset, an IR scan and a DR scan.
+       ``scan_out`` must be low at every falling core edge, and ``tdo`` must be
+       known in Shift-IR and Shift-DR, driven in at least one shift cycle and
+       high-impedance elsewhere. The clock gates' GATE, SCE and GCLK pins and
+       the macros' enables, selects, clocks and ``DLY`` pins must never be
+       unknown.
+   * - ``gate_mbist.py``
+     - Follows *geneseo-trk memory self-test* step by step, reading the tables
+       of that manual, and compares every capture and every count at the
+       macros' BIST pins with them.
+
+Scan shift
+~~~~~~~~~~
+
+``gate_scan`` takes its chains from the scan description
+(``scan_description.json`` beside the netlist unless ``--description`` names
+another) and checks the netlist against it before it simulates anything. It
+follows every link from the cell before it, so each position must hold the
+described cell with its kind, clock, edge and inversion. A chain must end at its
+last described cell and reach its ``scan_out`` pad with the described
+inversion, and its length, lockup latches and shift cycles must agree. No cell
+may stand in two places, and no scan flop of the netlist may be missing. Any
+difference fails the run at the first place where a chain leaves its
+description, and no simulation is built. The chains are then compared with the
+record that the stitching wrote (``scan_chains.json``). The flop count, the
+order of the flops and the lockup latches must agree, and a difference fails
+the run. Without a record the script says so and goes on with the description
+alone.
+
+The shift holds ``test_mode``, ``scan_en`` and ``rst_n`` high and drives the
+three clocks as one 40 ns clock. A pseudo-random bit a cycle enters every scan
+input while the clocks are low, and the scan outputs are read 1 ns before the
+rising edge, for the longest chain's shift cycles plus 512 cycles. Every bit
+must leave after exactly the chain's shift cycles, with the chain's inversion,
+and an unknown bit counts as wrong. A falling-edge flop between two rising ones
+takes its bit in the same cycle, which the description's shift cycles account
+for.
+
+Scan enable and the shift hold exception
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` mode excepts hold between different clocks at the D pins of
+scan flops (*geneseo-trk plan*, section Timing of shift). The exception rests on
+every scan flop taking SCD whenever ``scan_en`` is high, and
+``check_scan_enable.py`` proves that on the final netlist. A path of buffers
+alone from the pad to every SCE pin can neither invert nor gate ``scan_en``. Any SCE
+pin reached otherwise, an open SCE pin, a cell with an SCE pin that is neither a
+scan flop nor a clock gate, a ``scan_en`` net that the input pad does not drive
+and a combinational loop in a D fan-in all fail the check. Ports and tie cells
+bring no clock into a fan-in. The list of scan flops whose D pin sees another
+clock is written for review. The constraint covers every scan-flop D pin by
+query, so the list is not compared with it.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+``gate_mbist`` runs the sequence of *geneseo-trk memory self-test* as the
+tester would. It reads the manual's tables and fails, before any simulation,
+when they disagree with each other. It requires the netlist's macros to be
+exactly those of the manual's memory table, with their cells and word counts.
+It then drives the sequence into the netlist TCK cycle by TCK cycle, at the
+clock periods of the manual and with ``smp_clk`` running on random samples, and
+compares every captured word with the table. Probes on every macro's BIST pins
+count the cycles with ``A_BIST_EN`` (and ``B_BIST_EN``) high, the core edge at
+which they rose, and the reads, writes, writes of ones and writes of zeros. Each
+count must equal the manual's figure exactly, and a macro passes only when its
+bit is clear in the last capture. There is no polling and no tolerance. The
+manual's section Netlist simulation gives the details and the result of run
+P11.
+
+Failing cases
+~~~~~~~~~~~~~
+
+Every check that the project writes has a case in ``tests/`` where it fails on
+a bad input. The cases marked ``gate`` in ``tests/gate`` need the chip's
+netlist, named by ``GATE_NETLIST`` (and the stitching record by
+``GATE_CHAINS``). A missing netlist fails them rather than skipping them. Only ``make signoff`` runs them,
+with the final netlist. The other cases use small netlists, copies of the
+self-test manual, a facts file and empty views, and CI runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Check
+     - Failing case
+     - Run by
+   * - ``scan_description.py``
+     - ``test_broken_chain_fails``, ``test_fork_fails``,
+       ``test_unknown_clock_fails`` (a flop clocked from ``rst_n``),
+       ``test_missing_lockup_fails`` and ``test_missing_netlist_fails``
+     - CI
+   * - ``gate_scan.py``
+     - ``test_swapped_cells_fail`` and ``test_wrong_inversion_fails``
+       (description and netlist differ), ``test_missing_description_fails``,
+       ``test_broken_small_chains_fail`` (a scan enable tied low in chain 2,
+       and a record one flop short on chain 6)
+     - CI
+   * - ``gate_scan.py``
+     - ``test_scan_enable_lost_fails`` (the SCE pin of flop 400 of chain 5
+       tied low) and ``test_chip_description_swap_fails`` (positions 500 and
+       501 of chain 3 swapped in the description)
+     - ``make signoff``
+   * - ``check_scan_enable.py``
+     - ``test_inverted_scan_enable_fails`` (an SCE pin behind an inverter)
+     - CI
+   * - ``check_scan_enable.py``
+     - ``test_chip_scan_enable_from_test_mode_fails`` (an SCE pin of chain 6
+       fed from ``test_mode``)
+     - ``make signoff``
+   * - ``gate_xcheck.py``
+     - ``test_floating_controls_fail`` (the ``tdo`` pad enable and
+       accumulator 1's ``B_MEN`` left open)
+     - ``make signoff``
+   * - ``gate_mbist.py``
+     - ``test_manual_disagreement_fails`` (a code in the sequence that the
+       instruction table does not give) and ``test_manual_early_capture_fails``
+       (the last capture before the edge that always shows ``done``)
+     - CI
+   * - ``gate_mbist.py``
+     - ``test_stuck_bank_bit_fails`` (a bank 2 read bit held low),
+       ``test_wrong_idcode_fails`` and ``test_wrong_instruction_code_fails``
+       (MBIST given the unlisted code ``0100``)
+     - ``make signoff``
+   * - ``check_floorplan.py``
+     - ``test_bad_floorplan_fails`` (hold buffers, keep-out, macro overlap,
+       regions and chains)
+     - CI
+   * - ``ir_mbist.py``
+     - ``test_tight_limit_fails`` (a limit of 0.1%)
+     - CI
+   * - ``handoff.py``
+     - ``test_empty_views_fail`` (empty views, the MBIST manual missing, a
+       GDS that is no layout)
+     - CI
+   * - ``handoff.py``
+     - ``test_net_without_parasitics_fails`` (one net dropped from the slow
+       SPEF)
+     - by hand, with ``HANDOFF_DIR``
+   * - ``clock_report.py``, ``unit_picture.py``, ``signoff_excerpt.py``
+     - ``test_clock_report_fails_without_database``,
+       ``test_unit_picture_fails_without_database``,
+       ``test_signoff_excerpt_fails_without_timing_report``
+     - CI
+
+CI also runs the passing counterparts: the small chains shift, an inverted link
+and a falling-edge flop shift, a buffered scan enable passes and lists one
+crossing, and the repaired floorplan passes. ``gate_xcheck`` has no failing
+case in CI, since its one case needs the chip's netlist. The second hand-off case
+is marked ``gate`` in ``tests/handoff``, which ``make signoff`` does not run, so
+no make target runs it.
+
+Other checks
+------------
+
+``scripts/check_floorplan.py`` holds a database and the flow's settings to the
+floorplan and scan targets: utilization, hold buffers, keep-out, pin sides,
+macro orientation, macro overlap, placement regions, routing layers and scan
+chains. With ``--placed``, utilization is computed and printed as not judged,
+because a placed database lacks the clock tree and the hold buffers that the
+core is sized for. It is judged on the routed database in ``make signoff``. A
+database that cannot be read fails the check. No test covers ``--placed``
+itself.
+
+``scripts/ir_mbist.py`` is the static IR check of the MBIST case, described in
+*geneseo-trk plan*, section Power.
+
+``make handoff`` runs ``scripts/handoff.py``, which builds the views for chip
+integration from the routed database and reads each back once. A view fails
+when it is missing or empty, when its writer or reader logs a warning or an
+error, or when its read-back does not parse. The pins of the abstract, the
+netlist and the timing models must agree. *Integration notes*, section
+Hand-off, lists the views and what each read-back requires. Neither ``make
+test`` nor ``make signoff`` runs it.
+
+Three scripts write the run records and judge nothing. Each fails when it
+cannot do its work, and since the first two run inside a flow stage, their
+failure stops that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Script
+     - Run by
+     - Output
+   * - ``clock_report.py``
+     - ``route``, ``finish``
+     - insertion delay, skew and worst sink slew of each clock, for its
+       registers, each branch behind a clock gate and its macros, at the slow
+       and fast corners, and the worst sink slew at the typical corner. After
+       routing the parasitics are estimated from placement, and after
+       finishing they come from ``6_final.spef``. It fails on a missing file
+       or Liberty, a tool error, an unparsed line, or a clock that is not
+       defined or reaches no register.
+   * - ``unit_picture.py``
+     - ``place``, ``finish``
+     - the placement coloured by unit. A cell takes its unit from its instance
+       name, and a cell whose name gives none takes the unit that most of its
+       labelled neighbours hold, over up to six rounds. Nets of more than 40
+       pins are left out, and buffers that the flow added are drawn in a class
+       of their own. It fails without a database or when the cells cannot be
+       classified.
+   * - ``signoff_excerpt.py``
+     - ``make signoff``
+     - every sign-off check with its status and failing items, the verdict,
+       and the worst setup and hold path of each mode at its worst corner,
+       whose slack must match the report within 0.1 ps. It fails when the
+       report, a section of it, a timing report or a path is missing.
+       ``make signoff`` does not pass it the logs of the project's own checks.
+
+Where the checks run
+--------------------
+
+``make test`` is the CI command. It runs three parts:
+
+1. ``pytest -m 'not gate'`` over ``model``, ``tests/check_floorplan``,
+   ``tests/gate``, ``tests/reports`` and ``tests/handoff``: the model's tests
+   and the failing cases marked CI above.
+2. ``signoff run --only lock,design,bench,coverage,mutants``.
+3. The flow through global placement (synthesis, floorplan, global placement
+   with the chains stitched), then ``check_floorplan.py --placed`` on
+   ``3_3_place_gp.odb``, ``pytest tests/ir``, and ``signoff run --early`` on
+   ``3_3_place_gp.odb``.
+
+The IR case reads the detailed placement (``3_place.odb``), which the CI flow
+does not build. On a clean checkout it therefore finds no database and fails,
+and in a build folder that still holds an earlier placement it runs on that
+one. CI simulates no netlist of the chip, writes no scan description of it,
+runs no scan enable proof and builds no hand-off views.
+
+``make signoff`` runs the whole flow to the filled GDS and then the steps below
+side by side. A step that fails leaves a mark in ``build/signoff``, every step
+runs even when another fails, and the last line names the failed steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - What it runs
+   * - ``signoff-run``
+     - ``signoff run`` on the final database, every check
+   * - ``signoff-floorplan``
+     - ``check_floorplan.py`` on ``6_final.odb``, utilization judged
+   * - ``signoff-ir``
+     - ``ir_mbist.py`` on ``6_final.odb``
+   * - ``signoff-scan-description``
+     - ``scan_description.py`` on ``6_final.v``, into the results folder
+   * - ``signoff-scan-enable``
+     - ``check_scan_enable.py`` with that description, after it
+   * - ``signoff-gate-scan``
+     - ``gate_scan.py`` with that description and ``scan_chains.json``, after
+       it
+   * - ``signoff-gate-xcheck``
+     - ``gate_xcheck.py``
+   * - ``signoff-gate-mbist``
+     - ``gate_mbist.py``
+   * - ``signoff-gate-tests``
+     - ``pytest -m gate tests/gate`` on ``6_final.v``
+   * - ``signoff-excerpt``
+     - ``signoff_excerpt.py``, after all the steps above
+
+When the scan description fails, the two steps after it find no description and
+fail as well.
+
+Results of run P11
+------------------
+
+The figures below come from the final netlist and routed database of run P11.
+The scan description, the scan enable proof, the present ``gate_scan`` and
+``gate_mbist`` and the hand-off ran on them after the run. The other figures
+are those of the run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Run P11
+   * - scan description
+     - 7,903 scan flops on eight chains of 987 to 988, 6 lockup latches and 14
+       flops off the chains, as *geneseo-trk plan*, section Test, tabulates
+   * - scan enable
+     - 7,905 SCE pins (7,903 scan flops and two clock gates) through 4 to 10
+       buffers, and 565 scan flops whose D pin sees another clock
+   * - scan shift
+     - every chain matches its description, and 512 bits leave each chain
+       after exactly 988 cycles (987 on chain 7)
+   * - X check
+     - pass
+   * - memory self-test
+     - pass on all nine macros, ``0x2001`` in step 10 and ``0x2002`` in step
+       12, with every enable time and access count as stated
+   * - floorplan
+     - pass but utilization, 55.76% routed (52% after placement) against
+       53% +/- 2, with hold buffers at 3.30% of the cell area
+   * - MBIST IR drop
+     - 1.59% on VDD and 1.64% on VSS at 1.25 times the load, against 2%
+   * - hand-off
+     - all 17 views written and read back (*Integration notes*, section
+       Hand-off)
