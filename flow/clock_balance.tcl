@@ -112,7 +112,7 @@ proc delay_net {net count} {
     set location [[$driver getInst] getLocation]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -net [$net getName] -buffer_cell $::clock_buffer -buffer_name clock_delay_ -net_name clock_delay_ \
+        insert_buffer -net [$net getName] -buffer_cell $::clock_buffer -buffer_name clock_delay_ -net_name clock_delay_net_ \
             -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
     }
 }
@@ -209,7 +209,7 @@ proc hang_macros {} {
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [$box xCenter] [$box yCenter]
         $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block $name]
+        set leaf [odb::dbNet_create $block clock_macro_net_$index]
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $leaf
@@ -248,7 +248,7 @@ proc repair_clock_slew {target} {
             set box [[sta::sta_to_db_pin $pin] getBBox]
             insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
                 -buffer_cell $::clock_buffer -location [list [expr {double([$box xCenter]) / $dbu}] \
-                [expr {double([$box yCenter]) / $dbu}]] -buffer_name clock_sink_ -net_name clock_sink_
+                [expr {double([$box yCenter]) / $dbu}]] -buffer_name clock_sink_ -net_name clock_sink_net_
         }
         global_connect
         detailed_placement
@@ -287,7 +287,7 @@ proc delay_scan_enable {margin} {
         set added [expr {$step eq "" ? 1 : max(1, int(ceil(($margin - $worst) / $step)))}]
         for {set index 0} {$index < $added} {incr index} {
             insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_enable_delay_ \
-                -net_name scan_enable_delay_
+                -net_name scan_enable_net_
         }
         incr count $added
         set before $worst

@@ -3,7 +3,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-DATABASE = os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", "geneseo_trk", "base", "3_place.odb")
+DATABASE = os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", "geneseo_trk", "base", "3_3_place_gp.odb")
 SCRIPT = os.path.join(ROOT, "scripts", "ir_mbist.py")
 
 
