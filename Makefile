@@ -162,7 +162,8 @@ SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-scan-descripti
 # the committed excerpt of a run: every check, every failing item, the worst paths per mode
 signoff-excerpt: $(SIGNOFF_STEPS)
 	python3 scripts/signoff_excerpt.py build/signoff/full --out build/signoff/excerpt.txt \
-		|| touch build/signoff/excerpt.failed
+		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests,\
+		build/signoff/$(step).log) || touch build/signoff/excerpt.failed
 
 signoff: signoff-excerpt
 	@failed=$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
@@ -174,34 +175,37 @@ signoff-start: finish
 signoff-run: signoff-start
 	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD) -j 4 --out build/signoff/full || touch build/signoff/signoff.failed
 
+# an own check: its output kept for the excerpt, a failure marked for the last line
+own = { $(2) || touch build/signoff/$(1).failed; } 2>&1 | tee build/signoff/$(1).log
+
 signoff-floorplan: signoff-start
-	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb || touch build/signoff/floorplan.failed
+	$(call own,floorplan,python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb)
 
 signoff-ir: signoff-start
-	python3 scripts/ir_mbist.py $(RESULTS)/6_final.odb --work build/signoff/ir_mbist || touch build/signoff/ir_mbist.failed
+	$(call own,ir_mbist,python3 scripts/ir_mbist.py $(RESULTS)/6_final.odb --work build/signoff/ir_mbist)
 
 signoff-scan-description: signoff-start
-	python3 scripts/scan_description.py $(FINAL_NETLIST) --output $(RESULTS)/scan_description.json \
-		--table build/signoff/scan_description.txt || touch build/signoff/scan_description.failed
+	$(call own,scan_description,python3 scripts/scan_description.py $(FINAL_NETLIST) \
+		--output $(RESULTS)/scan_description.json --table build/signoff/scan_description.txt)
 
 # the proof behind the shift-mode hold exception at scan-flop D pins
 signoff-scan-enable: signoff-scan-description
-	python3 scripts/check_scan_enable.py $(FINAL_NETLIST) --description $(RESULTS)/scan_description.json \
-		--list build/signoff/cross_domain_d_pins.txt || touch build/signoff/scan_enable.failed
+	$(call own,scan_enable,python3 scripts/check_scan_enable.py $(FINAL_NETLIST) \
+		--description $(RESULTS)/scan_description.json --list build/signoff/cross_domain_d_pins.txt)
 
 signoff-gate-scan: signoff-scan-description
-	python3 scripts/gate_scan.py $(FINAL_NETLIST) --description $(RESULTS)/scan_description.json \
-		--chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan || touch build/signoff/gate_scan.failed
+	$(call own,gate_scan,python3 scripts/gate_scan.py $(FINAL_NETLIST) --description $(RESULTS)/scan_description.json \
+		--chains $(RESULTS)/scan_chains.json --work build/signoff/gate_scan)
 
 signoff-gate-xcheck: signoff-start
-	python3 scripts/gate_xcheck.py $(FINAL_NETLIST) --work build/signoff/gate_xcheck || touch build/signoff/gate_xcheck.failed
+	$(call own,gate_xcheck,python3 scripts/gate_xcheck.py $(FINAL_NETLIST) --work build/signoff/gate_xcheck)
 
 signoff-gate-mbist: signoff-start
-	python3 scripts/gate_mbist.py $(FINAL_NETLIST) --work build/signoff/gate_mbist || touch build/signoff/gate_mbist.failed
+	$(call own,gate_mbist,python3 scripts/gate_mbist.py $(FINAL_NETLIST) --work build/signoff/gate_mbist)
 
 signoff-gate-tests: signoff-start
-	GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
-		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate || touch build/signoff/gate_tests.failed
+	$(call own,gate_tests,GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
+		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate)
 
 # views for chip integration, each read back once by the tool that would use it
 .PHONY: handoff
