@@ -15,10 +15,13 @@ foreach layer [[$block getTech] getLayers] {
     }
 }
 
-# rows that reach into the keep-out end at its west edge
+# Rows that reach into the keep-out, or end at its south edge, stop at its west edge. On a
+# core whose keep-out starts on a row boundary (1,965.60 um), the grid cuts the rail on that
+# boundary at the keep-out, which left the cells of the row below it east of the edge on a
+# rail of one supply only.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+    if {[$box yMax] < $keepout_y || [$box xMax] <= $keepout_x} {
         continue
     }
     set site [$row getSite]

@@ -7,10 +7,22 @@ DATABASE = os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", "geneseo
 SCRIPT = os.path.join(ROOT, "scripts", "ir_mbist.py")
 
 
+def legalized(work):
+    # CI stops at global placement, whose cells stand off the rows and so off the rails
+    os.makedirs(work, exist_ok=True)
+    placed = os.path.join(work, "legalized.odb")
+    script = os.path.join(work, "legalize.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {DATABASE}\ndetailed_placement\nwrite_db {placed}\n")
+    run = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
+    assert run.returncode == 0 and os.path.exists(placed), run.stdout[-2000:] + run.stderr[-2000:]
+    return placed
+
+
 def test_tight_limit_fails():
     # a limit of 0.1% (1.2 mV) is below any drop the grid can give, so both rails must miss
     work = os.path.join(ROOT, "build", "ir_mbist_test")
-    run = subprocess.run([sys.executable, SCRIPT, DATABASE, "--limit", "0.1", "--work", work],
+    run = subprocess.run([sys.executable, SCRIPT, legalized(work), "--limit", "0.1", "--work", work],
                          capture_output=True, text=True)
     print(run.stdout)
     assert run.returncode == 1, run.stdout + run.stderr
