@@ -55,6 +55,7 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Every signal net is routed again, globally and in detail, as in the routing stage. Routing
 # only the nets that repair touched, along incremental guides, left the router at 630,000
@@ -99,7 +100,6 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 
 puts "eco: after"
