@@ -129,15 +129,11 @@ set_false_path -hold -from [get_ports {rst_n epoch}]
 # it on the final netlist), yet the kit's flops still check hold at D. Hold across clocks is
 # therefore excepted at those D pins in shift; the chains themselves stay timed.
 if {$sdc_mode eq "shift"} {
-    set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
-    foreach launch {core_clk smp_clk tck} {
-        foreach capture {core_clk smp_clk tck} {
-            if {$launch ne $capture} {
-                # hold across clocks at scan-flop D pins, shift only, by the capture protocol above
-                set_false_path -hold -from [get_clocks $launch] -through $scan_data -to [get_clocks $capture]
-            }
-        }
-    }
+    set core_data [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == D"]
+    # Hold across clocks at D pins, shift only, by the capture protocol above. With test_mode
+    # high and the TAP held in reset, only tck meets core_clk at D pins in shift; every core_clk
+    # register there is a scan flop or a lockup latch, and no tck path reaches a latch.
+    set_false_path -hold -from [get_clocks tck] -to $core_data
 }
 
 # crossings

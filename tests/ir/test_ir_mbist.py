@@ -11,10 +11,9 @@ def legalized(work):
     # CI stops at global placement, whose cells stand off the rows and so off the rails
     os.makedirs(work, exist_ok=True)
     placed = os.path.join(work, "legalized.odb")
-    script = os.path.join(work, "legalize.tcl")
-    with open(script, "w") as handle:
-        handle.write(f"read_db {DATABASE}\ndetailed_placement\nwrite_db {placed}\n")
-    run = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
+    environment = dict(os.environ, PLACED_INPUT=DATABASE, PLACED_OUTPUT=placed)
+    run = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(ROOT, "flow", "legalize.tcl")],
+                         capture_output=True, text=True, env=environment)
     assert run.returncode == 0 and os.path.exists(placed), run.stdout[-2000:] + run.stderr[-2000:]
     return placed
 
