@@ -192,3 +192,23 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 78,946 cells, 1,308,048 um2, 55.8%
      - routed, filled GDS signed off in every mode with the misses listed
 
+   * - P12
+     - 2026-12-23
+     - gplace to ECO, by hand
+     - +0.365; +0.184 G; +0.035 extracted, +0.156 after ECO
+     - 0 G
+     - -3.0 C (chain heads); +0.051 after ECO
+     - 0
+     - 0 (router)
+     - 48% placed, 51% G
+     - timing-driven placement at 0.55, clock branches balanced, scan enable delayed at its pad; three faults fixed for P13; no GDS (ECO stopped at its end)
+   * - P12b
+     - 2026-12-23
+     - gplace, detailed placement
+     -
+     -
+     -
+     -
+     -
+     - wirelength 4.472 m against 3.756 m
+     - squarer region dropped
