@@ -540,8 +540,12 @@ core. Earlier figures follow. In run P3,
 add 362.88 um a side, so the die is 2,571 um. With the RTL at its freeze (run P7), 856,426 um2 of
 synthesized cells give a core of 1,905.12 um and a die of 2,631 um, and
 placement reached 52.3%. The keep-out is the northeast
-square of a fifth of the core side, 368.93 um, blocked for cells, pins, wires
-and straps on every layer.
+square of a fifth of the core side (393.12 um on the 1,965.60 um core),
+blocked for cells, pins, wires and straps on every layer. Rows that reach into
+it, or end at its south edge, stop at its west edge. On this core the keep-out
+starts on a row boundary, and the grid cuts the rail on that boundary at the
+keep-out, so cells of the row below it east of the edge would have had one
+supply only.
 
 Five of the six 784 um macros stand in one west column in facing pairs, so that
 each pair's pins share a channel: the bank channels hold the bank read and write
@@ -612,8 +616,14 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
 * The SRAM clock pins are taken off the net while the tree is built. Left on it,
   they got a small tree of their own that clocked them 1.2 ns ahead of the
   registers around them on run P11's placement, which costs the write paths into
-  the macros that much. After the tree each pin is hung on the nearest register
-  leaf that drives fewer than eight loads.
+  the macros that much. After the tree each pin gets a leaf buffer of its own
+  beside it, fed from the net above the nearest register leaf, so that it sees
+  the same stages as the registers around it. Hung directly on a leaf with
+  room, two pins of run P12 ended 283 and 305 um from it.
+* Clock slew at the sinks must stay under 150 ps at the typical corner. Leaves
+  and branch nets whose sinks stood up to 600 um apart put 49 sinks over that
+  in run P12, so every sink over 0.19 ns at the slow corner gets a buffer
+  beside it (well-driven sinks see 1.45 times their typical slew there).
 * The registers behind the two lane clock gates (1,802 each) came out 0.8 to
   1.0 ns later than the free registers. Every branch of a clock is grouped by
   the gate above it, and each early group gets ``sg13g2_buf_8`` buffers at its
@@ -811,9 +821,14 @@ clock to another at a D pin is not. On a shift edge every scan flop takes SCD,
 and a capture pulse clocks one domain alone, so no single edge launches a D
 input in one domain and captures it in another.
 
-The shift mode therefore excepts hold between different clocks at the D pins
-of scan flops, and only there. Hold within one clock, hold at the SCD pins and
-lockup latches, and every check of the other three modes stay in force.
+The shift mode therefore excepts hold between different clocks at D pins, and
+only there. With ``test_mode`` high and the TAP held in reset, the one pair of
+clocks that meets at D pins in shift is ``tck`` into ``core_clk``, so the
+exception runs from ``tck`` to the D pins of the ``core_clk`` registers. Hold
+within one clock, hold at the SCD pins and lockup latches, and every check of
+the other three modes stay in force. A first form, from each clock to each
+other through every scan-flop D pin, held pairs that no path joins, and the
+sign-off's exception check rejected it.
 
 The exception rests on the scan enable network, which
 ``scripts/check_scan_enable.py`` proves on the final netlist. Every SCE pin of
