@@ -131,9 +131,11 @@ set_false_path -hold -from [get_ports {rst_n epoch}]
 if {$sdc_mode eq "shift"} {
     set core_data [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == D"]
     # Hold across clocks at D pins, shift only, by the capture protocol above. With test_mode
-    # high and the TAP held in reset, only tck meets core_clk at D pins in shift; every core_clk
-    # register there is a scan flop or a lockup latch, and no tck path reaches a latch.
+    # high and the TAP held in reset, tck and smp_clk meet core_clk at D pins in shift; every
+    # core_clk register there is a scan flop or a lockup latch, and no such path reaches a latch.
     set_false_path -hold -from [get_clocks tck] -to $core_data
+    # the sample word's crossing into the core, at D pins in shift only, as above
+    set_false_path -hold -from [get_clocks smp_clk] -to $core_data
 }
 
 # crossings
