@@ -102,7 +102,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-puts "eco: after"
-extract 5_4_eco
+# The database is written before the last extraction, which drops the router's patches: run
+# P13 wrote it after, and the sign-off found 19,244 minimum-area misses on Metal2 to Metal4.
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+puts "eco: after"
+extract 5_4_eco
