@@ -212,3 +212,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      - wirelength 4.472 m against 3.756 m
      - squarer region dropped
+   * - P13
+     - 2026-12-23
+     - S to finish, sign-off (one make signoff, clean clone)
+     - +0.348; +0.543 G; -4.508 on 4 chain heads, +0.781 otherwise (sign-off)
+     - -16.7 (sign-off, the chain heads)
+     - -0.036 at fast (1 endpoint); shift met (sign-off)
+     - 0
+     - 0 (router); 19,244 min-area (sign-off routing)
+     - 1,239,000 um2 cells, 50.58%
+     - closing run: clock slew, shift hold, SRAM loads, grid vias closed; chain heads, scan_en into tck, ECO write order, SRAM input slew and utilization open

@@ -52,7 +52,7 @@ the routing and DRC rules for minimum area, and utilization do not.
 | chain lengths | within 2% | 987 to 989 flops, 8 lockup latches | run P13 |
 | hold buffers | under 8% of cell area | 2.32% (1,763 buffers) | run P13 |
 | accumulator write after a dump | at most 8 cycles | 8 cycles, asserted on every dump | squarer assertion, bench |
-| workload power and its static IR drop | 1.6% drop at unit load | see `runs/p13.rst` (power and IR checks pass) | run P13 sign-off |
+| static IR drop on the workload | 1.6% at unit load | 0.28% VDD, 0.30% VSS at 81.3 mW | run P13 sign-off |
 | static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 1.59% VDD, 1.62% VSS | run P13, `scripts/ir_mbist.py` |
 | scan shift, X check, MBIST and IDCODE on the final netlist | pass | pass (IDCODE 0x10E50001, status 0x2002) | run P13 |
 | scan enable network (proof of the shift-mode exception) | buffers only | 7,905 SCE pins, buffers only | run P13, `scripts/check_scan_enable.py` |
