@@ -127,47 +127,47 @@ change made in the flow, and the last column names the run that shows it.
      - The worst setup path, the squarer's ``queued[2]`` into ``issue_q[25]``, launches at 4.30 ns of core clock latency and captures at 3.15 ns, so 1.15 ns of skew inside one unit outweighs the whole miss of 0.518 ns. The tree stacks 16 levels of ``sg13g2_buf_8`` below its root buffer, and 26 lane flip-flops behind the lane clock gate see 395 ps of clock slew at the typical corner, against 150 ps. The tree builder balanced each clock net alone, with a buffer every 100 um and no skew target.
      - serious
      - The trees are designed as *geneseo-trk plan*, section Clock trees, derives them: a buffer every 200 um, the SRAM clock pins held off the tree and then hung on register leaves, the early branches of each clock delayed at their roots until the median arrivals of the groups under each gate agree within 0.05 ns, and a skew target for each clock. ``scripts/clock_report.py`` reports insertion delay and skew per clock for each routed database.
-     - run P12
+     - run P13: register skew 1.446 to 0.775 ns at the slow corner, worst clock slew 127 ps at typical; the clocks check passes
    * - P11-2
      - ``GPL_TIMING_DRIVEN = 0`` and ``PLACE_DENSITY = 0.45`` spread the logic over the core, so ``queued[2]`` and ``issue_q[25]`` of the squarer stand 970 um apart. The worst path crosses the core through twelve wire buffers, which take 1.82 ns of it.
      - serious
-     - Global placement is timing driven at a density of 0.55. The floorplan script can hold the squarer and the accumulators' read-modify-write in a region around the accumulator macros (``SQUARER_REGION``, off unless set).
-     - run P12
+     - Global placement is timing driven at a density of 0.55. A region around the accumulators for the squarer was tried and dropped (run P12b).
+     - runs P12 and P13: wirelength 4.22 to 3.76 m, placed setup -0.453 to +0.348 ns; the region of run P12b cost 19% of wirelength and was dropped
    * - P11-3
      - Hold in ``shift`` misses by up to 3.36 ns on 5,584 endpoints: ``scan_en`` into 5,238 scan-enable pins, ``smp_data`` into the chain heads, and 341 data pins on crossings, which ``shift`` times with all clocks in phase. The flow's constraints put a false path on ``scan_en`` and ``test_mode`` and timed ``smp_data`` against ``smp_clk`` only, so repair never saw these paths, while sign-off times the pads against the clock pin with about 3.3 ns of tree latency behind the flip-flops.
      - serious
      - The flow's constraints time the hold of ``scan_en`` and of the chain heads against ``core_clk``, delay cells at the ``scan_en`` pad give its pins 0.3 ns of hold margin after the tree, and repair covers the rest. The capture protocol pulses one clock domain per stuck-at capture, and ``shift`` excepts hold between clocks at scan flip-flop data pins only, with ``scripts/check_scan_enable.py`` proving on the final netlist that ``scan_en`` reaches every scan-enable pin through buffers alone.
-     - run P12
+     - run P13: shift hold met (+0.101 ns); the chain heads' hold delay then breaks setup in the functional modes (-4.508 ns, open)
    * - P11-4
      - Hold at the fast corner in ``func``, ``capture`` and ``mbist`` misses by 0.162 ns on 29 endpoints, most of them scan inputs fed straight from a flip-flop on another branch of the tree (a lane register into ``bank_ctrl``'s ``write_after[4]``, captured 0.47 ns later than it is launched). The typical corner misses by 0.052 ns on 5 endpoints of an MBIST address counter. Hold repair after the tree did not reach these paths at the fast corner.
      - serious
      - Hold is repaired at the fast corner with the chains in, after the tree as before and now again on extracted wires in the ECO stage (P11-5).
-     - run P12
+     - run P13: -0.036 ns on 1 endpoint at the fast corner, left by the ECO stage's reroute (open)
    * - P11-5
      - The routed database kept every miss in this table, because no stage repaired setup, hold, load or slew after routing.
      - serious
      - An ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed database, repairs the electrical limits, setup and hold, and routes the changed nets again before finishing.
-     - run P12
+     - run P13: +0.781 ns of setup outside the chain heads; the stage dropped the router's patches by its write order (open, fixed in the stage)
    * - P11-6
      - Memory data outputs drive up to 97.9 fF against their 64 fF limit on 36 pins, because each capture register stood where its logic pulled it (bank 2's ``A_DOUT[47]`` reaches its register 210 um away). Accumulator 0's ``B_DIN`` pins see 0.777 ns of slew against 0.595 ns, driven by an ``sg13g2_inv_1`` of the clearing gate between the write register and the pin. Repair worked on estimated wires, which routing loaded by up to half as much again.
      - serious
      - An ``sg13g2_buf_2`` stands at every memory data output and takes the long wire, repair keeps 20% of margin on slew and capacitance, and the ECO stage (P11-5) repairs what remains on extracted wires.
-     - run P12
+     - run P13: SRAM outputs within 64 fF, tdo at 8.25 pF; 23 SRAM input pins over their slew limit (open)
    * - P11-7
      - Sign-off DRC finds 164 markers in the power grid. 80 TV2.a and 80 TV2.b stand where a 10 um TopMetal2 stripe ends on the west core ring near y 1,900 um under a pad strap, whose TopVia2 array over the stripe's own array merged cuts into odd sizes. 4 TM2.bR stand at the 3 um gap between a VDD and a VSS TopMetal2 stripe, where wide parallel lines need 5 um.
      - serious
      - The pad-strap script leaves out its via wherever a stripe's via array already joins the two metals, and the TopMetal2 stripes keep 5 um between them.
-     - run P12
+     - run P13: the TopVia2 markers are gone; 1 TM2.bR and 2 each of TM1.b and TM2.b remain (open)
    * - P11-8
      - The committed sign-off excerpt of run P11 kept each check's summary line and cut the failing item lines. It hid that twenty checks failed only on pending rows under which nothing failed any more, and the hold miss at the typical corner.
      - minor
      - Each run record keeps every failing item line of the sign-off.
-     - run P12
+     - runs/p13.rst and its excerpt
    * - P11-9
      - The synthesized netlist counts about 65,000 buffers from the ``buffer -c`` step of the ABC script (124,991 cells against 59,659 logic cells), which ``REMOVE_ABC_BUFFERS`` removes only at the floorplan, so a cell count or area read from the synthesized netlist includes them.
      - minor
      - No change to the flow. Figures from synthesis are given without ABC's buffers, as the core sizing in *geneseo-trk plan*, section Floorplan, takes them.
-     - run P12
+     - no change
    * - P11-10
      - This document said that the plan was reviewed twice before its RTL was written, but the cases of the second review were taken after the trial RTL existed.
      - minor
@@ -177,4 +177,4 @@ change made in the flow, and the last column names the run that shows it.
      - CI ran placement with its repair, about 30 minutes, against the specification's aim of about 20 minutes for the flow through global placement.
      - minor
      - CI stops after global placement, with the chains stitched, and runs the floorplan check and the early sign-off on that database. Utilization is judged on the routed database only.
-     - run P12
+     - CI took 13 min 22 s on a clean clone (commit 658dcc0)
