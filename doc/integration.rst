@@ -3,90 +3,85 @@ Integration notes
 
 geneseo-trk is delivered as a finished chip with its pad ring, so the board,
 the tester and the host software are its only neighbours. Figures come from the
-routed database and the sign-off of run P11 unless another run is named. The
+routed database and the sign-off of run P13 unless another run is named. The
 chip is not signed off, and the items still open are listed at the end.
 
 Die and pads
 ------------
 
-The die of run P11 is 2,631 um square (6.92 mm2). Each side carries a row of
-the kit's I/O cells, 80 um wide along the side and 180 um deep, between 140 and
-320 um inside the die edge, with corner cells in the four corners and I/O
-fillers between the pads. Every pad cell has a 70 um square bond pad
-(``bondpad_70x70``) level with it, centred 105 um inside the die edge. The seal
-ring lies in the outer 70 um.
+The die of run P13 is 2,692 um square (7.247 mm2) around a core of
+1,965.60 um, inside the specification's outline of 7.0 to 7.25 mm2. Each side
+carries a row of the kit's I/O cells, 80 um wide along the side and 180 um
+deep, between 140 and 320 um inside the die edge, with corner cells in the four
+corners and I/O fillers between the pads. Every pad cell has a 70 um square
+bond pad (``bondpad_70x70``) level with it, centred 105 um inside the die edge.
+The seal ring lies in the outer 70 um.
 
 The pad script (``flow/pads.tcl``) cuts the row of each side into equal slots
 and centres one pad in each, so that pad k (counted from 0) of the n pads on a
 side has its centre at 320 + (k + 0.5)(D - 640)/n um from the die's west or
-south edge, for a die side D, rounded to 1 um. On the die of run P11 that is a
-pitch of 117.1 um on the west side, 199.1 um on the north, 124.4 um on the east
-and 284.4 um on the south. Pads run from south to north on the west and east
-sides, and from west to east on the north and south sides.
+south edge, for a die side D, rounded to 1 um. Every pad of run P13 lies on
+this rule, at a pitch of 120.7 um on the west side, 205.2 um on the north,
+128.3 um on the east and 293.1 um on the south. Pads run from south to north on
+the west and east sides, and from west to east on the north and south sides.
 
-The specification's outline sets the die area between 7.0 and 7.25 mm2 (2,646
-to 2,693 um square), which the die of run P11 misses. *geneseo-trk plan*,
-section Floorplan, derives the closing core as 1,965.60 um and the die as
-2,692 um square, so every pad centre moves by the rule above. The sides and the
-order below stay as they are.
-
-The table gives every pad of run P11, read back from its routed database
+The table gives every pad of run P13, read back from its routed database
 (``6_final.def``), where each signal port connects to the pad cell and the bond
 pad named after it. The centre is measured along the side.
 
 =====  ===  ===========  ===========  ======================  ===================
 Side   No.  Centre (um)  Signal       Kit cell                Instance
 =====  ===  ===========  ===========  ======================  ===================
-west   1    379          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w0
-west   2    496          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w0
-west   3    613          smp_data[0]  sg13g2_IOPadIn          g_smp_data[0].u_pad
-west   4    730          VDD          sg13g2_IOPadVdd         u_pad_vdd_w0
-west   5    847          VSS          sg13g2_IOPadVss         u_pad_vss_w0
-west   6    964          smp_data[1]  sg13g2_IOPadIn          g_smp_data[1].u_pad
-west   7    1,081        smp_data[2]  sg13g2_IOPadIn          g_smp_data[2].u_pad
-west   8    1,198        smp_data[3]  sg13g2_IOPadIn          g_smp_data[3].u_pad
-west   9    1,316        smp_clk      sg13g2_IOPadIn          u_pad_smp_clk
-west   10   1,433        smp_data[4]  sg13g2_IOPadIn          g_smp_data[4].u_pad
-west   11   1,550        smp_data[5]  sg13g2_IOPadIn          g_smp_data[5].u_pad
-west   12   1,667        smp_data[6]  sg13g2_IOPadIn          g_smp_data[6].u_pad
-west   13   1,784        VSS          sg13g2_IOPadVss         u_pad_vss_w1
-west   14   1,901        VDD          sg13g2_IOPadVdd         u_pad_vdd_w1
-west   15   2,018        smp_data[7]  sg13g2_IOPadIn          g_smp_data[7].u_pad
-west   16   2,135        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w1
-west   17   2,252        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w1
-north  1    420          epoch        sg13g2_IOPadIn          u_pad_epoch
-north  2    619          rst_n        sg13g2_IOPadIn          u_pad_rst_n
-north  3    818          tck          sg13g2_IOPadIn          u_pad_tck
-north  4    1,017        tms          sg13g2_IOPadIn          u_pad_tms
-north  5    1,216        VDD          sg13g2_IOPadVdd         u_pad_vdd_n0
-north  6    1,415        VSS          sg13g2_IOPadVss         u_pad_vss_n0
-north  7    1,614        tdi          sg13g2_IOPadIn          u_pad_tdi
-north  8    1,813        tdo          sg13g2_IOPadTriOut16mA  u_pad_tdo
-north  9    2,012        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_n0
-north  10   2,211        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_n0
-east   1    382          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e0
-east   2    507          scan_out[0]  sg13g2_IOPadOut16mA     g_scan_out[0].u_pad
-east   3    631          scan_out[1]  sg13g2_IOPadOut16mA     g_scan_out[1].u_pad
-east   4    756          VDD          sg13g2_IOPadVdd         u_pad_vdd_e0
-east   5    880          VSS          sg13g2_IOPadVss         u_pad_vss_e0
-east   6    1,004        scan_out[2]  sg13g2_IOPadOut16mA     g_scan_out[2].u_pad
-east   7    1,129        scan_out[3]  sg13g2_IOPadOut16mA     g_scan_out[3].u_pad
-east   8    1,253        scan_out[4]  sg13g2_IOPadOut16mA     g_scan_out[4].u_pad
-east   9    1,378        scan_out[5]  sg13g2_IOPadOut16mA     g_scan_out[5].u_pad
-east   10   1,502        scan_out[6]  sg13g2_IOPadOut16mA     g_scan_out[6].u_pad
-east   11   1,627        scan_out[7]  sg13g2_IOPadOut16mA     g_scan_out[7].u_pad
-east   12   1,751        VSS          sg13g2_IOPadVss         u_pad_vss_e1
-east   13   1,875        VDD          sg13g2_IOPadVdd         u_pad_vdd_e1
-east   14   2,000        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e0
-east   15   2,124        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e1
-east   16   2,249        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e1
-south  1    462          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_s0
-south  2    747          scan_en      sg13g2_IOPadIn          u_pad_scan_en
-south  3    1,031        VDD          sg13g2_IOPadVdd         u_pad_vdd_s0
-south  4    1,316        core_clk     sg13g2_IOPadIn          u_pad_core_clk
-south  5    1,600        VSS          sg13g2_IOPadVss         u_pad_vss_s0
-south  6    1,884        test_mode    sg13g2_IOPadIn          u_pad_test_mode
-south  7    2,169        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_s0
+west   1    380          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w0
+west   2    501          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w0
+west   3    622          smp_data[0]  sg13g2_IOPadIn          g_smp_data[0].u_pad
+west   4    742          VDD          sg13g2_IOPadVdd         u_pad_vdd_w0
+west   5    863          VSS          sg13g2_IOPadVss         u_pad_vss_w0
+west   6    984          smp_data[1]  sg13g2_IOPadIn          g_smp_data[1].u_pad
+west   7    1,105        smp_data[2]  sg13g2_IOPadIn          g_smp_data[2].u_pad
+west   8    1,225        smp_data[3]  sg13g2_IOPadIn          g_smp_data[3].u_pad
+west   9    1,346        smp_clk      sg13g2_IOPadIn          u_pad_smp_clk
+west   10   1,467        smp_data[4]  sg13g2_IOPadIn          g_smp_data[4].u_pad
+west   11   1,587        smp_data[5]  sg13g2_IOPadIn          g_smp_data[5].u_pad
+west   12   1,708        smp_data[6]  sg13g2_IOPadIn          g_smp_data[6].u_pad
+west   13   1,829        VSS          sg13g2_IOPadVss         u_pad_vss_w1
+west   14   1,950        VDD          sg13g2_IOPadVdd         u_pad_vdd_w1
+west   15   2,070        smp_data[7]  sg13g2_IOPadIn          g_smp_data[7].u_pad
+west   16   2,191        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w1
+west   17   2,312        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w1
+north  1    423          epoch        sg13g2_IOPadIn          u_pad_epoch
+north  2    628          rst_n        sg13g2_IOPadIn          u_pad_rst_n
+north  3    833          tck          sg13g2_IOPadIn          u_pad_tck
+north  4    1,038        tms          sg13g2_IOPadIn          u_pad_tms
+north  5    1,243        VDD          sg13g2_IOPadVdd         u_pad_vdd_n0
+north  6    1,449        VSS          sg13g2_IOPadVss         u_pad_vss_n0
+north  7    1,654        tdi          sg13g2_IOPadIn          u_pad_tdi
+north  8    1,859        tdo          sg13g2_IOPadTriOut16mA  u_pad_tdo
+north  9    2,064        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_n0
+north  10   2,269        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_n0
+east   1    384          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e0
+east   2    512          scan_out[0]  sg13g2_IOPadOut16mA     g_scan_out[0].u_pad
+east   3    641          scan_out[1]  sg13g2_IOPadOut16mA     g_scan_out[1].u_pad
+east   4    769          VDD          sg13g2_IOPadVdd         u_pad_vdd_e0
+east   5    897          VSS          sg13g2_IOPadVss         u_pad_vss_e0
+east   6    1,025        scan_out[2]  sg13g2_IOPadOut16mA     g_scan_out[2].u_pad
+east   7    1,154        scan_out[3]  sg13g2_IOPadOut16mA     g_scan_out[3].u_pad
+east   8    1,282        scan_out[4]  sg13g2_IOPadOut16mA     g_scan_out[4].u_pad
+east   9    1,410        scan_out[5]  sg13g2_IOPadOut16mA     g_scan_out[5].u_pad
+east   10   1,538        scan_out[6]  sg13g2_IOPadOut16mA     g_scan_out[6].u_pad
+east   11   1,667        scan_out[7]  sg13g2_IOPadOut16mA     g_scan_out[7].u_pad
+east   12   1,795        VSS          sg13g2_IOPadVss         u_pad_vss_e1
+east   13   1,923        VDD          sg13g2_IOPadVdd         u_pad_vdd_e1
+east   14   2,051        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e0
+east   15   2,180        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e1
+east   16   2,308        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e1
+south  1    467          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_s0
+south  2    760          scan_en      sg13g2_IOPadIn          u_pad_scan_en
+south  3    1,053        VDD          sg13g2_IOPadVdd         u_pad_vdd_s0
+south  4    1,346        core_clk     sg13g2_IOPadIn          u_pad_core_clk
+south  5    1,639        VSS          sg13g2_IOPadVss         u_pad_vss_s0
+south  6    1,932        test_mode    sg13g2_IOPadIn          u_pad_test_mode
+south  7    2,225        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_s0
 =====  ===  ===========  ===========  ======================  ===================
 
 Supplies and power
@@ -106,31 +101,32 @@ VDD, VSS     sg13g2_IOPadVdd, sg13g2_IOPadVss      1.2 V   1.08 V at 125 C to 1.
 IOVDD, IOVSS sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  3.3 V   3.0 V at 125 C to 3.6 V at -40 C
 ============ ===================================== ======= ================================
 
-Power was taken in run P11 on the bench's workload run, with all 16 channels
-tracked in ``func``, at the typical corner (1.20 V, 25 C).
+Power was taken on the bench's workload run, with all 16 channels tracked in
+``func``, at the typical corner (1.20 V, 25 C). The sign-off of run P13 gives
+the total only, so the breakdown is that of run P11.
 
-========================== ==========
-Group                      Run P11
-========================== ==========
-total                      90.3 mW
-clock network              41.6 mW
-flip-flops and latches     39.9 mW
-combinational logic        7.4 mW
-memories                   1.2 mW
-pad cells                  0.3 mW
-leakage                    0.02 mW
-========================== ==========
+========================== ========== ==========
+Group                      Run P11    Run P13
+========================== ========== ==========
+total                      90.3 mW    81.3 mW
+clock network              41.6 mW    not given
+flip-flops and latches     39.9 mW    not given
+combinational logic        7.4 mW     not given
+memories                   1.2 mW     not given
+pad cells                  0.3 mW     not given
+leakage                    0.02 mW    not given
+========================== ========== ==========
 
-The total is about 75 mA from the 1.2 V supply. The activity comes from a
-simulation without cell delays, so glitch power is left out. The current that
-IOVDD delivers into the board loads was not estimated, and no power figure was
-taken in MBIST or scan.
+The total of run P13 is about 68 mA from the 1.2 V supply. The activity comes
+from a simulation without cell delays, so glitch power is left out. The current
+that IOVDD delivers into the board loads was not estimated, and no power figure
+was taken in MBIST or scan.
 
-Static IR drop in run P11 is 0.35% on VDD (4.21 mV) and 0.33% on VSS
-(4.02 mV) on the workload, against 1.6% at unit load. With all nine memories in
-MBIST at 1.25 times their load it is 1.59% on VDD and 1.64% on VSS, against 2%
-(``scripts/ir_mbist.py``). Both analyses take the supplies as ideal at the pads
-and leave out the pads' own current. IOVDD and IOVSS were not analysed.
+Static IR drop in run P13 is 0.28% on VDD and 0.30% on VSS on the workload,
+against 1.6% at unit load. With all nine memories in MBIST at 1.25 times their
+load it is 1.59% on VDD and 1.62% on VSS, against 2% (``scripts/ir_mbist.py``).
+Both analyses take the supplies as ideal at the pads and leave out the pads'
+own current. IOVDD and IOVSS were not analysed.
 
 Clocks and reset
 ----------------
@@ -176,17 +172,15 @@ The board loads come from the specification's limits: 10 pF on each
 ``scan_out`` pad and 8 pF on ``tdo``. TDO must be high-impedance outside its
 shift states, and the kit's tri-state pad is characterized only up to 10 pF
 together with its own bond-pad wiring, which is why its board load is the
-lower one. Both loads lie beyond the output pads' own capacitance limit in the
-kit (2.1 pF for ``sg13g2_IOPadOut16mA``, 2.2 pF for ``sg13g2_IOPadTriOut16mA``)
-but inside their delay tables (15 pF and 10 pF). Sign-off holds these nine pad
-pins to the range of their tables and does not judge their slew.
-
-Run P11 was timed with 10 pF on ``tdo`` as well, because its constraints then
-set 10 pF on every output. The constraints now set 8 pF on ``tdo``, and every
-``tdo`` figure below is still the 10 pF figure of run P11.
+lower one. In run P13 the ``tdo`` pad pin carries 8.25 pF with its bond pad,
+inside that table. Both loads lie beyond the output pads' own capacitance limit
+in the kit (2.1 pF for ``sg13g2_IOPadOut16mA``, 2.2 pF for
+``sg13g2_IOPadTriOut16mA``) but inside their delay tables (15 pF and 10 pF).
+Sign-off holds these nine pad pins to the range of their tables and does not
+judge their slew.
 
 Each budget is the delay outside the chip, against the named clock edge at its
-pin. The slack is the worst of run P11 over the three corners, setup at the
+pin. The slack is the worst of run P13 over the three corners, setup at the
 slow corner and hold at the fast one unless noted.
 
 .. list-table::
@@ -196,46 +190,50 @@ slow corner and hold at the fast one unless noted.
      - Modes
      - Reference edge
      - Delay outside, max / min
-     - Slack in run P11, setup / hold
+     - Slack in run P13, setup / hold
    * - ``smp_data``
      - func, capture, mbist
      - ``smp_clk`` rising
      - 5.5 / 0 ns
-     - 0.46 / 0.21 ns
+     - -4.51 / 0.22 ns
    * - ``tdi``, ``tms``
      - func, mbist
      - ``tck`` rising
      - 20 / 0 ns
-     - 24.19 ns / met
+     - 25.33 ns / no hold path
    * - ``tdo``
      - func, capture, mbist
      - ``tck`` falling
      - 22 / 0 ns
-     - 19.16 / 1.68 ns
+     - 19.59 / 1.65 ns
    * - ``smp_data`` as scan inputs
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - 19.52 / -3.36 ns (hold at the slow corner)
+     - 19.15 / 0.22 ns
    * - ``scan_en``
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - 19.12 / -1.74 ns (hold at the slow corner)
+     - -0.79 / 0.75 ns
    * - ``scan_out``
      - shift
      - ``core_clk`` rising
      - 18 / 0 ns
-     - 11.53 / 2.27 ns
+     - 10.12 / 2.29 ns
    * - ``tdo``
      - shift
      - ``tck`` falling
      - 22 / 0 ns
-     - 9.46 / 1.68 ns
+     - 9.89 / 1.65 ns
 
-The worst setup endpoints of ``smp_data`` in the functional modes are the scan
-inputs of the chain heads that the same pads feed, which the 7.5 ns limit on
-crossings bounds. The sample port's own registers keep 3.08 ns. ``scan_out`` is
+The worst setup endpoints of ``smp_data`` in the functional modes are the
+scan inputs of the four chain heads that the same pads feed, which miss the
+7.5 ns limit on crossings by up to 4.508 ns at the slow corner. The sample
+port's own registers keep 2.70 ns. The ``scan_en`` setup miss lies on 32
+scan-enable pins in the ``tck`` domain, and ``scan_en`` keeps 1.93 ns into the
+``core_clk`` domain. The sign-off reports no hold path from ``tdi`` or
+``tms``. ``scan_out`` is
 driven low and untimed outside test mode, and it is not strobed in
 ``capture``. In test mode the TAP stays in Test-Logic-Reset, the tester holds
 ``tdi`` and ``tms`` low, and ``tdo`` floats. ``rst_n`` and ``epoch`` are
@@ -243,9 +241,9 @@ synchronized on entry, so they have no budget at the pin.
 
 TDO launches on the falling edge of TCK. Its 22 ns output delay is taken
 against the falling edge one period later, where a tester strobes it, so at
-20 MHz TDO must be valid 28 ns after the edge that launches it. In run P11 it
-settled 7.34 ns after that edge at the slow corner with 10 pF, and it held its
-previous value for at least 1.68 ns at the fast corner. A host that samples TDO
+20 MHz TDO must be valid 28 ns after the edge that launches it. In run P13 it
+settled 6.91 ns after that edge at the slow corner with 8 pF, and it held its
+previous value for at least 1.65 ns at the fast corner. A host that samples TDO
 on the next rising edge instead has 25 ns at 20 MHz, which this budget does not
 cover.
 
@@ -271,10 +269,14 @@ A launch-on-capture transition test pulses ``core_clk`` twice, 7.518 ns apart,
 with the other two clocks low, so transition faults are tested at speed in the
 ``core_clk`` domain only.
 
-Run P11 misses hold in shift by up to 3.36 ns, so its chains are not expected
-to shift reliably on silicon. The gate-level shift through all eight chains,
-which passed on run P11's netlist, runs with a fixed 0.1 ns delay on every
-flip-flop output and no routed delays, so it cannot show this.
+In run P13 hold in ``shift`` is met at the scan inputs and scan-enable pins
+(0.22 ns at ``smp_data`` and 0.75 ns at ``scan_en``), but one internal scan
+input (``bank_din[31]`` into ``g_bank[1].u_mbist.a_addr[6]``) misses hold by
+0.036 ns at the fast corner in every mode, ``shift`` included. Setup in
+``shift`` misses by 0.788 ns at the slow corner on the 32 ``tck`` scan-enable
+pins. The gate-level shift through all eight chains, which passed on run P11's
+netlist, runs with a fixed 0.1 ns delay on every flip-flop output and no routed
+delays, so it cannot show either miss.
 
 Memory self-test needs only ``core_clk`` and ``tck``, with ``test_mode`` low.
 The host loads the MBIST instruction (``0011``) and updates its data register
@@ -361,9 +363,9 @@ the two descriptions back. The chain description's writer fails on a broken
 chain, and the MBIST description is checked only for being present and not
 empty.
 
-On run P11's routed database all 17 views were written and read back, and the
-figures below come from that run. Run P11 came before the flow's ECO stage,
-whereas ``make handoff`` takes the database after it.
+The views of run P13 were built by ``scripts/handoff.py`` from its final
+database, after the ECO stage, and all 17 were written and read back. The
+timing comparison and the instance count below are still those of run P11.
 
 Both SPEF files hold the same parasitics. The platform's extraction rules hold
 a single process corner, so the fast SPEF is a copy of the slow one, extracted
@@ -388,7 +390,7 @@ the constraints of ``func``, so the ``func`` model stands for both. The fast
 models take the fast cells with the nominal parasitics above. No model is
 given for the typical corner.
 
-The abstract is a block of 2,631 x 2,631 um (run P11) with 30 pins: the 26
+The abstract is a block of 2,692 x 2,692 um (run P13) with 30 pins: the 26
 signal ports and VDD, VSS, IOVDD and IOVSS. Every pin is a 70 um bond pad on
 TopMetal2, and each supply pin has six such ports. Every layer from Metal1 to
 TopMetal2 is obstructed over the die inside the seal ring, bond pads
@@ -409,60 +411,45 @@ sign-off constraint.
 Open items
 ----------
 
-The sign-off of run P11 ended SIGNOFF FAIL. Four of its checks stayed open
-with the figures below. Twenty more failed only because the pending list still
-held rows for them under which nothing failed, and those rows have since been
-removed.
+The sign-off of run P13 ended with these items open:
 
-.. list-table::
-   :header-rows: 1
+- Setup misses by 4.508 ns at the slow corner in ``func``, ``capture`` and
+  ``mbist`` on the four chain heads, where ``smp_data`` goes straight into a
+  scan input. The scan input's hold delay for shift, up to 4 ns, breaks the
+  sample port's 7.5 ns bound, since the kit's flip-flops time SCD whatever SCE
+  holds.
+- Setup misses by 0.788 ns in ``shift`` at the slow corner on 32 ``tck``
+  scan-enable pins. The 9 delay cells at the ``scan_en`` pad were sized for
+  the 3.7 ns latency of ``core_clk`` against 1.3 ns on ``tck`` and the
+  tester's 16 ns input delay.
+- Hold misses by 0.036 ns at the fast corner on one endpoint (``bank_din[31]``
+  into the SCD pin of ``g_bank[1].u_mbist.a_addr[6]``), left by the ECO stage's
+  reroute after its repair.
+- 23 SRAM input pins are over their 0.595 ns slew limit at the slow corner
+  (worst ``g_bank[1]`` ``A_ADDR[5]`` at 1.473 ns and ``g_bank[2]``
+  ``A_BIST_WEN`` at 1.117 ns), 10 at the typical and 1 at the fast corner.
+  Capacitance and fanout pass, with the ``tdo`` pad at 8.25 pF and every SRAM
+  output within its 64 fF.
+- Utilization is 50.58% of the finished core (1.239 mm2 of cells and
+  0.716 mm2 of macros in 3.864 mm2) against 53% +/- 2. The core was sized with
+  run P11's growth of 1.52 over the synthesized logic, and run P13's flow grew
+  it by 1.44, so the next core step down (1,935.36 um, die 2,662 um, 7.09 mm2)
+  gives about 52%.
+- Routing leaves 16,519 Metal2, 2,159 Metal3 and 566 Metal4 minimum-area misses
+  and 6 Metal2 spacing misses on one net (``net21822`` near 780.5, 1669.3 um).
+  The ECO stage wrote its database after its last extraction, which drops the
+  router's patches. The stage has been fixed since but not yet run.
+- DRC finds minimum-area markers (M2.d 61,390, M3.d 8,868 and M4.d 2,761) from
+  the same dropped router patches, M2.a 7 and M2.b 3 at three places (763.7,
+  2152.8, 780.4, 1669.3 and 1023.1, 1156.7 um), TM1.b 2 and TM2.b 2 where pad
+  straps meet the ring (1464.6, 2340.5 and 2340.5, 1823.8 um), and TM2.bR 1 at
+  1093.6, 883.4 um. Activ and Metal1 density (AFil.g2, M1Fil.h) fail in one
+  800 um window each, at 2000, 2000 um beside the keep-out and at 2000, 800 um.
+  The TopVia2 markers of run P11 are gone.
 
-   * - Item
-     - Run P11
-     - Limit
-   * - setup in func, capture and mbist
-     - -0.518 ns on 56 endpoints at the slow corner, -7.1 ns in all: the
-       squarer's queue into ``issue_q``, the sample port's valid into the epoch
-       count, a lane's carrier adder
-     - met
-   * - hold in func, capture and mbist
-     - -0.162 ns on 29 endpoints at the fast corner, most of them scan inputs
-       of ``bank_ctrl``, and -0.052 ns on 5 endpoints at the typical corner, an
-       MBIST address counter
-     - met
-   * - hold in shift
-     - -3.36 ns on 5,584 endpoints at the slow corner (-2.11 ns at the typical
-       and -1.41 ns at the fast corner): ``scan_en`` into 5,238 scan-enable
-       pins, ``smp_data`` into the chain heads, and 341 data pins on crossings
-     - met
-   * - ``tdo`` pad load
-     - 10.25 pF at the pad pin with a 10 pF board load
-     - 10 pF
-   * - memory data outputs
-     - up to 97.9 fF on 36 pins at the slow corner
-     - 64 fF
-   * - accumulator 0 ``B_DIN``
-     - 0.777 ns of slew
-     - 0.595 ns
-   * - clock slew at the typical corner
-     - 395 ps on 26 lane flip-flops
-     - 150 ps
-   * - utilization
-     - 55.76%, of which placement gave 52%
-     - 53% +/- 2
-   * - DRC
-     - 164 markers in the power grid: TopVia2 width and spacing (TV2.a and
-       TV2.b, 80 each) at the west core ring near y 1,900 um, and TopMetal2
-       spacing (TM2.bR, 4) at a 3 um gap between a VDD and a VSS stripe
-     - none
-   * - die area
-     - 6.92 mm2, not yet a goal in that sign-off
-     - 7.0 to 7.25 mm2
-
-No repair ran on the routed database of run P11, since the flow's ECO stage
-came after it, and ``tdo`` has not been timed at 8 pF. Sign-off also left some things unchecked. LVS and DRC treat the
+Sign-off also left some things unchecked. LVS and DRC treat the
 memories and the kit's pad, bond pad, corner and filler cells as black boxes,
-and 727 markers where a bond pad meets its I/O cell were not counted. Antennas
-were not checked at the inputs of the output pads and bond pads, for want of
-gate areas in their LEF. Equivalence and the RTL comparison ran with
+and 727 markers where a bond pad meets its I/O cell were not counted (run P11).
+Antennas were not checked at the inputs of the output pads and bond pads, for
+want of gate areas in their LEF. Equivalence and the RTL comparison ran with
 ``scan_en`` at 0 and did not compare ``scan_out``.
