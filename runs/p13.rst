@@ -127,7 +127,12 @@ after its last extraction; extraction drops the router's patches. The stage
 now writes first. The density misses are one 800 um window each for Activ and
 Metal1, beside the keep-out and on the east side.
 
-Everything else passed: design, structure, size, placement, grid, power (81.3
+The record check failed because cell, core and die area and the excepted
+endpoints moved from the figures that run P11 recorded, on purpose (the new
+outline and exceptions).
+
+Everything else passed: design, structure, size, placement, grid, antennas,
+equivalence, mutants, goals, power (81.3
 mW on the workload), LVS, parasitics, corners, IR (0.28% VDD, 0.30% VSS),
 macros, bench, coverage, gate simulation, RTL comparison, and the project's
 own checks (scan description and scan-enable proof, scan shift through eight
@@ -135,7 +140,9 @@ chains of 987 to 989 flops with 8 lockup latches, X check, MBIST on nine
 macros with IDCODE 0x10E50001 and status 0x2002, MBIST IR 1.59% and 1.62% at
 1.25 times the load, hold buffers 2.32%, keep-out empty). The hand-off views
 were built from the final database by ``scripts/handoff.py`` and each read
-back (17 views). ``p13/signoff.txt`` is the excerpt of both sign-off runs.
+back (17 views). ``p13/signoff.txt`` is the excerpt of the whole run (every failing item,
+the worst paths of each mode), and ``p13/signoff_rerun.txt`` the console of
+the two checks run again on the same database.
 
 Against run P11
 ---------------
