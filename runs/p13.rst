@@ -97,7 +97,8 @@ than the layout, and were fixed and checked again on the same database:
   the exception check found a bound without its comment. With the constraints
   of commit 0848cba, ``signoff run --only slack,clocks,electrical,sdc,
   constrained,exceptions`` on the same database passes clocks, sdc,
-  constrained and exceptions, and shift hold is met.
+  constrained and exceptions, and shift hold is met but for the one endpoint
+  that misses in every mode at the fast corner.
 * clocks then failed only on the pending row that nothing fails under, which
   was removed.
 
@@ -167,5 +168,6 @@ MBIST IR drop at 1.25x, VDD / VSS            1.59 / 1.64%  1.59 / 1.62%
 
 Outside the four chain heads the worst func setup path at the slow corner is
 ``power_shift[0]`` into the squarer's ``write_data[0]`` at +0.781 ns, the same
-figure as the ECO stage's own extracted view, and the worst shift hold is
-+0.101 ns.
+figure as the ECO stage's own extracted view. In shift the worst hold at the
+slow corner is +0.101 ns; at the fast corner the one endpoint above misses in
+every mode.

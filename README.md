@@ -42,7 +42,7 @@ the routing and DRC rules for minimum area, and utilization do not.
 | mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | run M4 |
 | die area (outline) | 7.00 to 7.25 mm2 | 7.247 mm2 (2,692 um square) | run P13 |
 | setup at the slow corner, routed | met | -4.508 ns on 4 chain heads in `func`, `capture`, `mbist`; -0.788 ns on 32 tck scan-enable pins in `shift`; every other path met | run P13 sign-off |
-| hold, routed | met | -0.036 ns at the fast corner on 1 endpoint; `shift` hold met | run P13 sign-off |
+| hold, routed | met | -0.036 ns at the fast corner on 1 endpoint, in every mode; every other path met, `shift` included (with the constraints of commit 0848cba) | run P13 sign-off |
 | clock slew at typical, sinks | 150 ps | 127 ps worst | run P13 sign-off and `scripts/clock_report.py` |
 | detailed routing and antennas | clean | no marker, no antenna violation | run P13 |
 | LVS | clean | clean | run P13 sign-off |
