@@ -80,6 +80,8 @@ plan from the routed cells of run P11 (1.52 times the synthesized logic).
   not yet run), and the DRC that follows from them;
 - utilization at 50.58%, from a core sized with run P11's growth; the next core
   step down gives about 52%;
+- the sign-off record (`runs/signoff.csv`) still holds run P11's figures, which
+  the new outline moved; it is taken again with the next full sign-off;
 - the mutation survivors listed in run M4;
 - release 1.0 has not been made: it waits for a signed-off design.
 
