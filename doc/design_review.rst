@@ -177,4 +177,4 @@ change made in the flow, and the last column names the run that shows it.
      - CI ran placement with its repair, about 30 minutes, against the specification's aim of about 20 minutes for the flow through global placement.
      - minor
      - CI stops after global placement, with the chains stitched, and runs the floorplan check and the early sign-off on that database. Utilization is judged on the routed database only.
-     - CI took 13 min 22 s on a clean clone (commit 658dcc0)
+     - CI took 14 min 29 s on a clean clone (commit 233b120)

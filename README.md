@@ -88,8 +88,8 @@ plan from the routed cells of run P11 (1.52 times the synthesized logic).
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with the floorplan check and the IR check's failing case on a legalized copy
-and `signoff run --early`. On a clean clone it took 13 min 22 s (commit
-658dcc0), while a flow run shared the machine.
+and `signoff run --early`. On a clean clone it took 14 min 29 s (commit
+233b120), while a sign-off run shared the machine.
 
 ## Using it
 
