@@ -10,7 +10,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/core_size.tcl flow/pads.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl $(wildcard flow/scan_swap.tcl)
-GPLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_chains.tcl flow/macro_buffers.tcl \
+GPLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_chains.tcl flow/scan_enable_tree.tcl flow/macro_buffers.tcl \
 	$(wildcard flow/scan_stitch.tcl) $(wildcard constraints/*.sdc)
 PLACE_INPUTS := flow/config.mk flow/check_place.tcl flow/picture.py \
 	flow/buffer_chains.tcl flow/place_chains.tcl \
@@ -179,8 +179,10 @@ signoff: signoff-excerpt
 signoff-start: finish
 	@mkdir -p build/signoff; rm -f build/signoff/*.failed
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, after a change that moves its figures
 signoff-run: signoff-start
-	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD) -j 4 --out build/signoff/full || touch build/signoff/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BUILD) -j 4 --out build/signoff/full $(SIGNOFF_ARGS) \
+		|| touch build/signoff/signoff.failed
 
 # an own check: its output kept for the excerpt, a failure marked for the last line
 own = { $(2) || touch build/signoff/$(1).failed; } 2>&1 | tee build/signoff/$(1).log

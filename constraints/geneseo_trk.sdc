@@ -94,12 +94,11 @@ if {$sdc_mode eq "shift"} {
     set_false_path -to [get_ports {scan_out[*]}]
 }
 if {$sdc_mode eq "flow"} {
-    # the sample pins are the chain heads in shift, where the tester drives them against core_clk
+    # The sample pins are the scan inputs in shift, where the tester drives them against
+    # core_clk. Each chain takes its pin in a flop of its head's clock (a sample clock head, or
+    # a retiming flop on the falling core clock edge), so the sample port's own budget also
+    # bounds the path into that scan input, and the flow repairs it as such.
     set_input_delay -min 0.0 -clock core_clk -add_delay [get_ports {smp_data[*]}]
-    # Their setup into a scan input is timed in shift only, at 25 MHz. Under the sample port's
-    # budget it left no room for the hold delay that the chain heads need (run P12).
-    set_false_path -setup -from [get_ports {smp_data[*]}] -through [get_pins -of_objects \
-        [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
 }
 
 # tap

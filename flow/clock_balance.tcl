@@ -298,4 +298,15 @@ proc delay_scan_enable {margin} {
     if {$worst < $margin} {
         utl::warn FLW 932 "scan enable still misses hold after $count delay cells"
     }
+    # The head retiming flops take the falling edge, so they need no delay, and their SCE
+    # setup against it leaves no room for one: they go back to the pad's own net.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[string match scan_retime_* [$inst getName]] && [set sce [$inst findITerm SCE]] ne "NULL"} {
+            $sce disconnect
+            $sce connect $net
+            incr moved
+        }
+    }
+    puts "scan enable: $moved head retiming flops on the pad net"
 }

@@ -7,6 +7,14 @@ if { [info exists ::env(TIEHI_CELL_AND_PORT)] } {
 }
 lassign $tie_cell_and_port tie_cell tie_pin
 set tie_master [[ord::get_db] findMaster $tie_cell]
+set low_cell_and_port {sg13g2_tielo L_LO}
+if { [info exists ::env(TIELO_CELL_AND_PORT)] } {
+  set low_cell_and_port $::env(TIELO_CELL_AND_PORT)
+}
+lassign $low_cell_and_port low_cell low_pin
+set low_master [[ord::get_db] findMaster $low_cell]
+set retime_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_2]
 if { [info exists ::env(SCAN_CHAIN_FILE)] } {
   set chain_file $::env(SCAN_CHAIN_FILE)
 } else {
@@ -278,10 +286,54 @@ for { set band 0 } { $band < $chain_count } { incr band } {
   set chain_order([lindex $band_chains $band]) $order
 }
 
+# Head retiming: the tester drives a scan input and scan enable up to 16 ns after the rising
+# shift edge and may change them right at it, while a core clock head sees that edge some
+# 3.7 ns later at the slow corner. Fed straight from its pad, such a head needed 4.5 ns of
+# hold delay, which also lay on the sample port's functional path into the same scan input
+# and broke its 7.5 ns bound by 4.5 ns (run P13). A scan flop on the inverted head clock
+# takes the pin at the falling edge instead, half a period after the tester's edge, and the
+# head takes it from there at the next rising edge: the load order and the number of shift
+# cycles stay as they were. It selects its scan input with scan enable straight from the pad
+# (the delay cells for the SCE hold of the rising-edge flops stay out of its path) and takes
+# a constant outside shift, so that nothing of the sample port reaches it in the functional
+# modes. A sample clock head keeps its pin: its hold delay fits in the sample period.
+proc retime_head {chain head scan_in scan_en_net cells} {
+  set block [ord::get_db_block]
+  dict with cells {}
+  lassign $head inst x y clock inverted
+  set name "scan_retime_$chain"
+  set retime [odb::dbInst_create $block $retime_master $name]
+  set inverter [odb::dbInst_create $block $inverter_master "${name}_clock"]
+  set low [odb::dbInst_create $block $low_master "${name}_low"]
+  set high [odb::dbInst_create $block $tie_master "${name}_high"]
+  set clock_net [odb::dbNet_create $block "${name}_clock_net_"]
+  set low_net [odb::dbNet_create $block "${name}_low_net_"]
+  set high_net [odb::dbNet_create $block "${name}_high_net_"]
+  set q_net [odb::dbNet_create $block "${name}_q_net_"]
+  [$inverter findITerm A] connect [[$inst findITerm CLK] getNet]
+  [$inverter findITerm Y] connect $clock_net
+  [$low findITerm $low_pin] connect $low_net
+  [$high findITerm $tie_pin] connect $high_net
+  [$retime findITerm CLK] connect $clock_net
+  [$retime findITerm D] connect $low_net
+  [$retime findITerm RESET_B] connect $high_net
+  [$retime findITerm SCD] connect $scan_in
+  [$retime findITerm SCE] connect $scan_en_net
+  [$retime findITerm Q] connect $q_net
+  foreach new_inst [list $retime $inverter $low $high] {
+    $new_inst setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $new_inst setPlacementStatus PLACED
+  }
+  return [list $q_net "{\"name\": [json_string $name], \"kind\": \"retime\", \"clock\": \"$clock\", \"edge\": \"fall\",\
+    \"inverter\": [json_string "${name}_clock"]}"]
+}
+
 # stitch, with a lockup latch where the clock changes
-set scan_en [[core_net scan_en] getName]
+set scan_en_net [core_net scan_en]
+set scan_en [$scan_en_net getName]
 set chains {}
 set latch_total 0
+set retime_total 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set scan_in [core_net "smp_data\[$chain\]"]
   set previous_net $scan_in
@@ -289,6 +341,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set cells {}
   set latches 0
   set wire 0
+  set head [lindex $chain_order($chain) 0]
+  if { [lindex $head 3] ne $scan_in_clock && ![lindex $head 4] } {
+    set masters [dict create retime_master $retime_master inverter_master $inverter_master \
+      low_master $low_master low_pin $low_pin tie_master $tie_master tie_pin $tie_pin]
+    lassign [retime_head $chain $head $scan_in $scan_en_net $masters] previous_net retime_cell
+    lappend cells $retime_cell
+    incr retime_total
+  }
   foreach flop $chain_order($chain) {
     lassign $flop inst x y clock inverted
     if { $previous != "" } {
@@ -361,7 +421,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     \"scan_enable\": \"scan_en\", \"length\": $length, \"lockup_latches\": $latches, \"cells\": \[\n    [join $cells ",\n    "]\n  \]}"
 }
 
-puts "scan: $flop_count flops on $chain_count chains, $latch_total lockup latches"
+puts "scan: $flop_count flops on $chain_count chains, $latch_total lockup latches, $retime_total head retiming flops"
 
 file mkdir [file dirname $chain_file]
 set out [open $chain_file w]
