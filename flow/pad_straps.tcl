@@ -63,16 +63,26 @@ proc ring_segment {net side} {
     return $best
 }
 
-# true when no shape of the other supply net comes within the clearance of the box
+# True when no shape of the other supply net comes within the clearance of the box, and no
+# shape of its own net stands apart from it by less than that. A core stripe of the strap's
+# own net 1.14 um beside a VSS strap on TopMetal1 and 1.52 um beside one on TopMetal2 left
+# notches under the decks' 1.64 and 2.0 um spacing (TM1.b, TM2.b, run P13).
 proc clear {layer net x0 y0 x1 y1 clearance} {
-    set other [expr {[$net getName] eq "VDD" ? "VSS" : "VDD"}]
-    foreach shape [[lindex [[[ord::get_db_block] findNet $other] getSWires] 0] getWires] {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
-            continue
-        }
-        if {[$shape xMax] + $clearance > $x0 && [$shape xMin] - $clearance < $x1 &&
-            [$shape yMax] + $clearance > $y0 && [$shape yMin] - $clearance < $y1} {
-            return 0
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        set own [expr {$name eq [$net getName]}]
+        foreach shape [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set gap_x [expr {max([$shape xMin] - $x1, $x0 - [$shape xMax])}]
+            set gap_y [expr {max([$shape yMin] - $y1, $y0 - [$shape yMax])}]
+            if {max($gap_x, $gap_y) >= $clearance} {
+                continue
+            }
+            if {!$own || max($gap_x, $gap_y) > 0} {
+                return 0
+            }
         }
     }
     return 1
@@ -212,3 +222,29 @@ foreach inst [$block getInsts] {
     }
     puts "pad strap: [$inst getName] to the [$net getName] ring on $layer, [expr {double($strap_width) / $step}] um wide"
 }
+
+# Signal wires keep 5 um from the wide TopMetal2 stripes and ring, which the router's own
+# 2 um spacing misses (TM2.bR: lines over 5 um wide and 50 um of parallel run). A signal
+# wire 3.16 um from a 10 um stripe was the one TM2.bR marker of run P13.
+set band [expr {round(5.0 * $step)}]
+set banded 0
+foreach name {VDD VSS} {
+    foreach shape [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+            continue
+        }
+        if {min([$shape getDX], [$shape getDY]) <= 5.0 * $step || max([$shape getDX], [$shape getDY]) <= 50.0 * $step} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        if {[$shape getDX] > [$shape getDY]} {
+            odb::dbObstruction_create $block $layer [$shape xMin] [expr {[$shape yMin] - $band}] [$shape xMax] [$shape yMin]
+            odb::dbObstruction_create $block $layer [$shape xMin] [$shape yMax] [$shape xMax] [expr {[$shape yMax] + $band}]
+        } else {
+            odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $band}] [$shape yMin] [$shape xMin] [$shape yMax]
+            odb::dbObstruction_create $block $layer [$shape xMax] [$shape yMin] [expr {[$shape xMax] + $band}] [$shape yMax]
+        }
+        incr banded
+    }
+}
+puts "pad strap: signal wires kept 5 um from $banded wide TopMetal2 shapes"
