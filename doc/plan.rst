@@ -526,13 +526,16 @@ Floorplan
 
 The core is square at 53% utilization of the finished design: the cells after
 scan, the clock tree, hold and repair buffers, and the nine macros, over the
-whole core with the keep-out included. In run P11 the routed cells covered 1.52
-times the synthesized logic (1.308 mm2 for 0.862 mm2, ABC's buffers left out),
-so the core side is derived as ``sqrt((1.52 * cells + macros) / 0.53)`` and
+whole core with the keep-out included. In run P13 the routed cells covered 1.44
+times the synthesized logic (1.239 mm2 for 0.862 mm2, ABC's buffers left out),
+so the core side is derived as ``sqrt((1.44 * cells + macros) / 0.53)`` and
 rounded up to a whole number of 30.24 um steps (a step that fits the site, row
-and track grids). For the frozen RTL that is ``sqrt((1.52 * 0.8617 + 0.7157) /
-0.53)`` = 1,954.9 um, rounded up to 1,965.60 um (65 steps), with a die of 2,692
-um (7.247 mm2). Until run P11 the factor was 1.35, taken from the placed design
+and track grids). For the frozen RTL that is ``sqrt((1.44 * 0.8617 + 0.7157) /
+0.53)`` = 1,921.3 um, rounded up to 1,935.36 um (64 steps), with a die of 2,662
+um (7.086 mm2). Run P13 sized the core with the 1.52 of run P11, whose flow
+buffered scan enable and the chain heads with thousands of hold buffers: 1,965.60
+um (65 steps) and a die of 2,692 um, on which run P13 finished at 50.58%. Until
+run P11 the factor was 1.35, taken from the placed design
 of run P2, and the routed design of run P11 reached 55.76% of its 1,905.12 um
 core. Earlier figures follow. In run P3,
 780,666 um2 of synthesized cells and 715,722 um2 of macros gave a core of
@@ -540,7 +543,7 @@ core. Earlier figures follow. In run P3,
 add 362.88 um a side, so the die is 2,571 um. With the RTL at its freeze (run P7), 856,426 um2 of
 synthesized cells give a core of 1,905.12 um and a die of 2,631 um, and
 placement reached 52.3%. The keep-out is the northeast
-square of a fifth of the core side (393.12 um on the 1,965.60 um core),
+square of a fifth of the core side (387.075 um on the 1,935.36 um core),
 blocked for cells, pins, wires and straps on every layer. Rows that reach into
 it, or end at its south edge, stop at its west edge. On this core the keep-out
 starts on a row boundary, and the grid cuts the rail on that boundary at the
@@ -693,6 +696,26 @@ passes from one clock domain to the next. It takes the clock of the flop ahead
 of it and is open while that clock is low, so its output changes half a period
 after the launching edge. The first flop of the next domain then has half a
 shift period of hold margin against the skew between the two clock trees.
+
+A chain that starts with a ``core_clk`` flop rather than with sample-clock
+flops takes its scan input through a head retiming flop (``scan_retime_N``, an
+``sg13g2_sdfrbpq_1`` with D tied low and its reset tied high). It is clocked
+through an inverter from the head flop's own clock net and takes the scan
+input on the falling edge, half a shift period after the tester's rising edge.
+The head takes that value on the next rising edge. The retiming flop therefore
+adds no shift cycle. The load order and the number of shift cycles are those
+of the chain without it, and it is not counted in the chain's length. The
+tester changes the scan inputs and ``scan_en`` up to 16 ns after the rising
+shift edge, while a ``core_clk`` head sees that edge about 3.7 ns later at the
+slow corner. Fed straight from its pad, such a head needed about 4.5 ns of hold
+delay in run P13. That delay lay on the sample port's functional path into the
+same pin, which then missed its 7.5 ns bound by 4.5 ns in the functional modes.
+The SCE pin of the retiming flop is driven straight from the ``scan_en`` pad,
+ahead of the delay cells and the buffer tree that serve the other SCE pins.
+Outside shift it takes the constant at D, and no functional path of the sample
+port ends at it. A chain that starts with sample-clock flops keeps its pin. The
+scan shift simulation changes the scan inputs 16 ns after each rising edge, the
+latest that the tester may.
 
 .. list-table:: Chains of run P11
    :header-rows: 1

@@ -18,9 +18,10 @@ foreach inst [$block getInsts] {
 }
 
 # The core holds the finished design at 53%: cells after scan, the clock tree, hold and repair
-# buffers, and the nine macros, over the whole core with the keep-out. In run P11 the routed
-# cells covered 1.52 times the synthesized logic (1.308 mm2 for 0.862 mm2).
-set growth 1.52
+# buffers, and the nine macros, over the whole core with the keep-out. In run P13 the routed
+# cells covered 1.44 times the synthesized logic (1.239 mm2 for 0.862 mm2); the 1.52 of run
+# P11, with its untimed scan enable and hold buffers by the thousand, left run P13 at 50.6%.
+set growth 1.44
 set utilization 0.53
 set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
 
