@@ -102,9 +102,89 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# The database is written before the last extraction, which drops the router's patches: run
+# The database is written before each extraction, which drops the router's patches: run
 # P13 wrote it after, and the sign-off found 19,244 minimum-area misses on Metal2 to Metal4.
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 puts "eco: after"
 extract 5_4_eco
+
+# The new routing moves wires, adds jumpers and antenna diodes, and so moves slews and hold
+# again: run P13 ended with 23 SRAM input pins over their slew limit (worst 1.47 ns, behind
+# diodes and detours that the first repair never saw) and one hold miss of 36 ps at the fast
+# corner. A second repair on the new parasitics then routes again only the nets whose cells
+# were added, resized or moved.
+# pins over their slew limit inside the core: the pads at the board's load are the sign-off's
+# [[timing.macro_pin]] case, which no repair can change
+proc eco_slew_pins {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            if {![string match IO_BOND_* $pin] && ![string match *u_pad*/pad $pin] && [llength [get_ports -quiet $pin]] == 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc eco_violations {} {
+    set slews [llength [eco_slew_pins]]
+    set hold [sta::worst_slack -min]
+    set setup [sta::worst_slack -max]
+    puts [format "eco: %d core pins over their slew limit, worst hold %.3f ns, worst setup %.3f ns" $slews $hold $setup]
+    return [expr {$slews > 0 || $hold < 0.0 || $setup < 0.0}]
+}
+
+if {[eco_violations]} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: second repair, $changed cells added, resized or moved, [dict size $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_2.rpt
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+    puts "eco: after the second repair"
+    extract 5_4_eco
+    eco_violations
+}
