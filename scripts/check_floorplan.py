@@ -36,6 +36,9 @@ PORT_SIDES = {
 SUPPLY_PAIRS = {"west": 2, "east": 2, "north": 1, "south": 1}
 SUPPLY_MASTERS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss")
 TAP_KEPT = ["u_core?u_tap_ctrl?state*", "u_core?u_tap_ctrl?ir*", "u_core?u_tap_ctrl?tdo*"]
+RETIME = "scan_retime_*"
+# heads of these clocks take their scan input pin, a rising head of any other clock a retiming flop
+PIN_HEAD_CLOCKS = {"smp_clk"}
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
@@ -277,7 +280,9 @@ def dump_database(path, flow_dir):
                 chain["problems"].append(f"loops back to {plain(inst.getName())}")
                 break
             chained.add(inst.getName())
-            pin = "CLK" if kind == "flop" else "GATE_N"
+            if kind == "flop" and fnmatch.fnmatchcase(plain(inst.getName()), RETIME):
+                kind = "retime"
+            pin = "GATE_N" if kind == "latch" else "CLK"
             clock, inverted = clock_source(inst.findITerm(pin).getNet())
             chain["elements"].append({"name": plain(inst.getName()), "kind": kind,
                                       "clock": clock, "edge": "fall" if inverted else "rise"})
@@ -623,16 +628,44 @@ def check_chains(facts):
         violations.append(f"{len(chains)} chains, not {CHAIN_COUNT}")
     lengths = []
     latches = 0
+    retimes = 0
     for chain in chains:
         elements = chain["elements"]
         flops = [element for element in elements if element["kind"] == "flop"]
         lengths.append(len(flops))
-        latches += len(elements) - len(flops)
+        latches += sum(element["kind"] == "latch" for element in elements)
         name = f"chain {chain['index']}"
         for problem in chain.get("problems", []):
             violations.append(f"{name} {problem}")
         if chain.get("scan_out") != f"scan_out[{chain['index']}]":
             violations.append(f"{name} from {chain['scan_in']} does not reach scan_out[{chain['index']}]")
+
+        # head retiming
+        for position, element in enumerate(elements):
+            if element["kind"] != "retime":
+                continue
+            retimes += 1
+            following = elements[position + 1] if position + 1 < len(elements) else None
+            if position != 0 or following is None or following["kind"] != "flop":
+                after = f"{following['kind']} {following['name']}" if following else "nothing"
+                violations.append(f"{name}: retiming flop {element['name']} stands at position {position} "
+                                  f"ahead of {after}, not directly ahead of the first flop")
+                continue
+            if element["edge"] != "fall":
+                violations.append(f"{name}: retiming flop {element['name']} takes the {element['edge']} "
+                                  f"of {element['clock']}, not its falling edge")
+            if element["clock"] != following["clock"] or following["edge"] != "rise":
+                violations.append(f"{name}: retiming flop {element['name']} ({element['clock']}) is ahead of "
+                                  f"{following['name']} ({following['clock']}, {following['edge']}), "
+                                  f"not a rising flop of its own clock")
+            elif following["clock"] in PIN_HEAD_CLOCKS:
+                violations.append(f"{name}: retiming flop {element['name']} is ahead of a {following['clock']} "
+                                  f"head, which takes its scan input from the pin")
+        if flops and flops[0]["edge"] == "rise" and flops[0]["clock"] not in PIN_HEAD_CLOCKS \
+                and elements[0]["kind"] != "retime":
+            violations.append(f"{name}: head {flops[0]['name']} ({flops[0]['clock']}, rise) takes "
+                              f"{chain['scan_in']} without a retiming flop")
+
         previous = None
         latch = None
         for element in elements:
@@ -659,7 +692,8 @@ def check_chains(facts):
                  if not any(fnmatch.fnmatchcase(name, pattern) for pattern in TAP_KEPT)]
     for name in unchained:
         violations.append(f"flop {name} is on no chain")
-    summary = f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {latches} lockup latches"
+    summary = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+               f"{latches} lockup latches, {retimes} head retiming flops")
     return summary, violations
 
 

@@ -35,7 +35,7 @@ def test_bad_floorplan_fails():
     assert "chain lengths 2 to 4 differ by 50.0%, more than 2%" in output
 
 
-def test_repaired_floorplan_passes():
+def repaired_facts():
     facts = bad_facts()
 
     # accumulator 1 back below the keep-out, 130 um above accumulator 0
@@ -51,15 +51,91 @@ def test_repaired_floorplan_passes():
         chains[7]["elements"].append({"name": f"u_core.u_mbist_ctrl.state[{bit}]", "kind": "flop",
                                       "clock": "core_clk", "edge": "rise"})
 
+    # a retiming flop ahead of every rising core_clk head
+    for index in (1, 2, 3, 4, 5, 7):
+        chains[index]["elements"].insert(0, {"name": f"scan_retime_{index}", "kind": "retime",
+                                             "clock": "core_clk", "edge": "fall"})
+
     # hold repair within its share of the cell area
     facts["hold_buffer_area"] = 20000.0
+    return facts
 
-    code, output = run_check(facts)
+
+def chain_of(facts, index):
+    return next(chain for chain in facts["chains"] if chain["index"] == index)
+
+
+def test_repaired_floorplan_passes():
+    code, output = run_check(repaired_facts())
     assert code == 0
+    # counted as flops, the retiming flops would put the chains 20% apart
+    assert "pass scan chains: 8 chains of 4 to 4 flops, 3 lockup latches, 6 head retiming flops" in output
     assert "check_floorplan: PASS" in output
 
 
+# head retiming, one fault at a time
+
+def test_head_without_retiming_fails():
+    facts = repaired_facts()
+    chain_of(facts, 4)["elements"].pop(0)
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 4: head u_core.u_squarer.sum[0] (core_clk, rise) takes smp_data[4] without a retiming flop" \
+        in output
+    assert "check_floorplan: FAIL, first in scan chains; failing: scan chains" in output
+
+
+def test_retiming_behind_the_head_fails():
+    facts = repaired_facts()
+    elements = chain_of(facts, 5)["elements"]
+    elements.insert(2, elements.pop(0))
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 5: retiming flop scan_retime_5 stands at position 2 ahead of flop u_core.u_loop_engine.rate[2], " \
+           "not directly ahead of the first flop" in output
+    assert "chain 5: head u_core.u_loop_engine.rate[0] (core_clk, rise) takes smp_data[5] without a retiming flop" \
+        in output
+
+
+def test_retiming_ahead_of_a_latch_fails():
+    facts = repaired_facts()
+    elements = chain_of(facts, 0)["elements"]
+    elements.insert(2, {"name": "scan_retime_0", "kind": "retime", "clock": "smp_clk", "edge": "fall"})
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 0: retiming flop scan_retime_0 stands at position 2 ahead of latch scan_lockup_0_0, " \
+           "not directly ahead of the first flop" in output
+
+
+def test_retiming_on_another_clock_fails():
+    facts = repaired_facts()
+    chain_of(facts, 7)["elements"][0]["clock"] = "tck"
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 7: retiming flop scan_retime_7 (tck) is ahead of u_core.u_mbist_ctrl.state[0] (core_clk, rise), " \
+           "not a rising flop of its own clock" in output
+
+
+def test_rising_retiming_fails():
+    facts = repaired_facts()
+    chain_of(facts, 2)["elements"][0]["edge"] = "rise"
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 2: retiming flop scan_retime_2 takes the rise of core_clk, not its falling edge" in output
+
+
+def test_retiming_ahead_of_a_sample_head_fails():
+    facts = repaired_facts()
+    chain_of(facts, 0)["elements"].insert(0, {"name": "scan_retime_0", "kind": "retime",
+                                              "clock": "smp_clk", "edge": "fall"})
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain 0: retiming flop scan_retime_0 is ahead of a smp_clk head, which takes its scan input from the pin" \
+        in output
+
+
 if __name__ == "__main__":
-    test_bad_floorplan_fails()
-    test_repaired_floorplan_passes()
-    print("test_check_floorplan: both cases behave")
+    for name, test in list(globals().items()):
+        if name.startswith("test_"):
+            test()
+    print("test_check_floorplan: every case behaves")
