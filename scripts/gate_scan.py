@@ -11,7 +11,9 @@ import scan_description
 NAME = "gate_scan"
 CHAIN_COUNT = 8
 PORT = re.compile(r"^(smp_data|scan_out)\[(\d)\]$")
-CHAIN_KEYS = ("chain", "scan_in", "scan_out", "length", "lockup_latches", "shift_cycles", "scan_out_inverted", "cells")
+CHAIN_KEYS = ("chain", "scan_in", "scan_out", "length", "lockup_latches", "retiming_flops", "shift_cycles",
+              "scan_out_inverted", "cells")
+CELL_KEYS = {"flop": ("edge",), "retime": ("edge", "inverter"), "lockup": ("transparent",)}
 
 
 def load_description(path):
@@ -21,7 +23,10 @@ def load_description(path):
         missing = [f"{key} of chain {chain.get('chain')}" for chain in chains for key in CHAIN_KEYS if key not in chain]
         for chain in chains:
             for cell in chain.get("cells", []):
-                keys = ("name", "kind", "clock", "inverted", "edge" if cell.get("kind") == "flop" else "transparent")
+                if cell.get("kind") not in CELL_KEYS:
+                    raise gatesim.CheckError(f"scan description {path} gives {cell.get('name')} the kind "
+                                             f"{cell.get('kind')}, none of {', '.join(CELL_KEYS)}")
+                keys = ("name", "kind", "clock", "inverted") + CELL_KEYS[cell["kind"]]
                 missing += [f"{key} of {cell.get('name')}" for key in keys if key not in cell]
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         raise gatesim.CheckError(f"scan description {path} is unreadable ({error!r})")
@@ -54,7 +59,7 @@ def chain_difference(netlist, chain, cache):
             return (f"chain {index} position {position}: the description has {cell['name']}"
                     f"{' inverted' if cell['inverted'] else ''} behind {previous}, the netlist feeds {seen}")
         master = netlist.instances[cell["name"]][0]
-        kind = "flop" if scan_description.SCAN_FLOP.match(master) else "lockup"
+        kind = scan_description.cell_kind(netlist, cell["name"])
         if kind != cell["kind"]:
             return f"chain {index} position {position}: {cell['name']} is a {kind} ({master}), not a {cell['kind']}"
         timing = scan_description.timing(netlist, cell["name"], cache)
@@ -62,6 +67,25 @@ def chain_difference(netlist, chain, cache):
             if key in timing and timing[key] != cell.get(key):
                 return (f"chain {index} position {position}: {cell['name']} has {key} {timing[key]} "
                         f"in the netlist, {cell.get(key)} in the description")
+
+        # a retiming flop shifts on the falling edge of the head's clock, whatever the description says
+        if kind == "retime":
+            head = cells[position + 1] if position + 1 < len(cells) else None
+            head_timing = scan_description.timing(netlist, head["name"], cache) if head else {}
+            inverter = scan_description.retime_inverter(netlist, cell["name"])
+            if not scan_description.RETIME_MASTER.match(master):
+                return f"chain {index} position {position}: retiming flop {cell['name']} is a {master}"
+            if position != 0 or head is None or head["kind"] != "flop":
+                return (f"chain {index} position {position}: retiming flop {cell['name']} is not directly "
+                        f"ahead of the first flop")
+            if timing["edge"] != "fall" or head_timing.get("edge") != "rise" \
+                    or timing["clock"] != head_timing.get("clock"):
+                return (f"chain {index} position {position}: retiming flop {cell['name']} takes the "
+                        f"{timing['edge']} of {timing['clock']}, its head {head['name']} the "
+                        f"{head_timing.get('edge')} of {head_timing.get('clock')}")
+            if inverter != cell["inverter"]:
+                return (f"chain {index} position {position}: retiming flop {cell['name']} is clocked through "
+                        f"{inverter or 'no inverter'} in the netlist, {cell['inverter']} in the description")
         previous = cell["name"]
         following = scan_description.successors(netlist, cell["name"])
     if following:
@@ -72,9 +96,11 @@ def chain_difference(netlist, chain, cache):
                 f"{' inverted' if inverted else ''}, the description ends at {previous}"
                 f"{' inverted' if chain['scan_out_inverted'] else ''}")
     flops = sum(cell["kind"] == "flop" for cell in cells)
-    if (chain["length"], chain["lockup_latches"]) != (flops, len(cells) - flops):
-        return (f"chain {index} lists {flops} flops and {len(cells) - flops} lockup latches, "
-                f"but gives {chain['length']} and {chain['lockup_latches']}")
+    latches = sum(cell["kind"] == "lockup" for cell in cells)
+    retimes = sum(cell["kind"] == "retime" for cell in cells)
+    if (chain["length"], chain["lockup_latches"], chain["retiming_flops"]) != (flops, latches, retimes):
+        return (f"chain {index} lists {flops} flops, {latches} lockup latches and {retimes} retiming flops, "
+                f"but gives {chain['length']}, {chain['lockup_latches']} and {chain['retiming_flops']}")
     if chain["shift_cycles"] != scan_description.shift_cycles(cells):
         return (f"chain {index} gives {chain['shift_cycles']} shift cycles, its cells take "
                 f"{scan_description.shift_cycles(cells)}")
@@ -122,6 +148,11 @@ def compare_record(path, chains):
         if entry.get("lockup_latches") != chain["lockup_latches"]:
             differences.append(f"chain {index} has {chain['lockup_latches']} lockup latches in the netlist, "
                                f"{entry.get('lockup_latches')} in the record")
+        described = [cell["name"] for cell in chain["cells"] if cell["kind"] == "retime"]
+        listed = [cell["name"] for cell in entry.get("cells", []) if cell["kind"] == "retime"]
+        if listed != described:
+            differences.append(f"chain {index} has the retiming flops {', '.join(described) or 'none'} in the "
+                               f"netlist, {', '.join(listed) or 'none'} in the record")
     return differences
 
 
@@ -156,14 +187,16 @@ def main():
 
         lengths = [chain["length"] for chain in chains]
         latches = [chain["lockup_latches"] for chain in chains]
+        retimed = [sum(cell["kind"] == "retime" for cell in chain["cells"]) for chain in chains]
         delays = [chain["shift_cycles"] for chain in chains]
         inversions = [(sum(cell["inverted"] for cell in chain["cells"]) + chain["scan_out_inverted"]) % 2
                       for chain in chains]
         inputs = [bit_of(chain["scan_in"], "smp_data") for chain in chains]
         outputs = [bit_of(chain["scan_out"], "scan_out") for chain in chains]
         for chain in chains:
+            head = ", retimed at its head" if retimed[chain["chain"]] else ""
             print(f"{NAME}: chain {chain['chain']} matches the description, {chain['length']} flops and "
-                  f"{chain['lockup_latches']} lockup latches, {chain['shift_cycles']} shift cycles"
+                  f"{chain['lockup_latches']} lockup latches{head}, {chain['shift_cycles']} shift cycles"
                   f"{', inverted' if inversions[chain['chain']] else ''}")
         differences = compare_record(record, chains) if os.path.isfile(record) else None
         if differences is None:
@@ -213,7 +246,8 @@ def main():
                   f"out after exactly {delay} cycles")
 
     figure = (f"{CHAIN_COUNT - len(failures)} of {CHAIN_COUNT} chains shift correctly, "
-              f"{min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all, {sum(latches)} lockup latches), "
+              f"{min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all, {sum(latches)} lockup latches, "
+              f"{sum(retimed)} head retiming flops), "
               f"{cycles} shift cycles, as described in {os.path.basename(description_path)}")
     if differences:
         figure += f"; {len(differences)} chains differ from the record"

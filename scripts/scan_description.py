@@ -10,11 +10,22 @@ NAME = "scan_description"
 CHAIN_COUNT = 8
 CLOCKS = ("core_clk", "smp_clk", "tck")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+_\d+$")
+RETIME = re.compile(r"^scan_retime_\d+$")
+RETIME_MASTER = re.compile(r"^sg13g2_sdfrbpq_\d+$")
 FLOP = re.compile(r"^sg13g2_s?df\w+_\d+$")
 LATCH = re.compile(r"^sg13g2_dl[hl]r?q?_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 TEST_MODE_GATE = re.compile(r"^sg13g2_(and2|nand2)_\d+$")
+
+
+NOTES = [
+    "length counts the flops of a chain, lockup latches and retiming flops left out. shift_cycles counts the "
+    "rising shift edges that carry a bit from scan_in to scan_out.",
+    "A cell of kind retime is a scan flop on the clock of the first flop, inverted by the cell named as its "
+    "inverter. It takes scan_in on the falling edge, half a period after the scan inputs change, and the first "
+    "flop takes its value on the next rising edge, so it adds no shift cycle.",
+]
 
 
 def is_buffer(master):
@@ -160,22 +171,66 @@ def timing(netlist, name, cache=None):
     return entry
 
 
-# Cycles from the scan input to the scan output with every clock rising at mid-cycle
-# and the output read just before it. Time counts half cycles from the input change,
-# so rising edges fall on odd counts and falling edges on even ones.
+def cell_kind(netlist, name):
+    master = netlist.instances[name][0]
+    if not SCAN_FLOP.match(master):
+        return "lockup"
+    return "retime" if RETIME.match(name) else "flop"
+
+
+# the inverter that a retiming flop's clock comes from, behind any buffers, or None
+def retime_inverter(netlist, name):
+    net = netlist.net(name, "CLK")
+    for _ in range(64):
+        if net not in netlist.drivers:
+            break
+        driver, _ = netlist.drivers[net]
+        master, pins = netlist.instances[driver]
+        if INVERTER.match(master):
+            return driver
+        if not is_buffer(master):
+            break
+        net = pins["A"][0]
+    return None
+
+
+# Shift cycles from the scan input to the scan output. The tester changes the scan
+# inputs after a rising edge and strobes the outputs before the next one. Time counts
+# half periods from that rising edge, so rising edges fall on even counts and falling
+# edges on odd ones, and a falling-edge retiming flop at the head adds no cycle.
 def shift_cycles(cells):
     time = 0
     for cell in cells:
-        if cell["kind"] == "flop":
-            parity = 1 if cell["edge"] == "rise" else 0
+        if cell["kind"] in ("flop", "retime"):
+            parity = 0 if cell["edge"] == "rise" else 1
             time += 1
             if time % 2 != parity:
                 time += 1
         else:
-            open_parity = 0 if cell["transparent"] == "low" else 1
+            open_parity = 1 if cell["transparent"] == "low" else 0
             if time % 2 != open_parity:
                 time += 1
-    return (time + 1) // 2
+    return time // 2
+
+
+# a retiming flop stands ahead of the first flop alone, on the falling edge of its clock
+def check_retime(index, cells):
+    for position, cell in enumerate(cells):
+        if cell["kind"] != "retime":
+            continue
+        if not RETIME_MASTER.match(cell["master"]):
+            raise gatesim.CheckError(f"chain {index}: retiming flop {cell['name']} is a {cell['master']}, "
+                                     f"not an sg13g2_sdfrbpq")
+        following = cells[position + 1] if position + 1 < len(cells) else None
+        if position != 0 or following is None or following["kind"] != "flop":
+            raise gatesim.CheckError(f"chain {index}: retiming flop {cell['name']} stands at position {position}, "
+                                     f"not directly ahead of the first flop")
+        if cell["edge"] != "fall" or following["edge"] != "rise" or cell["clock"] != following["clock"]:
+            raise gatesim.CheckError(f"chain {index}: retiming flop {cell['name']} takes the {cell['edge']} of "
+                                     f"{cell['clock']} ahead of {following['name']} on the {following['edge']} of "
+                                     f"{following['clock']}, not the falling edge of its head's clock")
+        if cell["inverter"] is None:
+            raise gatesim.CheckError(f"chain {index}: retiming flop {cell['name']} has no inverter on its clock")
 
 
 def describe(netlist):
@@ -198,8 +253,10 @@ def describe(netlist):
                 raise gatesim.CheckError(f"chain {index} reaches {name} a second time")
             seen.add(name)
             master = netlist.instances[name][0]
-            cell = {"name": name, "kind": "flop" if SCAN_FLOP.match(master) else "lockup", "master": master}
+            cell = {"name": name, "kind": cell_kind(netlist, name), "master": master}
             cell.update(timing(netlist, name, cache))
+            if cell["kind"] == "retime":
+                cell["inverter"] = retime_inverter(netlist, name)
             cell["inverted"] = inverted
             cells.append(cell)
             last = name
@@ -209,6 +266,8 @@ def describe(netlist):
         if source != last:
             raise gatesim.CheckError(f"chain {index} is broken: it ends at {last or scan_in}, "
                                      f"but {scan_out} is driven from {source}")
+
+        check_retime(index, cells)
 
         # a lockup latch holds the launching flop's value while that flop's clock is high
         launch = None
@@ -226,13 +285,13 @@ def describe(netlist):
                                          f"to {cell['clock']} at {cell['name']} without a lockup latch")
             launch = cell
 
-        flops = sum(cell["kind"] == "flop" for cell in cells)
         chains.append({
             "chain": index,
             "scan_in": scan_in,
             "scan_out": scan_out,
-            "length": flops,
-            "lockup_latches": len(cells) - flops,
+            "length": sum(cell["kind"] == "flop" for cell in cells),
+            "lockup_latches": sum(cell["kind"] == "lockup" for cell in cells),
+            "retiming_flops": sum(cell["kind"] == "retime" for cell in cells),
             "shift_cycles": shift_cycles(cells),
             "inverted_links": sum(cell["inverted"] for cell in cells) + output_inverted,
             "scan_out_inverted": output_inverted,
@@ -254,21 +313,24 @@ def describe(netlist):
         "design": "geneseo_trk",
         "generator": "scripts/scan_description.py",
         "netlist": os.path.basename(netlist.path),
-        "shift": {"test_mode": 1, "scan_en": 1, "clocks": list(CLOCKS)},
+        "shift": {"test_mode": 1, "scan_en": 1, "clocks": list(CLOCKS), "period_ns": 40.0,
+                  "inputs_change_after_rise_ns": [0.0, 16.0], "outputs_strobed": "before the rising edge"},
+        "notes": NOTES,
         "chains": chains,
         "off_chain": off_chain,
     }
 
 
-# clock runs in shift order, such as "smp_clk 21, lockup, core_clk 967"
+# clock runs in shift order, such as "smp_clk 21, lockup, core_clk 967" or "retime, core_clk 988"
 def runs(cells):
     parts = []
     previous = None
     count = 0
     for cell in cells + [None]:
-        key = None if cell is None else ("lockup" if cell["kind"] == "lockup" else f"{cell['clock']} {cell['edge']}")
+        key = None if cell is None else (cell["kind"] if cell["kind"] in ("lockup", "retime")
+                                         else f"{cell['clock']} {cell['edge']}")
         if key != previous and previous is not None:
-            parts.append("lockup" if previous == "lockup" else f"{previous.replace(' rise', '')} {count}")
+            parts.append(previous if previous in ("lockup", "retime") else f"{previous.replace(' rise', '')} {count}")
             count = 0
         previous = key
         count += 1
@@ -277,11 +339,12 @@ def runs(cells):
 
 def table(description):
     chains = description["chains"]
-    rows = [("chain", "scan in", "scan out", "flops", "lockups", "shift cycles", "inversions", "clocks in shift order")]
+    rows = [("chain", "scan in", "scan out", "flops", "lockups", "retime", "shift cycles", "inversions",
+             "clocks in shift order")]
     for chain in chains:
         rows.append((str(chain["chain"]), chain["scan_in"], chain["scan_out"], str(chain["length"]),
-                     str(chain["lockup_latches"]), str(chain["shift_cycles"]), str(chain["inverted_links"]),
-                     runs(chain["cells"])))
+                     str(chain["lockup_latches"]), str(chain["retiming_flops"]), str(chain["shift_cycles"]),
+                     str(chain["inverted_links"]), runs(chain["cells"])))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
     lines = ["  ".join(text.ljust(width) for text, width in zip(row, widths)) + "  " + row[-1] for row in rows]
 
@@ -289,6 +352,12 @@ def table(description):
     spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
     lines.append(f"{sum(lengths)} flops on {len(chains)} chains, {min(lengths)} to {max(lengths)} a chain "
                  f"({spread:.2f}% apart), {sum(chain['lockup_latches'] for chain in chains)} lockup latches")
+    retimed = [str(chain["chain"]) for chain in chains if chain["retiming_flops"]]
+    if retimed:
+        lines.append(f"{len(retimed)} head retiming flops (chains {', '.join(retimed)}) take the scan input on the "
+                     f"falling edge of the head's clock. They add no shift cycle and are not counted as flops.")
+    else:
+        lines.append("no head retiming flops")
     off_chain = description["off_chain"]
     lines.append(f"{len(off_chain)} flops off the chains:")
     for entry in off_chain:
@@ -353,6 +422,7 @@ def main():
     lengths = [chain["length"] for chain in chains]
     gatesim.finish(NAME, True, f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
                                f"{sum(chain['lockup_latches'] for chain in chains)} lockup latches, "
+                               f"{sum(chain['retiming_flops'] for chain in chains)} head retiming flops, "
                                f"{len(description['off_chain'])} flops off the chains, written to {arguments.output}")
 
 

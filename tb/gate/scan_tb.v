@@ -2,8 +2,9 @@
 
 module scan_tb;
 
-  // all three clocks pulse together at the shift period, rising at 20 ns into each cycle
+  // all three clocks pulse together at the shift period, rising at the start of each cycle
   localparam real PERIOD = 40.0;
+  localparam real INPUT_DELAY = 16.0;
 
   reg        clock = 1'b0;
   reg  [7:0] scan_in = 8'h00;
@@ -41,15 +42,19 @@ module scan_tb;
     $readmemh(stimulus_file, stimulus, 0, cycles - 1);
     response = $fopen(response_file, "w");
 
-    // the input changes while the clocks are low, and the output is read just before they rise
+    // The tester changes the scan inputs 0 to 16 ns after a rising edge, never after a
+    // falling one, so they change here at 16 ns, the latest it may, and a falling-edge
+    // retiming flop at a chain head takes them 4 ns later. The output is read just before
+    // the next rising edge.
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+      clock = 1'b1;
+      #(INPUT_DELAY);
       scan_in = stimulus[cycle];
+      #(PERIOD / 2.0 - INPUT_DELAY);
+      clock = 1'b0;
       #(PERIOD / 2.0 - 1.0);
       $fdisplay(response, "%b", scan_out);
       #1.0;
-      clock = 1'b1;
-      #(PERIOD / 2.0);
-      clock = 1'b0;
     end
 
     $fclose(response);

@@ -39,7 +39,8 @@ def rewire(text, instance, pin, net):
     start = re.search(r"^\s*\w+\s+" + re.escape(escaped(instance)) + r"\s*\(", text, re.M)
     assert start, f"no instance {instance}"
     end = text.index(";", start.end())
-    statement, count = re.subn(r"\.%s\([^;]*?\)" % pin, f".{pin}({escaped(net)})", text[start.start():end], 1)
+    statement, count = re.subn(r"\.%s\([^;]*?\)" % pin, lambda _: f".{pin}({escaped(net)})",
+                               text[start.start():end], 1)
     assert count == 1, f"no pin {pin} on {instance}"
     return text[:start.start()] + statement + text[end:]
 
@@ -48,10 +49,10 @@ def tie_low(text):
     return re.search(r"sg13g2_tielo\s+\S+\s*\(\.L_LO\((\\\S+ |[\w$]+)\)\)", text).group(1).strip().lstrip("\\")
 
 
-# a small chip: eight chains of three flops, a fourth flop on chain 6, a lockup latch on chain 1
-# and a clock through a small tree on chain 3
+# a small chip: eight chains of three flops, a fourth flop on chain 6, a lockup latch on chain 1,
+# a clock through a small tree on chain 3 and a retiming flop ahead of each chain in retimed
 
-def small_netlist(dead_scan_enable=None):
+def small_netlist(dead_scan_enable=None, retimed=()):
     lines = ["module geneseo_trk (core_clk, smp_clk, smp_data, tck, tms, tdi, tdo, rst_n, epoch, scan_en,",
              "    test_mode, scan_out);",
              " input core_clk, smp_clk, tck, tms, tdi, rst_n, epoch, scan_en, test_mode;",
@@ -68,6 +69,13 @@ def small_netlist(dead_scan_enable=None):
         lines.append(f" sg13g2_IOPadIn \\g_smp_data[{chain}].u_pad  (.pad(smp_data[{chain}]), "
                      f".p2c(smp_data_p2c[{chain}]));")
         previous = f"smp_data_p2c[{chain}]"
+        if chain in retimed:
+            name = f"scan_retime_{chain}"
+            lines.append(f" sg13g2_inv_2 {name}_clock (.A(core_clk_p2c), .Y({name}_clock_net));")
+            lines.append(f" sg13g2_tiehi {name}_high (.L_HI({name}_high_net));")
+            lines.append(f" sg13g2_sdfrbpq_1 {name} (.CLK({name}_clock_net), .D(low), .SCD({previous}), "
+                         f".SCE(scan_en_p2c), .RESET_B({name}_high_net), .Q({name}_q));")
+            previous = f"{name}_q"
         for index in range(4 if chain == 6 else 3):
             name = f"flop_{chain}_{index}"
             enable = "low" if (chain, index) == dead_scan_enable else "scan_en_p2c"
@@ -92,20 +100,23 @@ def small_netlist(dead_scan_enable=None):
     return "\n".join(lines + ["endmodule", ""])
 
 
-def small_record(lengths):
+def small_record(lengths, retimed=()):
     chains = []
     for chain, length in enumerate(lengths):
         cells = [{"name": f"flop_{chain}_{index}", "kind": "flop", "clock": "core_clk", "edge": "rise"}
                  for index in range(length)]
+        if chain in retimed:
+            cells.insert(0, {"name": f"scan_retime_{chain}", "kind": "retime", "clock": "core_clk", "edge": "fall",
+                             "inverter": f"scan_retime_{chain}_clock"})
         chains.append({"chain": chain, "scan_in": f"smp_data[{chain}]", "scan_out": f"scan_out[{chain}]",
                        "length": length, "lockup_latches": int(chain == 1), "cells": cells})
     return {"scan_enable_net": "scan_en_p2c", "chains": chains}
 
 
-def write_small(folder, netlist, lengths):
+def write_small(folder, netlist, lengths, retimed=()):
     path = folder / "small.v"
     path.write_text(netlist)
-    (folder / "scan_chains.json").write_text(json.dumps(small_record(lengths)))
+    (folder / "scan_chains.json").write_text(json.dumps(small_record(lengths, retimed)))
     code, _ = run_script("scan_description.py", path, "--output", folder / "scan_description.json")
     assert code == 0
     return path
@@ -116,7 +127,32 @@ def test_small_chains_shift(tmp_path):
     path = write_small(tmp_path, small_netlist(), lengths)
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
     assert code == 0
-    assert "gate_scan: PASS, 8 of 8 chains shift correctly, 3 to 4 flops (25 in all, 1 lockup latches)" in output
+    assert "gate_scan: PASS, 8 of 8 chains shift correctly, 3 to 4 flops (25 in all, 1 lockup latches, " \
+           "0 head retiming flops)" in output
+
+
+def test_retimed_chains_shift(tmp_path):
+    # the falling-edge retiming flop adds no shift cycle, the tree-clocked chain 3 included
+    lengths = [4 if chain == 6 else 3 for chain in range(CHAIN_COUNT)]
+    retimed = (3, 5, 6)
+    path = write_small(tmp_path, small_netlist(retimed=retimed), lengths, retimed)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 0
+    assert "gate_scan: chain 5 matches the description, 3 flops and 0 lockup latches, retimed at its head, " \
+           "3 shift cycles" in output
+    assert re.search(r"gate_scan: chain 3 shifts \d+ bits through 3 flops, out after exactly 3 cycles", output)
+    assert re.search(r"gate_scan: chain 6 shifts \d+ bits through 4 flops, out after exactly 4 cycles", output)
+    assert "gate_scan: PASS, 8 of 8 chains shift correctly, 3 to 4 flops (25 in all, 1 lockup latches, " \
+           "3 head retiming flops)" in output
+
+
+def test_retiming_missing_from_record_fails(tmp_path):
+    lengths = [4 if chain == 6 else 3 for chain in range(CHAIN_COUNT)]
+    path = write_small(tmp_path, small_netlist(retimed=(5,)), lengths)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 5 has the retiming flops scan_retime_5 in the netlist, none in the record" in output
+    assert "gate_scan: FAIL, 8 of 8 chains shift correctly" in output
 
 
 def test_broken_small_chains_fail(tmp_path):

@@ -3,7 +3,7 @@ import re
 
 import pytest
 
-from test_gate import NETLIST, broken_copy, needs_netlist, rewire, run_script, small_netlist  # noqa: F401
+from test_gate import NETLIST, broken_copy, gatesim, needs_netlist, rewire, run_script, small_netlist  # noqa: F401
 
 
 def describe(folder, text):
@@ -42,6 +42,21 @@ def test_inverted_link_is_described(tmp_path):
     assert chain["inverted_links"] == 1
 
 
+def test_retimed_description(tmp_path):
+    _, description = small_description(tmp_path, small_netlist(retimed=(5,)))
+    chain = description["chains"][5]
+    assert chain["cells"][0] == {"name": "scan_retime_5", "kind": "retime", "master": "sg13g2_sdfrbpq_1",
+                                 "clock": "core_clk", "edge": "fall", "inverter": "scan_retime_5_clock",
+                                 "inverted": False}
+    assert [cell["name"] for cell in chain["cells"][1:]] == ["flop_5_0", "flop_5_1", "flop_5_2"]
+    assert (chain["length"], chain["lockup_latches"], chain["retiming_flops"], chain["shift_cycles"]) == (3, 0, 1, 3)
+    assert any("so it adds no shift cycle" in note for note in description["notes"])
+    table = (tmp_path / "scan_description.txt").read_text()
+    assert re.search(r"^5 +smp_data\[5\] +scan_out\[5\] +3 +0 +1 +3 +0 +retime, core_clk 3$", table, re.M)
+    assert "1 head retiming flops (chains 5) take the scan input on the falling edge of the head's clock. " \
+           "They add no shift cycle and are not counted as flops." in table
+
+
 # bad netlists that the description refuses
 
 def test_broken_chain_fails(tmp_path):
@@ -70,6 +85,59 @@ def test_missing_lockup_fails(tmp_path):
     assert code == 1
     assert "scan_description: FAIL, chain 0 passes from core_clk at flop_0_0 to smp_clk at flop_0_1 " \
            "without a lockup latch" in output
+
+
+def retiming_behind_head():
+    text = small_netlist(retimed=(5,))
+    head = "sg13g2_sdfrbp_1 flop_5_0 (.CLK(core_clk_p2c), .D(low), .SCD("
+    assert text.count(head + "scan_retime_5_q)") == 1
+    text = text.replace(head + "scan_retime_5_q)", head + "smp_data_p2c[5])")
+    text = rewire(text, "scan_retime_5", "SCD", "flop_5_0_q")
+    return rewire(text, "flop_5_1", "SCD", "scan_retime_5_q")
+
+
+def test_retiming_behind_head_fails(tmp_path):
+    _, code, output = describe(tmp_path, retiming_behind_head())
+    assert code == 1
+    assert "scan_description: FAIL, chain 5: retiming flop scan_retime_5 stands at position 1, " \
+           "not directly ahead of the first flop" in output
+
+
+def test_rising_retiming_fails(tmp_path):
+    # a second inverter puts the retiming flop back on the rising edge
+    text = rewire(small_netlist(retimed=(5,)), "scan_retime_5", "CLK", "twice_inverted")
+    text = text.replace("endmodule", " sg13g2_inv_1 again (.A(scan_retime_5_clock_net), .Y(twice_inverted));\n"
+                                     "endmodule")
+    _, code, output = describe(tmp_path, text)
+    assert code == 1
+    assert "scan_description: FAIL, chain 5: retiming flop scan_retime_5 takes the rise of core_clk ahead of " \
+           "flop_5_0 on the rise of core_clk, not the falling edge of its head's clock" in output
+
+
+def test_retiming_on_another_clock_fails(tmp_path):
+    text = rewire(small_netlist(retimed=(5,)), "scan_retime_5_clock", "A", "smp_clk_p2c")
+    _, code, output = describe(tmp_path, text)
+    assert code == 1
+    assert "scan_description: FAIL, chain 5: retiming flop scan_retime_5 takes the fall of smp_clk ahead of " \
+           "flop_5_0 on the rise of core_clk, not the falling edge of its head's clock" in output
+
+
+def test_retiming_without_inverter_fails(tmp_path):
+    # the inverted clock reaches the retiming flop through a clock gate, not from its own inverter
+    text = rewire(small_netlist(retimed=(5,)), "scan_retime_5", "CLK", "gated_n")
+    text = text.replace("endmodule", " sg13g2_lgcp_1 shared_gate (.CLK(scan_retime_5_clock_net), .GATE(scan_en_p2c), "
+                                     ".GCLK(gated_n));\nendmodule")
+    _, code, output = describe(tmp_path, text)
+    assert code == 1
+    assert "scan_description: FAIL, chain 5: retiming flop scan_retime_5 has no inverter on its clock" in output
+
+
+def test_retiming_master_fails(tmp_path):
+    text = small_netlist(retimed=(5,)).replace("sg13g2_sdfrbpq_1 scan_retime_5", "sg13g2_sdfrbp_1 scan_retime_5")
+    _, code, output = describe(tmp_path, text)
+    assert code == 1
+    assert "scan_description: FAIL, chain 5: retiming flop scan_retime_5 is a sg13g2_sdfrbp_1, " \
+           "not an sg13g2_sdfrbpq" in output
 
 
 def test_missing_netlist_fails(tmp_path):
@@ -102,6 +170,79 @@ def test_wrong_inversion_fails(tmp_path):
     assert code == 1
     assert "gate_scan: chain 4: scan_out[4] is driven from flop_4_2, the description ends at flop_4_2 inverted" \
         in output
+
+
+# a description of a retimed chain, edited, against its netlist
+def edited_retiming(folder, edit, netlist=None):
+    path, description = small_description(folder, small_netlist(retimed=(5,)))
+    edit(description["chains"][5]["cells"])
+    (folder / "scan_description.json").write_text(json.dumps(description))
+    if netlist:
+        path.write_text(netlist)
+    code, output = run_script("gate_scan.py", path, "--work", folder / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: FAIL, the netlist differs from the scan description" in output
+    assert not (folder / "work" / "gate_scan.vvp").exists()
+    return output
+
+
+def test_retiming_described_as_flop_fails(tmp_path):
+    output = edited_retiming(tmp_path, lambda cells: cells[0].update(kind="flop"))
+    assert "gate_scan: chain 5 position 0: scan_retime_5 is a retime (sg13g2_sdfrbpq_1), not a flop" in output
+
+
+def test_retiming_described_rising_fails(tmp_path):
+    output = edited_retiming(tmp_path, lambda cells: cells[0].update(edge="rise"))
+    assert "gate_scan: chain 5 position 0: scan_retime_5 has edge fall in the netlist, rise in the description" \
+        in output
+
+
+def test_retiming_inverter_differs_fails(tmp_path):
+    output = edited_retiming(tmp_path, lambda cells: cells[0].update(inverter="u_tree_0"))
+    assert "gate_scan: chain 5 position 0: retiming flop scan_retime_5 is clocked through scan_retime_5_clock " \
+           "in the netlist, u_tree_0 in the description" in output
+
+
+def test_retiming_master_in_netlist_fails(tmp_path):
+    netlist = small_netlist(retimed=(5,)).replace("sg13g2_sdfrbpq_1 scan_retime_5", "sg13g2_sdfrbp_1 scan_retime_5")
+    output = edited_retiming(tmp_path, lambda cells: None, netlist)
+    assert "gate_scan: chain 5 position 0: retiming flop scan_retime_5 is a sg13g2_sdfrbp_1" in output
+
+
+def test_rising_retiming_in_netlist_fails(tmp_path):
+    # netlist and description agree on a rising retiming flop, which still fails
+    netlist = rewire(small_netlist(retimed=(5,)), "scan_retime_5", "CLK", "twice_inverted")
+    netlist = netlist.replace("endmodule", " sg13g2_inv_1 again (.A(scan_retime_5_clock_net), .Y(twice_inverted));\n"
+                                           "endmodule")
+    output = edited_retiming(tmp_path, lambda cells: cells[0].update(edge="rise", inverter="again"), netlist)
+    assert "gate_scan: chain 5 position 0: retiming flop scan_retime_5 takes the rise of core_clk, " \
+           "its head flop_5_0 the rise of core_clk" in output
+
+
+def test_retiming_behind_head_in_netlist_fails(tmp_path):
+    def move(cells):
+        cells.insert(1, cells.pop(0))
+    output = edited_retiming(tmp_path, move, retiming_behind_head())
+    assert "gate_scan: chain 5 position 1: retiming flop scan_retime_5 is not directly ahead of the first flop" \
+        in output
+
+
+def test_retiming_counted_as_flop_fails(tmp_path):
+    path, description = small_description(tmp_path, small_netlist(retimed=(5,)))
+    description["chains"][5]["length"] = 4
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 5 lists 3 flops, 0 lockup latches and 1 retiming flops, but gives 4, 0 and 1" in output
+
+
+def test_unknown_cell_kind_fails(tmp_path):
+    path, description = small_description(tmp_path, small_netlist(retimed=(5,)))
+    description["chains"][5]["cells"][0]["kind"] = "head"
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gives scan_retime_5 the kind head, none of flop, retime, lockup" in output
 
 
 def test_missing_description_fails(tmp_path):
@@ -196,3 +337,27 @@ def test_chip_scan_enable_from_test_mode_fails(tmp_path):
     assert f"check_scan_enable: {victim} SCE is not driven from scan_en through buffers only: " \
            f"it passes u_pad_test_mode (sg13g2_IOPadIn)" in output
     assert re.search(r"check_scan_enable: FAIL, 1 of \d+ SCE pins are not driven from scan_en", output)
+
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_chip_rising_retiming_fails(tmp_path):
+    # the first retiming flop clocked from its inverter's input, on the head's rising edge
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    chains = json.loads(description.read_text())["chains"]
+    retimed = [(chain["chain"], chain["cells"][0]) for chain in chains if chain["cells"][0]["kind"] == "retime"]
+    assert retimed, "no chain of the netlist starts with a retiming flop"
+    index, cell = retimed[0]
+    netlist = gatesim.Netlist(NETLIST)
+    clock = netlist.net(cell["inverter"], "A")
+    path = broken_copy(tmp_path, lambda text: [(cell["name"], "CLK", clock)])
+    code, output = run_script("scan_description.py", path, "--output", tmp_path / "broken.json")
+    assert code == 1
+    assert f"scan_description: FAIL, chain {index}: retiming flop {cell['name']} takes the rise of {cell['clock']}" \
+        in output
+    code, output = run_script("gate_scan.py", path, "--description", description, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"gate_scan: chain {index} position 0: {cell['name']} has edge rise in the netlist, fall in the " \
+           f"description" in output
+
