@@ -260,10 +260,15 @@ in the same step. No routed delay is simulated, so the hold misses of the
        its ``scan_out`` pad (through buffers, inverters and the ``test_mode``
        gate), on a clock from any other port, on a change of clock without a
        lockup latch that is open while the launching clock is low, and on a
-       scan flop that is on no chain. It writes every cell in shift order with
-       its clock, edge or open phase and inversion, the shift cycles of each
-       chain and the flops off the chains, as JSON and as a table. A failed
-       run leaves no description behind, not even an earlier one.
+       scan flop that is on no chain. A head retiming flop (``scan_retime_N``)
+       must be an ``sg13g2_sdfrbpq``, stand directly ahead of the first flop
+       and shift on the falling edge of that flop's clock, through an inverter
+       of its own. It writes every cell in shift order with its clock, edge or
+       open phase and inversion (and a retiming flop's inverter), the length,
+       lockup latches, retiming flops and shift cycles of each chain and the
+       flops off the chains, as JSON and as a table. The length counts flops
+       alone. A failed run leaves no description behind, not even an earlier
+       one.
    * - ``check_scan_enable.py``
      - Every SCE pin, of scan flops and clock gates alike, must be driven from
        the ``scan_en`` pad through buffers (``sg13g2_buf``,
@@ -295,25 +300,31 @@ Scan shift
 (``scan_description.json`` beside the netlist unless ``--description`` names
 another) and checks the netlist against it before it simulates anything. It
 follows every link from the cell before it, so each position must hold the
-described cell with its kind, clock, edge and inversion. A chain must end at its
-last described cell and reach its ``scan_out`` pad with the described
-inversion, and its length, lockup latches and shift cycles must agree. No cell
+described cell with its kind, clock, edge and inversion. A retiming flop must
+also meet the rules of the description in the netlist, whatever the
+description says, and be clocked through the inverter that it names. A chain
+must end at its last described cell and reach its ``scan_out`` pad with the
+described inversion, and its length, lockup latches, retiming flops and shift
+cycles must agree. No cell
 may stand in two places, and no scan flop of the netlist may be missing. Any
 difference fails the run at the first place where a chain leaves its
 description, and no simulation is built. The chains are then compared with the
 record that the stitching wrote (``scan_chains.json``). The flop count, the
-order of the flops and the lockup latches must agree, and a difference fails
+order of the flops, the lockup latches and the retiming flops must agree, and a
+difference fails
 the run. Without a record the script says so and goes on with the description
 alone.
 
 The shift holds ``test_mode``, ``scan_en`` and ``rst_n`` high and drives the
 three clocks as one 40 ns clock. A pseudo-random bit a cycle enters every scan
-input while the clocks are low, and the scan outputs are read 1 ns before the
-rising edge, for the longest chain's shift cycles plus 512 cycles. Every bit
-must leave after exactly the chain's shift cycles, with the chain's inversion,
-and an unknown bit counts as wrong. A falling-edge flop between two rising ones
-takes its bit in the same cycle, which the description's shift cycles account
-for.
+input 16 ns after the rising edge, the latest that the tester may change it,
+and the scan outputs are read 1 ns before the next rising edge, for the longest
+chain's shift cycles plus 512 cycles. Every bit must leave after exactly the
+chain's shift cycles, with the chain's inversion, and an unknown bit counts as
+wrong. A falling-edge flop between two rising ones takes its bit in the same
+cycle, and so does a head retiming flop, 4 ns after its input changes. The
+description's shift cycles account for both. An input that changed at the
+falling edge would race a retiming flop.
 
 Scan enable and the shift hold exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,18 +378,36 @@ self-test manual, a facts file and empty views, and CI runs them.
    * - ``scan_description.py``
      - ``test_broken_chain_fails``, ``test_fork_fails``,
        ``test_unknown_clock_fails`` (a flop clocked from ``rst_n``),
-       ``test_missing_lockup_fails`` and ``test_missing_netlist_fails``
+       ``test_missing_lockup_fails`` and ``test_missing_netlist_fails``, and
+       for the retiming flop ``test_retiming_behind_head_fails``,
+       ``test_rising_retiming_fails`` (a second inverter),
+       ``test_retiming_on_another_clock_fails`` (inverted ``smp_clk`` ahead of
+       a ``core_clk`` head), ``test_retiming_without_inverter_fails`` (a clock
+       gate behind the inverter) and ``test_retiming_master_fails``
+       (``sg13g2_sdfrbp_1``)
      - CI
    * - ``gate_scan.py``
      - ``test_swapped_cells_fail`` and ``test_wrong_inversion_fails``
        (description and netlist differ), ``test_missing_description_fails``,
        ``test_broken_small_chains_fail`` (a scan enable tied low in chain 2,
-       and a record one flop short on chain 6)
+       and a record one flop short on chain 6), and for the retiming flop
+       ``test_retiming_described_as_flop_fails``,
+       ``test_retiming_described_rising_fails``,
+       ``test_retiming_inverter_differs_fails``,
+       ``test_retiming_counted_as_flop_fails`` and
+       ``test_unknown_cell_kind_fails`` (description edited),
+       ``test_retiming_master_in_netlist_fails``,
+       ``test_rising_retiming_in_netlist_fails`` and
+       ``test_retiming_behind_head_in_netlist_fails`` (netlist and description
+       agree on a faulty retiming flop) and
+       ``test_retiming_missing_from_record_fails``
      - CI
    * - ``gate_scan.py``
      - ``test_scan_enable_lost_fails`` (the SCE pin of flop 400 of chain 5
-       tied low) and ``test_chip_description_swap_fails`` (positions 500 and
-       501 of chain 3 swapped in the description)
+       tied low), ``test_chip_description_swap_fails`` (positions 500 and
+       501 of chain 3 swapped in the description) and
+       ``test_chip_rising_retiming_fails`` (the first retiming flop clocked
+       from its inverter's input, which ``scan_description.py`` refuses too)
      - ``make signoff``
    * - ``check_scan_enable.py``
      - ``test_inverted_scan_enable_fails`` (an SCE pin behind an inverter)
@@ -403,7 +432,13 @@ self-test manual, a facts file and empty views, and CI runs them.
      - ``make signoff``
    * - ``check_floorplan.py``
      - ``test_bad_floorplan_fails`` (hold buffers, keep-out, macro overlap,
-       regions and chains)
+       regions and chains), and for the head retiming flops
+       ``test_head_without_retiming_fails``,
+       ``test_retiming_behind_the_head_fails``,
+       ``test_retiming_ahead_of_a_latch_fails``,
+       ``test_retiming_on_another_clock_fails``,
+       ``test_rising_retiming_fails`` and
+       ``test_retiming_ahead_of_a_sample_head_fails``
      - CI
    * - ``ir_mbist.py``
      - ``test_tight_limit_fails`` (a limit of 0.1%)
@@ -423,11 +458,12 @@ self-test manual, a facts file and empty views, and CI runs them.
      - CI
 
 CI also runs the passing counterparts: the small chains shift, an inverted link
-and a falling-edge flop shift, a buffered scan enable passes and lists one
-crossing, and the repaired floorplan passes. ``gate_xcheck`` has no failing
-case in CI, since its one case needs the chip's netlist. The second hand-off case
-is marked ``gate`` in ``tests/handoff``, which ``make signoff`` does not run, so
-no make target runs it.
+and a falling-edge flop shift, three retimed chains shift with no added cycle,
+a buffered scan enable passes and lists one crossing, and the repaired
+floorplan passes with six retiming flops that its chain lengths leave out.
+``gate_xcheck`` has no failing case in CI, since its one case needs the chip's
+netlist. The second hand-off case is marked ``gate`` in ``tests/handoff``,
+which ``make signoff`` does not run, so no make target runs it.
 
 Other checks
 ------------
@@ -435,11 +471,16 @@ Other checks
 ``scripts/check_floorplan.py`` holds a database and the flow's settings to the
 floorplan and scan targets: utilization, hold buffers, keep-out, pin sides,
 macro orientation, macro overlap, placement regions, routing layers and scan
-chains. With ``--placed``, utilization is computed and printed as not judged,
-because a placed database lacks the clock tree and the hold buffers that the
-core is sized for. It is judged on the routed database in ``make signoff``. A
-database that cannot be read fails the check. No test covers ``--placed``
-itself.
+chains. The chain check counts flops alone and reports the lockup latches and
+head retiming flops beside them. A chain whose first flop is a rising-edge flop
+of any clock but ``smp_clk`` must take its scan input through a retiming flop
+(``scan_retime_N``) directly ahead of that flop, on the falling edge of the
+same clock. A retiming flop anywhere else, on another clock or edge, or ahead
+of a sample-clock head fails the check. With ``--placed``, utilization is
+computed and printed as not judged, because a placed database lacks the clock
+tree and the hold buffers that the core is sized for. It is judged on the
+routed database in ``make signoff``. A database that cannot be read fails the
+check. No test covers ``--placed`` itself.
 
 ``scripts/ir_mbist.py`` is the static IR check of the MBIST case, described in
 *geneseo-trk plan*, section Power.
