@@ -633,9 +633,18 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
   roots, the highest nets that feed no other group, until every group's median
   arrival is within 0.05 ns of the latest.
 * ``scan_en`` reaches 7,905 scan enable pins and must arrive after the clock in
-  shift. Delay cells (``sg13g2_dlygate4sd3_1``) go in at its pad, ahead of the
-  fanout tree, until the worst hold at those pins has 0.3 ns to spare. Repair
-  at the pins would have needed thousands of hold buffers.
+  shift. It is distributed by a tree built after global placement: the pins
+  are split by place into clusters of at most eight, each driven by an
+  ``sg13g2_buf_4`` at its centre, and the buffers are clustered in the same way
+  under ``sg13g2_buf_8`` stages up to one ``sg13g2_buf_16`` beside the pad, five
+  levels in all. The resizer's fanout repair had left a string of about 1,200
+  ``sg13g2_buf_2`` stages, 25 ns from the pad to the last pins, which missed
+  the shift period by 0.79 ns on TCK flops (run P13). Delay cells
+  (``sg13g2_dlygate4sd3_1``) go in between the pad and the root once the clock
+  tree is built, until the worst hold at those pins has 0.3 ns to spare. Repair
+  at the pins would have needed thousands of hold buffers. The head retiming
+  flops of the scan chains take ``scan_en`` from the pad's own net, ahead of the
+  delay cells.
 
 The skew target follows from the budgets. A core stage leaves about 6.2 ns for
 logic with no allowance for skew, so skew between a late launch and an early
@@ -759,8 +768,10 @@ latest that the tester may.
 
 Run P11 has 7,903 scan flops, of which 7,539 are clocked by ``core_clk``,
 166 by ``smp_clk`` and 198 by ``tck``. 3,604 of the core flops sit behind the
-two lane clock gates. Every flop captures on the rising edge, and no link of a
-chain inverts. A load and unload takes 988 shift cycles, 39.5 us at 25 MHz.
+two lane clock gates. Every chain flop captures on the rising edge, and no link
+of a chain inverts. The head retiming flops, added after run P13, capture on
+the falling edge and count as no chain flop. A load and unload takes 988 shift
+cycles, 39.5 us at 25 MHz.
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -815,8 +826,9 @@ and needs no at-speed timing.
 During shift the tester pulses ``core_clk``, ``smp_clk`` and ``tck``
 together, in phase, at 40 ns (25 MHz). Every scan flop takes SCD, and both lane
 clock gates are open because their SCE pins take ``scan_en`` as well. The
-scan inputs and ``scan_en`` change while the clocks are low, and the scan
-outputs are strobed before the rising edge.
+scan inputs and ``scan_en`` change between 0 and 16 ns after the rising edge,
+so they are stable at the falling edge where the head retiming flops take
+them, and the scan outputs are strobed before the rising edge.
 
 A stuck-at capture lowers ``scan_en`` and then pulses exactly one of the three
 clocks once, at least one shift period after the last shift edge. The other
