@@ -632,7 +632,9 @@ def check_chains(facts):
     for chain in chains:
         elements = chain["elements"]
         flops = [element for element in elements if element["kind"] == "flop"]
-        lengths.append(len(flops))
+
+        # a head retiming flop is a scan cell of its own and takes a shift cycle
+        lengths.append(len(flops) + sum(element["kind"] == "retime" for element in elements))
         latches += sum(element["kind"] == "latch" for element in elements)
         name = f"chain {chain['index']}"
         for problem in chain.get("problems", []):
@@ -683,7 +685,7 @@ def check_chains(facts):
     if lengths and max(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         if spread > CHAIN_BALANCE:
-            violations.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by "
+            violations.append(f"chain lengths {min(lengths)} to {max(lengths)} scan cells differ by "
                               f"{100 * spread:.1f}%, more than {100 * CHAIN_BALANCE:.0f}%")
     elif not violations:
         violations.append("no scan flops on any chain")
@@ -692,8 +694,8 @@ def check_chains(facts):
                  if not any(fnmatch.fnmatchcase(name, pattern) for pattern in TAP_KEPT)]
     for name in unchained:
         violations.append(f"flop {name} is on no chain")
-    summary = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-               f"{latches} lockup latches, {retimes} head retiming flops")
+    summary = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} scan cells, "
+               f"{latches} lockup latches, {retimes} of the cells head retiming flops")
     return summary, violations
 
 

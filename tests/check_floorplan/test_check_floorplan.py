@@ -32,7 +32,7 @@ def test_bad_floorplan_fails():
     assert "hold buffers take 4300 hold buffers of 52000 um2, 9.07% of the cell area, limit 8.0%" in output
     assert "macro u_core.g_acc[1].u_sram.u_macro at (1197.0 1620.0) to (1900.0 1757.0) enters the keep-out" in output
     assert "to u_core.u_smp_port.count[0] (smp_clk) without a lockup latch" in output
-    assert "chain lengths 2 to 4 differ by 50.0%, more than 2%" in output
+    assert "chain lengths 2 to 4 scan cells differ by 50.0%, more than 2%" in output
 
 
 def repaired_facts():
@@ -56,6 +56,11 @@ def repaired_facts():
         chains[index]["elements"].insert(0, {"name": f"scan_retime_{index}", "kind": "retime",
                                              "clock": "core_clk", "edge": "fall"})
 
+    # a fifth scan cell on the chains without a retiming flop
+    for index in (0, 6):
+        chains[index]["elements"].append({"name": f"u_core.u_loop_engine.spare[{index}]", "kind": "flop",
+                                          "clock": "core_clk", "edge": "rise"})
+
     # hold repair within its share of the cell area
     facts["hold_buffer_area"] = 20000.0
     return facts
@@ -68,9 +73,19 @@ def chain_of(facts, index):
 def test_repaired_floorplan_passes():
     code, output = run_check(repaired_facts())
     assert code == 0
-    # counted as flops, the retiming flops would put the chains 20% apart
-    assert "pass scan chains: 8 chains of 4 to 4 flops, 3 lockup latches, 6 head retiming flops" in output
+    assert "pass scan chains: 8 chains of 5 to 5 scan cells, 3 lockup latches, 6 of the cells head retiming flops" \
+        in output
     assert "check_floorplan: PASS" in output
+
+
+def test_retiming_flop_counts_in_balance():
+    # six chains of four flops behind a retiming flop against two of four flops alone: 20% apart
+    facts = repaired_facts()
+    for index in (0, 6):
+        chain_of(facts, index)["elements"].pop()
+    code, output = run_check(facts)
+    assert code == 1
+    assert "chain lengths 4 to 5 scan cells differ by 20.0%, more than 2%" in output
 
 
 # head retiming, one fault at a time
