@@ -11,8 +11,10 @@ import scan_description
 NAME = "gate_scan"
 CHAIN_COUNT = 8
 PORT = re.compile(r"^(smp_data|scan_out)\[(\d)\]$")
-CHAIN_KEYS = ("chain", "scan_in", "scan_out", "length", "lockup_latches", "retiming_flops", "shift_cycles",
-              "scan_out_inverted", "cells")
+CHAIN_KEYS = ("chain", "scan_in", "scan_out", "length", "lockup_latches", "retiming_flops", "scan_cells",
+              "shift_cycles", "scan_out_inverted", "cells")
+PULSE = {"core_clk": 1, "smp_clk": 2, "tck": 4}
+ALL_CLOCKS = 7
 CELL_KEYS = {"flop": ("edge",), "retime": ("edge", "inverter"), "lockup": ("transparent",)}
 
 
@@ -68,6 +70,10 @@ def chain_difference(netlist, chain, cache):
                 return (f"chain {index} position {position}: {cell['name']} has {key} {timing[key]} "
                         f"in the netlist, {cell.get(key)} in the description")
 
+        if kind == "flop" and timing.get("edge") != "rise":
+            return (f"chain {index} position {position}: flop {cell['name']} shifts on the {timing.get('edge')} "
+                    f"of {timing['clock']}, and only a head retiming flop may")
+
         # a retiming flop shifts on the falling edge of the head's clock, whatever the description says
         if kind == "retime":
             head = cells[position + 1] if position + 1 < len(cells) else None
@@ -98,9 +104,11 @@ def chain_difference(netlist, chain, cache):
     flops = sum(cell["kind"] == "flop" for cell in cells)
     latches = sum(cell["kind"] == "lockup" for cell in cells)
     retimes = sum(cell["kind"] == "retime" for cell in cells)
-    if (chain["length"], chain["lockup_latches"], chain["retiming_flops"]) != (flops, latches, retimes):
-        return (f"chain {index} lists {flops} flops, {latches} lockup latches and {retimes} retiming flops, "
-                f"but gives {chain['length']}, {chain['lockup_latches']} and {chain['retiming_flops']}")
+    if (chain["length"], chain["lockup_latches"], chain["retiming_flops"], chain["scan_cells"]) \
+            != (flops, latches, retimes, flops + retimes):
+        return (f"chain {index} lists {flops} flops, {latches} lockup latches, {retimes} retiming flops and "
+                f"{flops + retimes} scan cells, but gives {chain['length']}, {chain['lockup_latches']}, "
+                f"{chain['retiming_flops']} and {chain['scan_cells']}")
     if chain["shift_cycles"] != scan_description.shift_cycles(cells):
         return (f"chain {index} gives {chain['shift_cycles']} shift cycles, its cells take "
                 f"{scan_description.shift_cycles(cells)}")
@@ -156,22 +164,69 @@ def compare_record(path, chains):
     return differences
 
 
+# A tester cycle is (pulsed clocks, scan_en, scan inputs, input delay in ns).
+class Sequence:
+    def __init__(self, generator):
+        self.generator = generator
+        self.cycles = []
+
+    def add(self, pulses, enable, delay):
+        self.cycles.append((pulses, enable, self.generator.getrandbits(CHAIN_COUNT), delay))
+        return len(self.cycles) - 1
+
+    # scan_en rises in a cycle without a pulse, then the shift pulses follow
+    def shift(self, count, delay):
+        start = self.add(0, 1, delay)
+        for _ in range(count):
+            self.add(ALL_CLOCKS, 1, delay)
+        return start
+
+    # scan_en falls in a cycle without a pulse, then the capture cycle
+    def capture(self, clocks, delay):
+        self.add(0, 0, delay)
+        self.add(sum(PULSE[clock] for clock in clocks), 0, delay)
+
+    def bit(self, cycle, position):
+        return (self.cycles[cycle][2] >> position) & 1
+
+    def set_bit(self, cycle, position, value):
+        pulses, enable, bits, delay = self.cycles[cycle]
+        bits = bits & ~(1 << position) | (value << position)
+        self.cycles[cycle] = (pulses, enable, bits, delay)
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            for pulses, enable, bits, delay in self.cycles:
+                handle.write(f"{delay << 16 | pulses << 9 | enable << 8 | bits:06x}\n")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="scan shift through every chain of a netlist, as its scan "
-                                                 "description gives them")
+    parser = argparse.ArgumentParser(description="scan shift, load, capture and unload through every chain of a "
+                                                 "netlist, as its scan description gives them")
     parser.add_argument("netlist")
     parser.add_argument("--description",
                         help="scan description of the netlist, by default scan_description.json beside it")
     parser.add_argument("--chains",
                         help="chain record of the stitching, by default scan_chains.json beside the netlist")
     parser.add_argument("--work", default=os.path.join(gatesim.ROOT, "build", "gate", "scan"))
-    parser.add_argument("--bits", type=int, default=512, help="pattern bits compared on each chain")
+    parser.add_argument("--bits", type=int, default=128, help="bits of the continuous shift compared on each chain")
+    parser.add_argument("--shift-cycles", type=int,
+                        help="shift pulses of each load and unload, by default the description's longest")
+    parser.add_argument("--input-delay", type=int, default=16,
+                        help="ns from the rising edge to the input change, 0 to 16")
+    parser.add_argument("--patterns", type=int, default=2,
+                        help="patterns loaded and unloaded, captured by tck and without a pulse in turn")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     arguments.work = os.path.abspath(arguments.work)
     folder = os.path.dirname(os.path.abspath(arguments.netlist))
     description_path = arguments.description or os.path.join(folder, "scan_description.json")
     record = arguments.chains or os.path.join(folder, "scan_chains.json")
+
+    if not 0 <= arguments.input_delay <= 16 or arguments.patterns < 1:
+        gatesim.finish(NAME, False, f"an input delay of {arguments.input_delay} ns and {arguments.patterns} "
+                                    f"patterns cannot be run")
+    delay = arguments.input_delay
 
     try:
         netlist = gatesim.Netlist(arguments.netlist)
@@ -187,14 +242,14 @@ def main():
 
         lengths = [chain["length"] for chain in chains]
         latches = [chain["lockup_latches"] for chain in chains]
-        retimed = [sum(cell["kind"] == "retime" for cell in chain["cells"]) for chain in chains]
-        delays = [chain["shift_cycles"] for chain in chains]
+        retimed = [chain["retiming_flops"] for chain in chains]
+        flush = [scan_description.flush_delay(chain["cells"]) for chain in chains]
         inversions = [(sum(cell["inverted"] for cell in chain["cells"]) + chain["scan_out_inverted"]) % 2
                       for chain in chains]
         inputs = [bit_of(chain["scan_in"], "smp_data") for chain in chains]
         outputs = [bit_of(chain["scan_out"], "scan_out") for chain in chains]
         for chain in chains:
-            head = ", retimed at its head" if retimed[chain["chain"]] else ""
+            head = ", retimed at its head" if chain["retiming_flops"] else ""
             print(f"{NAME}: chain {chain['chain']} matches the description, {chain['length']} flops and "
                   f"{chain['lockup_latches']} lockup latches{head}, {chain['shift_cycles']} shift cycles"
                   f"{', inverted' if inversions[chain['chain']] else ''}")
@@ -204,17 +259,40 @@ def main():
         for difference in differences or []:
             print(f"{NAME}: {difference}")
 
+        longest = max(chain["shift_cycles"] for chain in chains)
+        shift = arguments.shift_cycles or longest
+        if shift < longest:
+            short = ", ".join(str(chain["chain"]) for chain in chains if chain["shift_cycles"] > shift)
+            print(f"{NAME}: loads take {shift} shift cycles, fewer than the {longest} that chains {short} need")
+
         vvp = gatesim.build(NAME, arguments.work, netlist, "scan_tb.v")
 
-        # one pseudo-random bit a cycle on each scan input
-        cycles = max(delays) + arguments.bits
-        generator = random.Random(arguments.seed)
-        stimulus = [[generator.getrandbits(1) for _ in range(CHAIN_COUNT)] for _ in range(cycles)]
+        # The last pulses of the continuous shift load the first pattern. Every pattern is
+        # then captured, by tck alone or without a pulse in turn, and unloaded while the
+        # next is loaded.
+        sequence = Sequence(random.Random(arguments.seed))
+        for _ in range(max(max(flush) + arguments.bits, shift + 1)):
+            sequence.add(ALL_CLOCKS, 1, delay)
+        flush_cycles = len(sequence.cycles)
+        patterns = [{"start": flush_cycles - shift - 1}]
+        for number in range(arguments.patterns):
+            patterns[-1]["clocks"] = ["tck"] if number % 2 == 0 else []
+            sequence.capture(patterns[-1]["clocks"], delay)
+            patterns.append({"start": sequence.shift(shift, delay)})
+        unload = patterns.pop()["start"]
+
+        # A retiming flop holds the bit of the last falling edge, so the bit of the cycle that raises
+        # scan_en is set against it. A lost first bit then always shows as a wrong flop.
+        for start in [pattern["start"] for pattern in patterns[1:]] + [unload]:
+            last = max(cycle for cycle in range(start) if sequence.cycles[cycle][0] & PULSE["core_clk"])
+            for index, chain in enumerate(chains):
+                if chain["retiming_flops"]:
+                    sequence.set_bit(start, inputs[index], 1 - sequence.bit(last, inputs[index]))
+
+        cycles = len(sequence.cycles)
         stimulus_file = os.path.join(arguments.work, "stimulus.hex")
         response_file = os.path.join(arguments.work, "response.txt")
-        with open(stimulus_file, "w") as handle:
-            for bits in stimulus:
-                handle.write(f"{sum(bit << index for index, bit in enumerate(bits)):02x}\n")
+        sequence.write(stimulus_file)
         if os.path.exists(response_file):
             os.remove(response_file)
 
@@ -227,28 +305,72 @@ def main():
     except gatesim.CheckError as error:
         gatesim.finish(NAME, False, str(error))
 
-    # the scan output read before edge t carries the bit shifted in before edge t - delay
+    def output(cycle, index):
+        return response[cycle][CHAIN_COUNT - 1 - outputs[index]]
+
+    # continuous shift: the scan output read in cycle t carries the bit applied in cycle t - latency
     failures = []
-    for index, (length, delay) in enumerate(zip(lengths, delays)):
-        output = [line[CHAIN_COUNT - 1 - outputs[index]] for line in response]
-        expected = [str(bits[inputs[index]] ^ inversions[index]) for bits in stimulus]
-        wrong = sum(output[cycle] != expected[cycle - delay] for cycle in range(delay, cycles))
+    failed = set()
+    for index, (length, latency) in enumerate(zip(lengths, flush)):
+        seen = [output(cycle, index) for cycle in range(flush_cycles)]
+        expected = [str(sequence.bit(cycle, inputs[index]) ^ inversions[index]) for cycle in range(flush_cycles)]
+        wrong = sum(seen[cycle] != expected[cycle - latency] for cycle in range(latency, flush_cycles))
         if wrong:
-            matches = [shift for shift in range(cycles - arguments.bits + 1)
-                       if output[shift:] == expected[:cycles - shift]]
-            seen = f"the output is the input {matches[0]} cycles later" if matches else "no delay matches"
-            unknown = sum(bit not in "01" for bit in output[delay:])
-            failures.append(f"chain {index} ({length} flops): {wrong} of {cycles - delay} bits wrong, "
-                            f"{unknown} unknown, {seen}")
+            matches = [offset for offset in range(flush_cycles - arguments.bits + 1)
+                       if seen[offset:] == expected[:flush_cycles - offset]]
+            found = f"the output is the input {matches[0]} cycles later" if matches else "no latency matches"
+            unknown = sum(bit not in "01" for bit in seen[latency:])
+            failures.append(f"chain {index} ({length} flops): {wrong} of {flush_cycles - latency} bits of the "
+                            f"continuous shift wrong, {unknown} unknown, {found}")
+            failed.add(index)
             print(f"{NAME}: {failures[-1]}")
         else:
-            print(f"{NAME}: chain {index} shifts {cycles - delay} bits through {length} flops, "
-                  f"out after exactly {delay} cycles")
+            print(f"{NAME}: chain {index} shifts {flush_cycles - latency} bits through {length} flops, "
+                  f"out after exactly {latency} cycles")
 
-    figure = (f"{CHAIN_COUNT - len(failures)} of {CHAIN_COUNT} chains shift correctly, "
+    # Load, capture and unload. The cell at position p of L takes the bit of the cycle of
+    # pulse S - p behind a retiming flop and of the cycle before it otherwise, and is read
+    # L - 1 - p cycles after the next load starts. The retiming flop carries no test bit,
+    # and tck flops take their functional D at a tck capture, so neither is compared there.
+    compared = 0
+    kept = 0
+    tck_captured = 0
+    for number, pattern in enumerate(patterns):
+        following = patterns[number + 1]["start"] if number + 1 < len(patterns) else unload
+        for index, chain in enumerate(chains):
+            cells = [cell for cell in chain["cells"] if cell["kind"] != "lockup"]
+            late = 1 if cells and cells[0]["kind"] == "retime" else 0
+            wrong = []
+            for position, cell in enumerate(cells):
+                if cell["kind"] != "flop":
+                    continue
+                loaded = sequence.bit(pattern["start"] + shift - position - 1 + late, inputs[index])
+                seen = output(following + len(cells) - 1 - position, index)
+                if cell["clock"] in pattern["clocks"]:
+                    tck_captured += 1
+                    kept += seen == str(loaded ^ inversions[index])
+                    continue
+                compared += 1
+                if seen != str(loaded ^ inversions[index]):
+                    wrong.append((position, cell, loaded, seen))
+            if wrong:
+                position, cell, loaded, seen = wrong[0]
+                capture = " and ".join(pattern["clocks"]) or "no pulse"
+                failures.append(f"chain {index}, pattern {number + 1} (capture by {capture}): {len(wrong)} flops "
+                                f"unload another value than they were loaded with, first {cell['name']} at "
+                                f"position {position}, loaded {loaded ^ inversions[index]} at the scan output, "
+                                f"unloaded {seen}")
+                failed.add(index)
+                print(f"{NAME}: {failures[-1]}")
+    captures = ", ".join(" and ".join(pattern["clocks"]) or "no pulse" for pattern in patterns)
+    print(f"{NAME}: {len(patterns)} patterns loaded and unloaded in {shift} shift cycles each, inputs {delay} ns "
+          f"after the rising edge (captures: {captures}), {compared} flop values compared; {kept} of "
+          f"{tck_captured} tck flop values kept at the tck captures, not judged")
+
+    figure = (f"{CHAIN_COUNT - len(failed)} of {CHAIN_COUNT} chains shift, load and unload correctly, "
               f"{min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all, {sum(latches)} lockup latches, "
-              f"{sum(retimed)} head retiming flops), "
-              f"{cycles} shift cycles, as described in {os.path.basename(description_path)}")
+              f"{sum(retimed)} head retiming flops), {shift} shift cycles a load, {cycles} tester cycles, "
+              f"as described in {os.path.basename(description_path)}")
     if differences:
         figure += f"; {len(differences)} chains differ from the record"
     failures = (differences or []) + failures

@@ -20,11 +20,18 @@ TEST_MODE_GATE = re.compile(r"^sg13g2_(and2|nand2)_\d+$")
 
 
 NOTES = [
-    "length counts the flops of a chain, lockup latches and retiming flops left out. shift_cycles counts the "
-    "rising shift edges that carry a bit from scan_in to scan_out.",
-    "A cell of kind retime is a scan flop on the clock of the first flop, inverted by the cell named as its "
-    "inverter. It takes scan_in on the falling edge, half a period after the scan inputs change, and the first "
-    "flop takes its value on the next rising edge, so it adds no shift cycle.",
+    "length counts the flops of a chain, as the stitching record does. scan_cells adds the head retiming flop. "
+    "shift_cycles is the shift length, the shift pulses that a load or unload of the chain takes, and equals "
+    "scan_cells.",
+    "A cell of kind retime is the first scan cell of its chain, a flop on the falling edge of the first flop's "
+    "clock, inverted by the cell named as its inverter. The tester applies a bit after a rising shift edge, the "
+    "retiming flop takes it at the falling edge of that pulse and the first flop at the next rising edge. "
+    "Its content is shifted out last in an unload and is not a test bit.",
+    "In a load of S shift pulses (S at least shift_cycles), the bit applied in the cycle of pulse S - p reaches "
+    "the scan cell at position p (lockup latches not counted) of a chain that starts with a retiming flop, and "
+    "the bit applied in the cycle before pulse S - p, of any other chain. scan_en rises in the cycle before the "
+    "first pulse and stays high through the last one. In an unload, the scan output read before pulse k + 1 "
+    "carries the cell at position scan_cells - 1 - k.",
 ]
 
 
@@ -194,11 +201,11 @@ def retime_inverter(netlist, name):
     return None
 
 
-# Shift cycles from the scan input to the scan output. The tester changes the scan
-# inputs after a rising edge and strobes the outputs before the next one. Time counts
-# half periods from that rising edge, so rising edges fall on even counts and falling
-# edges on odd ones, and a falling-edge retiming flop at the head adds no cycle.
-def shift_cycles(cells):
+# Cycles from a scan input change to the scan output read that carries it, in a
+# continuous shift. The tester changes the scan inputs after a rising edge and reads
+# the outputs before the next one. Time counts half periods from that rising edge,
+# so rising edges fall on even counts and falling edges on odd ones.
+def flush_delay(cells):
     time = 0
     for cell in cells:
         if cell["kind"] in ("flop", "retime"):
@@ -213,7 +220,20 @@ def shift_cycles(cells):
     return time // 2
 
 
-# a retiming flop stands ahead of the first flop alone, on the falling edge of its clock
+# A falling-edge head takes the bit of its own pulse's cycle and a rising one the
+# bit of the cycle before. The cycle that raises scan_en has no pulse, so a
+# falling-edge head needs one pulse more than the flush delay.
+def shift_cycles(cells):
+    heads = [cell for cell in cells if cell["kind"] != "lockup"]
+    return flush_delay(cells) + int(bool(heads) and heads[0]["edge"] == "fall")
+
+
+def scan_cells(cells):
+    return sum(cell["kind"] in ("flop", "retime") for cell in cells)
+
+
+# a retiming flop stands ahead of the first flop alone, on the falling edge of its clock,
+# and every other flop shifts on the rising edge
 def check_retime(index, cells):
     for position, cell in enumerate(cells):
         if cell["kind"] != "retime":
@@ -231,6 +251,10 @@ def check_retime(index, cells):
                                      f"{following['clock']}, not the falling edge of its head's clock")
         if cell["inverter"] is None:
             raise gatesim.CheckError(f"chain {index}: retiming flop {cell['name']} has no inverter on its clock")
+    for cell in cells:
+        if cell["kind"] == "flop" and cell["edge"] != "rise":
+            raise gatesim.CheckError(f"chain {index}: flop {cell['name']} takes the {cell['edge']} of "
+                                     f"{cell['clock']}, and only a head retiming flop may shift on a falling edge")
 
 
 def describe(netlist):
@@ -292,6 +316,7 @@ def describe(netlist):
             "length": sum(cell["kind"] == "flop" for cell in cells),
             "lockup_latches": sum(cell["kind"] == "lockup" for cell in cells),
             "retiming_flops": sum(cell["kind"] == "retime" for cell in cells),
+            "scan_cells": scan_cells(cells),
             "shift_cycles": shift_cycles(cells),
             "inverted_links": sum(cell["inverted"] for cell in cells) + output_inverted,
             "scan_out_inverted": output_inverted,
@@ -313,8 +338,9 @@ def describe(netlist):
         "design": "geneseo_trk",
         "generator": "scripts/scan_description.py",
         "netlist": os.path.basename(netlist.path),
-        "shift": {"test_mode": 1, "scan_en": 1, "clocks": list(CLOCKS), "period_ns": 40.0,
-                  "inputs_change_after_rise_ns": [0.0, 16.0], "outputs_strobed": "before the rising edge"},
+        "shift": {"test_mode": 1, "scan_en": 1, "clocks": list(CLOCKS), "period_ns": 40.0, "high_ns": 20.0,
+                  "inputs_change_after_rise_ns": [0.0, 16.0], "outputs_strobed": "before the rising edge",
+                  "shift_length": "shift_cycles"},
         "notes": NOTES,
         "chains": chains,
         "off_chain": off_chain,
@@ -339,25 +365,28 @@ def runs(cells):
 
 def table(description):
     chains = description["chains"]
-    rows = [("chain", "scan in", "scan out", "flops", "lockups", "retime", "shift cycles", "inversions",
-             "clocks in shift order")]
+    rows = [("chain", "scan in", "scan out", "flops", "lockups", "retime", "scan cells", "shift cycles",
+             "inversions", "clocks in shift order")]
     for chain in chains:
         rows.append((str(chain["chain"]), chain["scan_in"], chain["scan_out"], str(chain["length"]),
-                     str(chain["lockup_latches"]), str(chain["retiming_flops"]), str(chain["shift_cycles"]),
-                     str(chain["inverted_links"]), runs(chain["cells"])))
+                     str(chain["lockup_latches"]), str(chain["retiming_flops"]), str(chain["scan_cells"]),
+                     str(chain["shift_cycles"]), str(chain["inverted_links"]), runs(chain["cells"])))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
     lines = ["  ".join(text.ljust(width) for text, width in zip(row, widths)) + "  " + row[-1] for row in rows]
 
-    lengths = [chain["length"] for chain in chains]
-    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-    lines.append(f"{sum(lengths)} flops on {len(chains)} chains, {min(lengths)} to {max(lengths)} a chain "
-                 f"({spread:.2f}% apart), {sum(chain['lockup_latches'] for chain in chains)} lockup latches")
+    cells = [chain["scan_cells"] for chain in chains]
+    spread = 100.0 * (max(cells) - min(cells)) / max(cells)
+    lines.append(f"{sum(cells)} scan cells ({sum(chain['length'] for chain in chains)} flops and "
+                 f"{sum(chain['retiming_flops'] for chain in chains)} head retiming flops) on {len(chains)} chains, "
+                 f"{min(cells)} to {max(cells)} a chain ({spread:.2f}% apart), "
+                 f"{sum(chain['lockup_latches'] for chain in chains)} lockup latches")
     retimed = [str(chain["chain"]) for chain in chains if chain["retiming_flops"]]
     if retimed:
-        lines.append(f"{len(retimed)} head retiming flops (chains {', '.join(retimed)}) take the scan input on the "
-                     f"falling edge of the head's clock. They add no shift cycle and are not counted as flops.")
+        lines.append(f"Chains {', '.join(retimed)} start with a head retiming flop, which takes the scan input on "
+                     f"the falling edge of the head's clock and is their first scan cell.")
     else:
         lines.append("no head retiming flops")
+    lines.append(f"A load or unload takes {max(chain['shift_cycles'] for chain in chains)} shift cycles.")
     off_chain = description["off_chain"]
     lines.append(f"{len(off_chain)} flops off the chains:")
     for entry in off_chain:
@@ -419,8 +448,8 @@ def main():
     print(text, end="")
 
     chains = description["chains"]
-    lengths = [chain["length"] for chain in chains]
-    gatesim.finish(NAME, True, f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+    cells = [chain["scan_cells"] for chain in chains]
+    gatesim.finish(NAME, True, f"{len(chains)} chains of {min(cells)} to {max(cells)} scan cells, "
                                f"{sum(chain['lockup_latches'] for chain in chains)} lockup latches, "
                                f"{sum(chain['retiming_flops'] for chain in chains)} head retiming flops, "
                                f"{len(description['off_chain'])} flops off the chains, written to {arguments.output}")

@@ -2,34 +2,39 @@
 
 module scan_tb;
 
-  // all three clocks pulse together at the shift period, rising at the start of each cycle
   localparam real PERIOD = 40.0;
-  localparam real INPUT_DELAY = 16.0;
+  localparam real HIGH = 20.0;
 
-  reg        clock = 1'b0;
+  reg        core_clk = 1'b0;
+  reg        smp_clk = 1'b0;
+  reg        tck = 1'b0;
+  reg        scan_en = 1'b1;
   reg  [7:0] scan_in = 8'h00;
   wire [7:0] scan_out;
   wire       tdo;
 
   geneseo_trk dut (
-    .core_clk  (clock),
-    .smp_clk   (clock),
+    .core_clk  (core_clk),
+    .smp_clk   (smp_clk),
     .smp_data  (scan_in),
-    .tck       (clock),
+    .tck       (tck),
     .tms       (1'b0),
     .tdi       (1'b0),
     .tdo       (tdo),
     .rst_n     (1'b1),
     .epoch     (1'b0),
-    .scan_en   (1'b1),
+    .scan_en   (scan_en),
     .test_mode (1'b1),
     .scan_out  (scan_out)
   );
 
-  reg [7:0] stimulus [0:65535];
-  integer   cycles;
-  integer   cycle;
-  integer   response;
+  // one tester cycle a word: input delay in ns [20:16], pulsed clocks {tck, smp_clk, core_clk}
+  // [11:9], scan_en [8], scan inputs [7:0]
+  reg [23:0] stimulus [0:65535];
+  integer    cycles;
+  integer    cycle;
+  integer    response;
+  real       delay;
   reg [1023:0] stimulus_file;
   reg [1023:0] response_file;
 
@@ -42,17 +47,19 @@ module scan_tb;
     $readmemh(stimulus_file, stimulus, 0, cycles - 1);
     response = $fopen(response_file, "w");
 
-    // The tester changes the scan inputs 0 to 16 ns after a rising edge, never after a
-    // falling one, so they change here at 16 ns, the latest it may, and a falling-edge
-    // retiming flop at a chain head takes them 4 ns later. The output is read just before
-    // the next rising edge.
+    // The clocks of a cycle rise together at its start and fall at 20 ns. Inputs and
+    // scan_en change after the rising edge, as the tester changes them, so a rising
+    // edge sees the values of the cycle before and a falling edge those of its own
+    // cycle. The outputs are read 1 ns before the next rising edge.
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-      clock = 1'b1;
-      #(INPUT_DELAY);
-      scan_in = stimulus[cycle];
-      #(PERIOD / 2.0 - INPUT_DELAY);
-      clock = 1'b0;
-      #(PERIOD / 2.0 - 1.0);
+      {tck, smp_clk, core_clk} = stimulus[cycle][11:9];
+      delay = stimulus[cycle][20:16];
+      #(delay);
+      scan_en = stimulus[cycle][8];
+      scan_in = stimulus[cycle][7:0];
+      #(HIGH - delay);
+      {tck, smp_clk, core_clk} = 3'b000;
+      #(PERIOD - HIGH - 1.0);
       $fdisplay(response, "%b", scan_out);
       #1.0;
     end

@@ -50,15 +50,16 @@ def tie_low(text):
 
 
 # a small chip: eight chains of three flops, a fourth flop on chain 6, a lockup latch on chain 1,
-# a clock through a small tree on chain 3 and a retiming flop ahead of each chain in retimed
+# a clock through a small tree on chain 3, a retiming flop ahead of each chain in retimed and a
+# lockup latch and a tck flop, whose D is tied high, behind each chain in tck_tail
 
-def small_netlist(dead_scan_enable=None, retimed=()):
+def small_netlist(dead_scan_enable=None, retimed=(), tck_tail=()):
     lines = ["module geneseo_trk (core_clk, smp_clk, smp_data, tck, tms, tdi, tdo, rst_n, epoch, scan_en,",
              "    test_mode, scan_out);",
              " input core_clk, smp_clk, tck, tms, tdi, rst_n, epoch, scan_en, test_mode;",
              " input [7:0] smp_data;", " output tdo;", " output [7:0] scan_out;",
              " wire [7:0] smp_data_p2c;", " wire [7:0] scan_out_c2p;"]
-    for port in ("core_clk", "smp_clk", "rst_n", "scan_en", "test_mode"):
+    for port in ("core_clk", "smp_clk", "rst_n", "scan_en", "test_mode") + (("tck",) if tck_tail else ()):
         lines.append(f" sg13g2_IOPadIn u_pad_{port} (.pad({port}), .p2c({port}_p2c));")
     lines.append(" sg13g2_tielo u_tie (.L_LO(low));")
     lines.append(" sg13g2_buf_1 u_tree_0 (.A(core_clk_p2c), .X(tree_0));")
@@ -90,6 +91,13 @@ def small_netlist(dead_scan_enable=None, retimed=()):
                 lines.append(f" sg13g2_dllrq_1 scan_lockup_1_0 (.D({previous}), .GATE_N(smp_clk_p2c), "
                              f".RESET_B(rst_n_p2c), .Q(lockup_q));")
                 previous = "lockup_q"
+        if chain in tck_tail:
+            lines.append(f" sg13g2_dllrq_1 scan_lockup_{chain}_1 (.D({previous}), .GATE_N(core_clk_p2c), "
+                         f".RESET_B(rst_n_p2c), .Q(lockup_{chain}_q));")
+            lines.append(f" sg13g2_tiehi tie_{chain} (.L_HI(high_{chain}));")
+            lines.append(f" sg13g2_sdfrbp_1 flop_{chain}_tck (.CLK(tck_p2c), .D(high_{chain}), .SCD(lockup_{chain}_q), "
+                         f".SCE(scan_en_p2c), .RESET_B(rst_n_p2c), .Q(flop_{chain}_tck_q));")
+            previous = f"flop_{chain}_tck_q"
         # chain 4 reaches its pad through an assignment, as a netlist writer may leave one
         output = f"chain_{chain}_out" if chain == 4 else f"scan_out_c2p[{chain}]"
         lines.append(f" sg13g2_and2_1 gate_{chain} (.A({previous}), .B(test_mode_p2c), .X({output}));")
@@ -100,7 +108,7 @@ def small_netlist(dead_scan_enable=None, retimed=()):
     return "\n".join(lines + ["endmodule", ""])
 
 
-def small_record(lengths, retimed=()):
+def small_record(lengths, retimed=(), tck_tail=()):
     chains = []
     for chain, length in enumerate(lengths):
         cells = [{"name": f"flop_{chain}_{index}", "kind": "flop", "clock": "core_clk", "edge": "rise"}
@@ -108,15 +116,19 @@ def small_record(lengths, retimed=()):
         if chain in retimed:
             cells.insert(0, {"name": f"scan_retime_{chain}", "kind": "retime", "clock": "core_clk", "edge": "fall",
                              "inverter": f"scan_retime_{chain}_clock"})
+        if chain in tck_tail:
+            cells.append({"name": f"scan_lockup_{chain}_1", "kind": "lockup", "clock": "core_clk"})
+            cells.append({"name": f"flop_{chain}_tck", "kind": "flop", "clock": "tck", "edge": "rise"})
         chains.append({"chain": chain, "scan_in": f"smp_data[{chain}]", "scan_out": f"scan_out[{chain}]",
-                       "length": length, "lockup_latches": int(chain == 1), "cells": cells})
+                       "length": length + (chain in tck_tail), "lockup_latches": int(chain == 1) + (chain in tck_tail),
+                       "cells": cells})
     return {"scan_enable_net": "scan_en_p2c", "chains": chains}
 
 
-def write_small(folder, netlist, lengths, retimed=()):
+def write_small(folder, netlist, lengths, retimed=(), tck_tail=()):
     path = folder / "small.v"
     path.write_text(netlist)
-    (folder / "scan_chains.json").write_text(json.dumps(small_record(lengths, retimed)))
+    (folder / "scan_chains.json").write_text(json.dumps(small_record(lengths, retimed, tck_tail)))
     code, _ = run_script("scan_description.py", path, "--output", folder / "scan_description.json")
     assert code == 0
     return path
@@ -127,23 +139,63 @@ def test_small_chains_shift(tmp_path):
     path = write_small(tmp_path, small_netlist(), lengths)
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
     assert code == 0
-    assert "gate_scan: PASS, 8 of 8 chains shift correctly, 3 to 4 flops (25 in all, 1 lockup latches, " \
-           "0 head retiming flops)" in output
+    assert "gate_scan: 2 patterns loaded and unloaded in 4 shift cycles each, inputs 16 ns after the rising edge " \
+           "(captures: tck, no pulse), 50 flop values compared; 0 of 0 tck flop values kept" in output
+    assert "gate_scan: PASS, 8 of 8 chains shift, load and unload correctly, 3 to 4 flops (25 in all, " \
+           "1 lockup latches, 0 head retiming flops), 4 shift cycles a load" in output
 
 
-def test_retimed_chains_shift(tmp_path):
-    # the falling-edge retiming flop adds no shift cycle, the tree-clocked chain 3 included
+RETIMED = (3, 5, 6)
+
+
+def retimed_small(folder):
     lengths = [4 if chain == 6 else 3 for chain in range(CHAIN_COUNT)]
-    retimed = (3, 5, 6)
-    path = write_small(tmp_path, small_netlist(retimed=retimed), lengths, retimed)
-    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    return write_small(folder, small_netlist(retimed=RETIMED, tck_tail=(6,)), lengths, RETIMED, (6,))
+
+
+@pytest.mark.parametrize("delay", [16, 1])
+def test_retimed_chains_shift(tmp_path, delay):
+    # chain 6 holds a retiming flop, four core_clk flops, a lockup latch and a tck flop: six shift cycles
+    path = retimed_small(tmp_path)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64,
+                              "--input-delay", delay, "--patterns", 4)
     assert code == 0
     assert "gate_scan: chain 5 matches the description, 3 flops and 0 lockup latches, retimed at its head, " \
-           "3 shift cycles" in output
+           "4 shift cycles" in output
+    assert "gate_scan: chain 6 matches the description, 5 flops and 1 lockup latches, retimed at its head, " \
+           "6 shift cycles" in output
+
+    # in a continuous shift the retiming flop takes its bit in the cycle the input changes
     assert re.search(r"gate_scan: chain 3 shifts \d+ bits through 3 flops, out after exactly 3 cycles", output)
+    assert re.search(r"gate_scan: chain 6 shifts \d+ bits through 5 flops, out after exactly 5 cycles", output)
+
+    # the tck flop is compared after the captures without a pulse alone
+    assert f"gate_scan: 4 patterns loaded and unloaded in 6 shift cycles each, inputs {delay} ns after the rising " \
+           f"edge (captures: tck, no pulse, tck, no pulse), 102 flop values compared" in output
+    assert "gate_scan: PASS, 8 of 8 chains shift, load and unload correctly, 3 to 5 flops (26 in all, " \
+           "2 lockup latches, 3 head retiming flops), 6 shift cycles a load" in output
+
+
+def test_old_model_fails(tmp_path):
+    # Loads of five shift cycles, the flops of chain 6 without its retiming flop, as the first model
+    # had it. The bit applied in the cycle that raises scan_en meets no falling edge of core_clk, so
+    # the last flop of chain 6 takes the retiming flop's old value after every capture.
+    lengths = [4 if chain == 6 else 3 for chain in range(CHAIN_COUNT)]
+    path = write_small(tmp_path, small_netlist(retimed=RETIMED), lengths, RETIMED)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64,
+                              "--patterns", 3, "--shift-cycles", 4)
+    assert code == 1
+    assert "gate_scan: loads take 4 shift cycles, fewer than the 5 that chains 6 need" in output
     assert re.search(r"gate_scan: chain 6 shifts \d+ bits through 4 flops, out after exactly 4 cycles", output)
-    assert "gate_scan: PASS, 8 of 8 chains shift correctly, 3 to 4 flops (25 in all, 1 lockup latches, " \
-           "3 head retiming flops)" in output
+    assert "chain 6, pattern 1" not in output
+    for pattern, capture in ((2, "no pulse"), (3, "tck")):
+        assert f"gate_scan: chain 6, pattern {pattern} (capture by {capture}): 1 flops unload another value than " \
+               f"they were loaded with, first flop_6_3 at position 4" in output
+    assert "gate_scan: FAIL, 7 of 8 chains shift, load and unload correctly" in output
+
+    # with five cycles the same netlist passes
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64, "--patterns", 3)
+    assert code == 0
 
 
 def test_retiming_missing_from_record_fails(tmp_path):
@@ -152,7 +204,7 @@ def test_retiming_missing_from_record_fails(tmp_path):
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
     assert code == 1
     assert "gate_scan: chain 5 has the retiming flops scan_retime_5 in the netlist, none in the record" in output
-    assert "gate_scan: FAIL, 8 of 8 chains shift correctly" in output
+    assert "gate_scan: FAIL, 8 of 8 chains shift, load and unload correctly" in output
 
 
 def test_broken_small_chains_fail(tmp_path):
@@ -161,8 +213,9 @@ def test_broken_small_chains_fail(tmp_path):
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
     assert code == 1
     assert "gate_scan: chain 6 has 4 flops in the netlist, 3 in the record" in output
-    assert "gate_scan: chain 2 (3 flops): " in output
-    assert "gate_scan: FAIL, 7 of 8 chains shift correctly" in output
+    assert re.search(r"gate_scan: chain 2 \(3 flops\): \d+ of \d+ bits of the continuous shift wrong", output)
+    assert "gate_scan: chain 2, pattern 1 (capture by tck): " in output
+    assert "gate_scan: FAIL, 7 of 8 chains shift, load and unload correctly" in output
 
 
 # broken copies of the chip's netlist
@@ -189,8 +242,24 @@ def test_scan_enable_lost_fails(tmp_path):
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--chains", record,
                               "--description", description)
     assert code == 1
-    assert re.search(r"gate_scan: chain 5 \(\d+ flops\): \d+ of \d+ bits wrong", output)
-    assert "gate_scan: FAIL, 7 of 8 chains shift correctly" in output
+    assert re.search(r"gate_scan: chain 5 \(\d+ flops\): \d+ of \d+ bits of the continuous shift wrong", output)
+    assert "gate_scan: FAIL, 7 of 8 chains shift, load and unload correctly" in output
+
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_chip_old_model_fails(tmp_path):
+    # loads as long as the longest retimed chain's flops alone, as the first model had them
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    retimed = [chain for chain in gate_scan.load_description(description) if chain["retiming_flops"]]
+    assert retimed, "no chain of the netlist starts with a retiming flop"
+    chain = max(retimed, key=lambda chain: chain["scan_cells"])
+    code, output = run_script("gate_scan.py", NETLIST, "--work", tmp_path / "work", "--description", description,
+                              "--chains", tmp_path / "absent.json", "--shift-cycles", chain["length"])
+    assert code == 1
+    assert f"gate_scan: chain {chain['chain']}, pattern 2 (capture by no pulse): " in output
+    assert "gate_scan: FAIL" in output
 
 
 @pytest.mark.gate

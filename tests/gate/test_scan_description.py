@@ -24,6 +24,7 @@ def test_small_description(tmp_path):
     chains = description["chains"]
     assert [chain["length"] for chain in chains] == [3, 3, 3, 3, 3, 3, 4, 3]
     assert [chain["shift_cycles"] for chain in chains] == [3, 3, 3, 3, 3, 3, 4, 3]
+    assert [chain["scan_cells"] for chain in chains] == [3, 3, 3, 3, 3, 3, 4, 3]
     assert [cell["name"] for cell in chains[1]["cells"]] == ["flop_1_0", "scan_lockup_1_0", "flop_1_1", "flop_1_2"]
     assert chains[1]["cells"][0]["clock"] == "smp_clk"
     assert chains[1]["cells"][1] == {"name": "scan_lockup_1_0", "kind": "lockup", "master": "sg13g2_dllrq_1",
@@ -49,12 +50,17 @@ def test_retimed_description(tmp_path):
                                  "clock": "core_clk", "edge": "fall", "inverter": "scan_retime_5_clock",
                                  "inverted": False}
     assert [cell["name"] for cell in chain["cells"][1:]] == ["flop_5_0", "flop_5_1", "flop_5_2"]
-    assert (chain["length"], chain["lockup_latches"], chain["retiming_flops"], chain["shift_cycles"]) == (3, 0, 1, 3)
-    assert any("so it adds no shift cycle" in note for note in description["notes"])
+    assert (chain["length"], chain["lockup_latches"], chain["retiming_flops"], chain["scan_cells"],
+            chain["shift_cycles"]) == (3, 0, 1, 4, 4)
+    assert any(note.startswith("length counts the flops of a chain") and "shift_cycles is the shift length" in note
+               for note in description["notes"])
+    assert description["shift"]["shift_length"] == "shift_cycles"
     table = (tmp_path / "scan_description.txt").read_text()
-    assert re.search(r"^5 +smp_data\[5\] +scan_out\[5\] +3 +0 +1 +3 +0 +retime, core_clk 3$", table, re.M)
-    assert "1 head retiming flops (chains 5) take the scan input on the falling edge of the head's clock. " \
-           "They add no shift cycle and are not counted as flops." in table
+    assert re.search(r"^5 +smp_data\[5\] +scan_out\[5\] +3 +0 +1 +4 +4 +0 +retime, core_clk 3$", table, re.M)
+    assert "26 scan cells (25 flops and 1 head retiming flops) on 8 chains, 3 to 4 a chain (25.00% apart)" in table
+    assert "Chains 5 start with a head retiming flop, which takes the scan input on the falling edge of the head's " \
+           "clock and is their first scan cell." in table
+    assert "A load or unload takes 4 shift cycles." in table
 
 
 # bad netlists that the description refuses
@@ -233,7 +239,28 @@ def test_retiming_counted_as_flop_fails(tmp_path):
     (tmp_path / "scan_description.json").write_text(json.dumps(description))
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
     assert code == 1
-    assert "gate_scan: chain 5 lists 3 flops, 0 lockup latches and 1 retiming flops, but gives 4, 0 and 1" in output
+    assert "gate_scan: chain 5 lists 3 flops, 0 lockup latches, 1 retiming flops and 4 scan cells, but gives " \
+           "4, 0, 1 and 4" in output
+
+
+def test_retiming_without_shift_cycle_fails(tmp_path):
+    # the first model, in which the retiming flop took no shift cycle of its own
+    path, description = small_description(tmp_path, small_netlist(retimed=(5,)))
+    description["chains"][5]["shift_cycles"] = 3
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 5 gives 3 shift cycles, its cells take 4" in output
+
+
+def test_retiming_not_counted_as_cell_fails(tmp_path):
+    path, description = small_description(tmp_path, small_netlist(retimed=(5,)))
+    description["chains"][5]["scan_cells"] = 3
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 5 lists 3 flops, 0 lockup latches, 1 retiming flops and 4 scan cells, but gives " \
+           "3, 0, 1 and 3" in output
 
 
 def test_unknown_cell_kind_fails(tmp_path):
@@ -263,15 +290,30 @@ def test_inverted_chain_shifts(tmp_path):
         in output
 
 
-def test_falling_flop_shifts(tmp_path):
-    # a falling-edge flop between two rising ones takes the bit in the same shift cycle
+def falling_flop():
     text = rewire(small_netlist(), "flop_0_1", "CLK", "core_clk_n")
-    text = text.replace("endmodule", " sg13g2_inv_1 clock_inverter (.A(core_clk_p2c), .Y(core_clk_n));\nendmodule")
-    path, description = small_description(tmp_path, text)
-    assert [cell["edge"] for cell in description["chains"][0]["cells"]] == ["rise", "fall", "rise"]
+    return text.replace("endmodule", " sg13g2_inv_1 clock_inverter (.A(core_clk_p2c), .Y(core_clk_n));\nendmodule")
+
+
+def test_falling_flop_fails(tmp_path):
+    # a falling-edge flop behind a rising one takes its bit in the same pulse and would be no scan cell
+    _, code, output = describe(tmp_path, falling_flop())
+    assert code == 1
+    assert "scan_description: FAIL, chain 0: flop flop_0_1 takes the fall of core_clk, and only a head retiming " \
+           "flop may shift on a falling edge" in output
+
+
+def test_falling_flop_in_netlist_fails(tmp_path):
+    # netlist and description agree on the falling-edge flop, which gate_scan refuses too
+    path, description = small_description(tmp_path)
+    description["chains"][0]["cells"][1]["edge"] = "fall"
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    path.write_text(falling_flop())
     code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
-    assert code == 0
-    assert re.search(r"gate_scan: chain 0 shifts \d+ bits through 3 flops, out after exactly 2 cycles", output)
+    assert code == 1
+    assert "gate_scan: chain 0 position 1: flop flop_0_1 shifts on the fall of core_clk, and only a head retiming " \
+           "flop may" in output
+    assert not (tmp_path / "work" / "gate_scan.vvp").exists()
 
 
 # scan enable reaches every SCE pin through buffers only
