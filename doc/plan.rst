@@ -711,12 +711,19 @@ flops takes its scan input through a head retiming flop (``scan_retime_N``, an
 ``sg13g2_sdfrbpq_1`` with D tied low and its reset tied high). It is clocked
 through an inverter from the head flop's own clock net and takes the scan
 input on the falling edge, half a shift period after the tester's rising edge.
-The head takes that value on the next rising edge. The retiming flop therefore
-adds no shift cycle. The load order and the number of shift cycles are those
-of the chain without it, and it is not counted in the chain's length. The
-tester changes the scan inputs and ``scan_en`` up to 16 ns after the rising
-shift edge, while a ``core_clk`` head sees that edge about 3.7 ns later at the
-slow corner. Fed straight from its pad, such a head needed about 4.5 ns of hold
+It is the first scan cell of its chain, a trailing-edge cell ahead of the
+rising-edge flops. In shift cycle *k* the tester applies a bit after the rising
+edge, the retiming flop takes it at the falling edge of the same cycle, and the
+head flop takes it at the rising edge of cycle *k* + 1. A chain that starts
+with a retiming flop therefore has one scan cell more than it has flops and
+takes one more shift cycle for each load and unload. The value that the
+retiming flop holds at the first shift edge is shifted out last and is not a
+test bit. The bit cannot be applied in the cycle before the first shift edge
+instead, because after a capture that pulses ``smp_clk`` or ``tck`` alone
+``core_clk`` has no falling edge in that cycle, and the head would take the
+retiming flop's old value. The tester changes the scan inputs and ``scan_en``
+up to 16 ns after the rising shift edge, while a ``core_clk`` head sees that
+edge about 3.7 ns later at the slow corner. Fed straight from its pad, such a head needed about 4.5 ns of hold
 delay in run P13. That delay lay on the sample port's functional path into the
 same pin, which then missed its 7.5 ns bound by 4.5 ns in the functional modes.
 The SCE pin of the retiming flop is driven straight from the ``scan_en`` pad,
@@ -769,9 +776,11 @@ latest that the tester may.
 Run P11 has 7,903 scan flops, of which 7,539 are clocked by ``core_clk``,
 166 by ``smp_clk`` and 198 by ``tck``. 3,604 of the core flops sit behind the
 two lane clock gates. Every chain flop captures on the rising edge, and no link
-of a chain inverts. The head retiming flops, added after run P13, capture on
-the falling edge and count as no chain flop. A load and unload takes 988 shift
-cycles, 39.5 us at 25 MHz.
+of a chain inverts. Run P11 has no head retiming flop, and a load and unload
+takes 988 shift cycles. The retiming flops were added after run P13. Each
+captures on the falling edge and counts as a scan cell of its chain, in the
+chain balance too. A chain of 988 flops behind a retiming flop has 989 scan
+cells, so a load and unload then takes 989 shift cycles, 39.6 us at 25 MHz.
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -824,11 +833,21 @@ and needs no at-speed timing.
      - 0
 
 During shift the tester pulses ``core_clk``, ``smp_clk`` and ``tck``
-together, in phase, at 40 ns (25 MHz). Every scan flop takes SCD, and both lane
-clock gates are open because their SCE pins take ``scan_en`` as well. The
-scan inputs and ``scan_en`` change between 0 and 16 ns after the rising edge,
-so they are stable at the falling edge where the head retiming flops take
-them, and the scan outputs are strobed before the rising edge.
+together, in phase, at 40 ns (25 MHz) with a 50% duty cycle. Each clock rises
+at the start of the cycle and falls at 20 ns. Every scan flop takes SCD, and
+both lane clock gates are open because their SCE pins take ``scan_en`` as well.
+The scan inputs and ``scan_en`` change between 0 and 16 ns after the rising
+edge, so they are stable at the falling edge where the head retiming flops take
+them, and the scan outputs are strobed before the next rising edge.
+
+``scan_en`` rises in the cycle before the first shift edge and stays high
+through the last shift cycle, its falling edge included. A load or unload takes
+as many shift cycles as the longest chain has scan cells. A chain with a head
+retiming flop has one cell more than it has flops. Its bits are applied in the
+shift cycles themselves, one cycle later than those of a chain whose first flop
+takes the rising edge, and the bit applied in the cycle that raises
+``scan_en`` is not used. In an unload the scan output strobed before shift
+edge *k* + 1 carries the cell *k* places from the end of its chain.
 
 A stuck-at capture lowers ``scan_en`` and then pulses exactly one of the three
 clocks once, at least one shift period after the last shift edge. The other

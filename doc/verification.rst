@@ -263,12 +263,14 @@ in the same step. No routed delay is simulated, so the hold misses of the
        scan flop that is on no chain. A head retiming flop (``scan_retime_N``)
        must be an ``sg13g2_sdfrbpq``, stand directly ahead of the first flop
        and shift on the falling edge of that flop's clock, through an inverter
-       of its own. It writes every cell in shift order with its clock, edge or
-       open phase and inversion (and a retiming flop's inverter), the length,
-       lockup latches, retiming flops and shift cycles of each chain and the
-       flops off the chains, as JSON and as a table. The length counts flops
-       alone. A failed run leaves no description behind, not even an earlier
-       one.
+       of its own. Every other flop must shift on the rising edge. It writes
+       every cell in shift order with its clock, edge or open phase and
+       inversion (and a retiming flop's inverter), the length, lockup latches,
+       retiming flops, scan cells and shift cycles of each chain and the flops
+       off the chains, as JSON and as a table. The length counts flops alone,
+       as the stitching record does. The scan cells add the retiming flop, and
+       the shift cycles, the shift length of a load or unload, equal them. A
+       failed run leaves no description behind, not even an earlier one.
    * - ``check_scan_enable.py``
      - Every SCE pin, of scan flops and clock gates alike, must be driven from
        the ``scan_en`` pad through buffers (``sg13g2_buf``,
@@ -278,7 +280,8 @@ in the same step. No routed delay is simulated, so the hold misses of the
        and lists the scan flops that see another clock there.
    * - ``gate_scan.py``
      - Checks the netlist against the scan description and the stitching
-       record, and then shifts a random pattern through all eight chains.
+       record, then shifts a random pattern through all eight chains, and
+       loads, captures and unloads patterns through them.
    * - ``gate_xcheck.py``
      - Runs 1,000 core cycles and 150 TCK cycles after reset, with every input
        driven, ``test_mode`` and ``scan_en`` low and the rest of the chip
@@ -304,8 +307,9 @@ described cell with its kind, clock, edge and inversion. A retiming flop must
 also meet the rules of the description in the netlist, whatever the
 description says, and be clocked through the inverter that it names. A chain
 must end at its last described cell and reach its ``scan_out`` pad with the
-described inversion, and its length, lockup latches, retiming flops and shift
-cycles must agree. No cell
+described inversion, and its length, lockup latches, retiming flops, scan cells
+and shift cycles must agree. A flop other than a retiming flop that shifts on
+the falling edge fails, even where the description agrees. No cell
 may stand in two places, and no scan flop of the netlist may be missing. Any
 difference fails the run at the first place where a chain leaves its
 description, and no simulation is built. The chains are then compared with the
@@ -315,16 +319,43 @@ difference fails
 the run. Without a record the script says so and goes on with the description
 alone.
 
-The shift holds ``test_mode``, ``scan_en`` and ``rst_n`` high and drives the
-three clocks as one 40 ns clock. A pseudo-random bit a cycle enters every scan
-input 16 ns after the rising edge, the latest that the tester may change it,
-and the scan outputs are read 1 ns before the next rising edge, for the longest
-chain's shift cycles plus 512 cycles. Every bit must leave after exactly the
-chain's shift cycles, with the chain's inversion, and an unknown bit counts as
-wrong. A falling-edge flop between two rising ones takes its bit in the same
-cycle, and so does a head retiming flop, 4 ns after its input changes. The
-description's shift cycles account for both. An input that changed at the
-falling edge would race a retiming flop.
+The bench holds ``test_mode`` and ``rst_n`` high and drives each clock
+separately, rising at the start of a 40 ns cycle and falling at 20 ns. The scan
+inputs and ``scan_en`` change a set time after the rising edge (16 ns, the
+latest that the tester may, unless ``--input-delay`` gives another), and the
+scan outputs are read 1 ns before the next rising edge. A pseudo-random bit a
+cycle first enters every scan input, with ``scan_en`` high and the three clocks
+pulsing, for the longest chain's flush delay plus 128 cycles. Every bit must
+leave after exactly the chain's flush delay, with the chain's inversion, and an
+unknown bit counts as wrong. The flush delay is the chain's shift cycles less
+one behind a retiming flop, because the retiming flop takes its bit in the
+cycle in which the input changes.
+
+The last shift cycles of that shift load the first pattern. Each pattern is
+then captured and unloaded while the next is loaded, as the tester does it.
+``scan_en`` falls in a cycle without a pulse, the capture cycle follows, and
+``scan_en`` rises in another cycle without a pulse before the shift pulses of
+the next load. The first capture pulses ``tck`` alone and the second none, and
+further patterns (``--patterns``) alternate. A load takes the description's
+longest shift cycles unless ``--shift-cycles`` gives another count. Each flop
+must unload exactly the value that it was loaded with at the position that the
+description gives. After a ``tck`` capture, ``core_clk`` and ``smp_clk`` flops
+are compared and ``tck`` flops are not, because with the TAP held in reset
+their captured value is functional and the script does not predict it. It
+counts how many kept their value and judges nothing on it. After a capture
+without a pulse every flop is compared, the ``tck`` flops at the tails of the
+retimed chains included. A retiming flop carries no test bit. Its chain's bit
+in the cycle that raises ``scan_en`` is set to the opposite of the value that
+the retiming flop holds, so a first bit that is lost always shows.
+
+The loads after a capture are the case that the first model of the retiming
+flop missed. It counted no shift cycle for the retiming flop, so the tester
+applied the first bit in the cycle that raises ``scan_en``. After a capture that
+pulses ``tck`` or ``smp_clk`` alone, ``core_clk`` has no falling edge in that
+cycle, and the last flop of a retimed chain as long as the load took the
+retiming flop's old value. With loads of that length ``gate_scan`` fails
+(``test_old_model_fails`` on the small chip, ``test_chip_old_model_fails`` on
+the chip's netlist).
 
 Scan enable and the shift hold exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +414,9 @@ self-test manual, a facts file and empty views, and CI runs them.
        ``test_rising_retiming_fails`` (a second inverter),
        ``test_retiming_on_another_clock_fails`` (inverted ``smp_clk`` ahead of
        a ``core_clk`` head), ``test_retiming_without_inverter_fails`` (a clock
-       gate behind the inverter) and ``test_retiming_master_fails``
-       (``sg13g2_sdfrbp_1``)
+       gate behind the inverter), ``test_retiming_master_fails``
+       (``sg13g2_sdfrbp_1``) and ``test_falling_flop_fails`` (a falling-edge
+       flop in the middle of chain 0)
      - CI
    * - ``gate_scan.py``
      - ``test_swapped_cells_fail`` and ``test_wrong_inversion_fails``
@@ -394,20 +426,27 @@ self-test manual, a facts file and empty views, and CI runs them.
        ``test_retiming_described_as_flop_fails``,
        ``test_retiming_described_rising_fails``,
        ``test_retiming_inverter_differs_fails``,
-       ``test_retiming_counted_as_flop_fails`` and
+       ``test_retiming_counted_as_flop_fails``,
+       ``test_retiming_not_counted_as_cell_fails``,
+       ``test_retiming_without_shift_cycle_fails`` and
        ``test_unknown_cell_kind_fails`` (description edited),
+       ``test_falling_flop_in_netlist_fails``,
        ``test_retiming_master_in_netlist_fails``,
        ``test_rising_retiming_in_netlist_fails`` and
        ``test_retiming_behind_head_in_netlist_fails`` (netlist and description
-       agree on a faulty retiming flop) and
-       ``test_retiming_missing_from_record_fails``
+       agree on a faulty retiming flop),
+       ``test_retiming_missing_from_record_fails`` and
+       ``test_old_model_fails`` (loads one shift cycle short of a retimed
+       chain)
      - CI
    * - ``gate_scan.py``
      - ``test_scan_enable_lost_fails`` (the SCE pin of flop 400 of chain 5
        tied low), ``test_chip_description_swap_fails`` (positions 500 and
-       501 of chain 3 swapped in the description) and
+       501 of chain 3 swapped in the description),
        ``test_chip_rising_retiming_fails`` (the first retiming flop clocked
        from its inverter's input, which ``scan_description.py`` refuses too)
+       and ``test_chip_old_model_fails`` (loads as long as the flops of the
+       longest retimed chain)
      - ``make signoff``
    * - ``check_scan_enable.py``
      - ``test_inverted_scan_enable_fails`` (an SCE pin behind an inverter)
@@ -437,8 +476,10 @@ self-test manual, a facts file and empty views, and CI runs them.
        ``test_retiming_behind_the_head_fails``,
        ``test_retiming_ahead_of_a_latch_fails``,
        ``test_retiming_on_another_clock_fails``,
-       ``test_rising_retiming_fails`` and
-       ``test_retiming_ahead_of_a_sample_head_fails``
+       ``test_rising_retiming_fails``,
+       ``test_retiming_ahead_of_a_sample_head_fails`` and
+       ``test_retiming_flop_counts_in_balance`` (six chains of four flops and
+       a retiming flop against two of four flops)
      - CI
    * - ``ir_mbist.py``
      - ``test_tight_limit_fails`` (a limit of 0.1%)
@@ -457,10 +498,11 @@ self-test manual, a facts file and empty views, and CI runs them.
        ``test_signoff_excerpt_fails_without_timing_report``
      - CI
 
-CI also runs the passing counterparts: the small chains shift, an inverted link
-and a falling-edge flop shift, three retimed chains shift with no added cycle,
-a buffered scan enable passes and lists one crossing, and the repaired
-floorplan passes with six retiming flops that its chain lengths leave out.
+CI also runs the passing counterparts: the small chains shift, load and
+unload, an inverted link shifts, three retimed chains (one with a ``tck`` flop
+at its tail) shift, load and unload with inputs 16 ns and 1 ns after the rising
+edge, a buffered scan enable passes and lists one crossing, and the repaired
+floorplan passes with six retiming flops counted as scan cells.
 ``gate_xcheck`` has no failing case in CI, since its one case needs the chip's
 netlist. The second hand-off case is marked ``gate`` in ``tests/handoff``,
 which ``make signoff`` does not run, so no make target runs it.
@@ -471,8 +513,8 @@ Other checks
 ``scripts/check_floorplan.py`` holds a database and the flow's settings to the
 floorplan and scan targets: utilization, hold buffers, keep-out, pin sides,
 macro orientation, macro overlap, placement regions, routing layers and scan
-chains. The chain check counts flops alone and reports the lockup latches and
-head retiming flops beside them. A chain whose first flop is a rising-edge flop
+chains. The chain check counts scan cells (flops and head retiming flops) for
+the 2% balance and reports the lockup latches beside them. A chain whose first flop is a rising-edge flop
 of any clock but ``smp_clk`` must take its scan input through a retiming flop
 (``scan_retime_N``) directly ahead of that flop, on the falling edge of the
 same clock. A retiming flop anywhere else, on another clock or edge, or ahead
