@@ -49,7 +49,55 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
 }
 
+# Memory input pins whose driver stands far off are driven from a buffer beside the pin. The
+# resizer places its repair buffers on a straight line to the pin, and the legalizer then puts
+# them in whichever channel between the stacked memories lies nearest. In run P13 an
+# sg13g2_buf_1 two channels away drove bank 1's A_ADDR[5] around the memories' ends, 1.47 ns of
+# slew against 0.595 ns after the ECO stage's routing.
+proc buffer_macro_inputs {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) < $distance * $dbu} {
+            continue
+        }
+        # just outside the edge that holds the pin
+        set macro [[$iterm getInst] getBBox]
+        if {$y - [$macro yMin] < [$macro yMax] - $y} {
+            set y [expr {[$macro yMin] - 2 * $dbu}]
+        } else {
+            set y [expr {[$macro yMax] + 2 * $dbu}]
+        }
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_input_ -net_name macro_input_net_
+        incr count
+    }
+    puts "eco: $count memory input pins driven from a buffer beside them"
+    return $count
+}
+
 remove_fillers
+buffer_macro_inputs 50
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
