@@ -199,7 +199,7 @@ sign-off's paths, the flow logs and the routed database.
      - A head retiming flop (``sg13g2_sdfrbpq_1`` on the inverted head clock) takes the pin at the falling edge and feeds the head, so no hold delay is needed, and its scan enable comes straight from the pad. The flow's setup exception on sample pins into scan inputs is removed, so the flow repairs the path into the retiming flop against the port budget. *geneseo-trk plan*, section Test, describes it.
      - run P14
    * - P13-2
-     - Setup in ``shift`` misses by 0.788 ns on 32 TCK scan-enable pins. ``scan_en`` reaches them through the nine delay cells and then 58 ``sg13g2_buf_2`` stages in a row, which the resizer's fanout repair strung from 1,209 buffers, each driving seven pins and the next stage: 25 ns from the pad to the last pins.
+     - Setup in ``shift`` misses by 0.788 ns on 32 TCK scan-enable pins. ``scan_en`` reaches them through the nine delay cells and then up to 60 ``sg13g2_buf_2`` stages in a row, which the resizer's fanout repair strung from 1,209 buffers, each driving seven pins and the next stage: 25 ns from the pad to the last pins.
      - serious
      - ``scan_en`` is distributed by a tree built after global placement (``flow/scan_enable_tree.tcl``): clusters of at most eight pins by place under ``sg13g2_buf_4``, then ``sg13g2_buf_8`` stages up to one ``sg13g2_buf_16`` beside the pad, five levels in all, with the delay cells between the pad and the root.
      - run P14
