@@ -228,3 +228,42 @@ sign-off's paths, the flow logs and the routed database.
      - minor
      - None yet. Denser front-end fill around the keep-out, or decoupling cells in the core rows before routing, would raise both.
      - open
+
+Review of the scan changes after run P13
+----------------------------------------
+
+The head retiming flops and the scan enable tree change the scan architecture,
+so the changed plan was reviewed again by a reader who had only the
+requirements, the architecture and the plan. The reader worked through the
+first and last shift cycles around each kind of capture, the functional and
+self-test modes, each clock domain a chain can start in, and the setup and hold
+of the retiming flop and the head at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The plan said that a retiming flop adds no shift cycle, which holds only if a falling ``core_clk`` edge follows the tester's first scan bit before the first shift edge. After a capture that pulses ``tck`` or ``smp_clk`` alone, ``core_clk`` stays low, so the retiming flop still holds the tied 0 and the first bit of the load is lost on the retimed chains.
+     - serious
+     - The retiming flop is the first scan cell of its chain, a trailing-edge cell: in each shift cycle it takes the bit that the tester applies after that cycle's rising edge, and the head takes it at the next one. Retimed chains have one more cell, and a load takes 989 shift cycles. The gate-level scan simulation loads a pattern, captures with ``tck`` alone, and unloads, and the old count of 988 cycles fails it.
+     - ``scripts/gate_scan.py`` on the netlist after the clock tree of a development run (989 cycles pass; 988 fail on chains 4 to 6); run P14
+   * - S-2
+     - The plan said that no functional path of the sample port ends at the retiming flop. Its SCD pin is on the sample port's path in the functional modes, bounded at 7.5 ns, which 5.5 ns of input delay, the pad and the setup time nearly fill.
+     - moderate
+     - The plan says that the path is timed, and the flow repairs it against that bound, since the setup exception on sample pins into scan inputs is gone. The flop stands beside its chain's head at the west edge.
+     - development run after the clock tree: +0.45 ns; run P14 sign-off
+   * - S-3
+     - The reader estimated that 5% derates on the 4.6 ns of scan enable delay and the 4.2 ns of clock latency take 0.44 ns, more than the 0.3 ns of margin to which the delay cells are sized.
+     - none
+     - No change. The delay cells are sized on the flow's own timing, which carries the 5% derates early and late at the slow and fast corners, so the 0.3 ns is margin on top of them. Routing can still move it, and the ECO stage repairs hold on extracted wires.
+     - run P14 sign-off, ``shift`` hold
+   * - S-4
+     - The protocol did not state the clock's high time, the cycle in which ``scan_en`` rises after a capture, or that the bench drives the scan inputs at 16 ns only.
+     - minor
+     - *geneseo-trk plan*, section Test protocol, gives 50% duty (20 ns high) in shift and ``scan_en`` rising in a cycle without a pulse before the first shift edge. The bench also runs with the inputs at 1 ns after the edge. It has no routed delays, so hold at the retiming flop rests on the sign-off's timing.
+     - ``tests/gate`` (16 ns and 1 ns cases)
