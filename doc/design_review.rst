@@ -265,5 +265,5 @@ of the retiming flop and the head at both corners.
    * - S-4
      - The protocol did not state the clock's high time, the cycle in which ``scan_en`` rises after a capture, or that the bench drives the scan inputs at 16 ns only.
      - minor
-     - *geneseo-trk plan*, section Test protocol, gives 50% duty (20 ns high) in shift and ``scan_en`` rising in a cycle without a pulse before the first shift edge. The bench also runs with the inputs at 1 ns after the edge. It has no routed delays, so hold at the retiming flop rests on the sign-off's timing.
+     - *geneseo-trk plan*, section Test protocol, gives 50% duty (20 ns high) in shift, and ``scan_en`` rising in the cycle before the first shift edge and staying high through the last shift cycle. The bench also runs with the inputs at 1 ns after the edge. It has no routed delays, so hold at the retiming flop rests on the sign-off's timing.
      - ``tests/gate`` (16 ns and 1 ns cases)
