@@ -222,3 +222,23 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 19,244 min-area (sign-off routing)
      - 1,239,000 um2 cells, 50.58%
      - closing run: clock slew, shift hold, SRAM loads, grid vias closed; chain heads, scan_en into tck, ECO write order, SRAM input slew and utilization open
+   * - E13
+     - 2026-12-23
+     - ECO on run P13's routed database
+     - +0.781, +0.759 after a second repair (extracted)
+     - 0
+     - -0.036, +0.050 after a second repair
+     - -
+     - 0 (router)
+     - -
+     - second ECO repair closes hold; SRAM input slew stays (1.06 ns) because repair buffers sit two channels from the pin; memory input buffers at the pins
+   * - D14
+     - 2026-12-23
+     - S to C
+     - +0.365 P; +0.450 C
+     - -
+     - +0.033 C
+     - -
+     - -
+     - 1,935.36 um core
+     - retiming flops meet the sample port's bound (+0.45 ns, was -4.508); scan enable tree of 1,132 buffers in 5 levels replaces 1,209 in a string; the tree builder takes placement's buffers out first
