@@ -99,11 +99,10 @@ reason = "the sample pads are the scan inputs in shift, where the tester drives 
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_reg_ring.status_ack", "u_core.u_reg_ring.start_toggle", "u_core.u_tap_ctrl.idcode_shift",
-        "u_core.u_tck_reset.u_sync.q"]
+from = ["u_core.u_reg_ring.*", "u_core.u_tap_ctrl.idcode_shift"]
 to = ["scan_out"]
 modes = ["shift", "capture"]
-reason = "chains that end on tck flops, strobed by the tester only while shifting with every clock in phase"
+reason = "chains that end on tck flops, strobed by the tester only while shifting with every clock in phase; which register-ring flop ends a chain follows placement"
 
 # handshakes
 [[crossing]]
