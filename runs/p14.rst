@@ -95,7 +95,7 @@ clock slew at typical, worst                127 ps            175.72 ps (9 sinks
 utilization of the finished core            50.58%            52.51%
 die                                         7.247 mm2         7.086 mm2
 cell area                                   1.239 mm2         1.251 mm2
-wirelength                                  5.355 m           4.572 m
+wirelength (sign-off)                       not recorded      4.572 m
 power (workload)                            81.3 mW           81.1 mW
 static IR drop (workload)                   0.30%             0.29%
 MBIST IR drop at 1.25x, VDD and VSS         1.59%, 1.62%      1.70%, 1.55%

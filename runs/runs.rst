@@ -242,3 +242,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - 1,935.36 um core
      - retiming flops meet the sample port's bound (+0.45 ns, was -4.508); scan enable tree of 1,132 buffers in 5 levels replaces 1,209 in a string; the tree builder takes placement's buffers out first
+   * - P14
+     - 2026-12-23
+     - S to finish, sign-off (one make signoff, clean clone)
+     - +0.365; +0.293 extracted, +0.499 after ECO and sign-off
+     - 0 (sign-off)
+     - +0.052 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,251,300 um2 cells, 52.51%
+     - closing and release run: setup, hold, SRAM slew, routing, DRC, density and utilization closed; clock slew at 9 sinks (175.72 ps at typical) open
