@@ -226,8 +226,8 @@ sign-off's paths, the flow logs and the routed database.
    * - P13-7
      - The Activ and Metal1 density windows of 800 um at (1,600, 1,600) and (1,600, 400) um reach 23.9% and 24.1% against 25%. The first holds the keep-out, which stays empty for the process monitor.
      - minor
-     - None yet. Denser front-end fill around the keep-out, or decoupling cells in the core rows before routing, would raise both.
-     - open
+     - Half-width fill tiles in what the full tiles leave were tried and gave +0.05% (run F13). No change was kept; the keep-out stays empty.
+     - run P14: on the 1,935.36 um core the sign-off's density deck finds no window under its limit
 
 Review of the scan changes after run P13
 ----------------------------------------

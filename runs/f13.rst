@@ -35,3 +35,6 @@ rows before routing (``sg13g2_decap_8`` and ``_4``, which the filler cells
 lack) would raise both this window and the Metal1 one. They are not in the
 flow yet, because the ECO stage removes and places fillers around its own
 routing, and a second repair round would have to keep them in place.
+
+Run P14, on the 1,935.36 um core, then passed the density deck in every
+window, so no fill change was made.
