@@ -197,32 +197,32 @@ sign-off's paths, the flow logs and the routed database.
      - Setup misses by 4.508 ns in ``func``, ``capture`` and ``mbist`` on the four chains whose first flop is a ``core_clk`` flop. ``smp_data[6]`` reaches ``u_code_sum.middle2[6]``'s SCD pin through seven ``sg13g2_dlygate4sd3_1`` cells (4.4 ns at the slow corner), which hold repair added for ``shift``, where the pin's input delay may be 0 ns against about 2 ns of ``core_clk`` latency at the fast corner. The same cells lie on the sample port's functional path into that pin, bounded at 7.5 ns.
      - serious
      - A head retiming flop (``sg13g2_sdfrbpq_1`` on the inverted head clock) takes the pin at the falling edge and feeds the head, so no hold delay is needed, and its scan enable comes straight from the pad. The flow's setup exception on sample pins into scan inputs is removed, so the flow repairs the path into the retiming flop against the port budget. *geneseo-trk plan*, section Test, describes it.
-     - run P14
+     - run P14: setup +0.499 ns in every mode, its worst path ``smp_data[5]`` into ``scan_retime_5`` against the 7.5 ns bound
    * - P13-2
      - Setup in ``shift`` misses by 0.788 ns on 32 TCK scan-enable pins. ``scan_en`` reaches them through the nine delay cells and then up to 60 ``sg13g2_buf_2`` stages in a row, which the resizer's fanout repair strung from 1,209 buffers, each driving seven pins and the next stage: 25 ns from the pad to the last pins.
      - serious
      - ``scan_en`` is distributed by a tree built after global placement (``flow/scan_enable_tree.tcl``): clusters of at most eight pins by place under ``sg13g2_buf_4``, then ``sg13g2_buf_8`` stages up to one ``sg13g2_buf_16`` beside the pad, five levels in all, with the delay cells between the pad and the root.
-     - run P14
+     - run P14: setup met in ``shift`` at every scan-enable pin; 7,909 of them driven through buffers only
    * - P13-3
      - 23 SRAM input pins exceed their 0.595 ns slew limit after the ECO stage (bank 1's ``A_ADDR[5]`` at 1.473 ns), and one fast-corner hold path misses by 0.036 ns. The resizer put an ``sg13g2_buf_1`` on a straight line to the pin, which legalization left two channels away between the stacked memories, so the routed wire runs around the memories' ends; the reroute's jumpers and antenna diodes add to it. A second repair on run P13's database cleared hold but left 1.06 ns on that pin.
      - serious
      - The ECO stage drives every memory input pin whose driver stands more than 50 um away from an ``sg13g2_buf_2`` just outside the memory edge that holds the pin (945 pins on run P13's database), and where the extraction after routing still shows a slew, setup or hold miss it repairs once more and routes the changed nets incrementally.
-     - run P14; the second repair on run P13's database gave hold +0.050 ns and setup +0.759 ns
+     - run P14: no memory pin over its slew limit, hold +0.052 ns; on run P13's database the second repair alone (run E13) gave hold +0.050 ns and setup +0.759 ns
    * - P13-4
      - 19,244 minimum-area misses on Metal2 to Metal4 and the DRC markers that follow from them. The ECO stage wrote its database after its last extraction.
      - serious
      - The stage writes the database before it extracts.
-     - run P14
+     - run P14: routing rules and DRC clean
    * - P13-5
      - 2 TM1.b and 2 TM2.b markers where a pad strap meets the ring: the strap search kept clear of the other supply net only, so straps stood 0.38 to 2.32 um from stripes of their own net and left notches. 1 TM2.bR marker: a signal wire on TopMetal2 ran 320 um at 3.16 um from a 10 um stripe, where the router keeps only its own 2 um.
      - minor
      - Straps keep the clearance to shapes of both nets unless they merge with their own net's shape, and routing obstructions keep signal wires 5 um from every TopMetal2 supply shape over 5 um wide and 50 um long.
-     - run P14
+     - run P14: DRC clean
    * - P13-6
      - Utilization reaches 50.58% of the 1,965.60 um core, sized with run P11's growth of 1.52, against 53% +/- 2.
      - minor
      - The core is sized with run P13's growth of 1.44: 1,935.36 um, die 2,662 um (7.086 mm2).
-     - run P14
+     - run P14: 52.51%, die 7.086 mm2
    * - P13-7
      - The Activ and Metal1 density windows of 800 um at (1,600, 1,600) and (1,600, 400) um reach 23.9% and 24.1% against 25%. The first holds the keep-out, which stays empty for the process monitor.
      - minor
@@ -256,12 +256,12 @@ of the retiming flop and the head at both corners.
      - The plan said that no functional path of the sample port ends at the retiming flop. Its SCD pin is on the sample port's path in the functional modes, bounded at 7.5 ns, which 5.5 ns of input delay, the pad and the setup time nearly fill.
      - moderate
      - The plan says that the path is timed, and the flow repairs it against that bound, since the setup exception on sample pins into scan inputs is gone. The flop stands beside its chain's head at the west edge.
-     - development run after the clock tree: +0.45 ns; run P14 sign-off
+     - development run after the clock tree: +0.45 ns; run P14 sign-off: +0.499 ns, the worst setup path of the chip
    * - S-3
      - The reader estimated that 5% derates on the 4.6 ns of scan enable delay and the 4.2 ns of clock latency take 0.44 ns, more than the 0.3 ns of margin to which the delay cells are sized.
      - none
      - No change. The delay cells are sized on the flow's own timing, which carries the 5% derates early and late at the slow and fast corners, so the 0.3 ns is margin on top of them. Routing can still move it, and the ECO stage repairs hold on extracted wires.
-     - run P14 sign-off, ``shift`` hold
+     - run P14 sign-off: hold met in ``shift`` at every corner
    * - S-4
      - The protocol did not state the clock's high time, the cycle in which ``scan_en`` rises after a capture, or that the bench drives the scan inputs at 16 ns only.
      - minor
