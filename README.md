@@ -78,8 +78,8 @@ plan from the routed cells of run P13 (1.44 times the synthesized logic).
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with the floorplan check and the IR check's failing case on a legalized copy
-and `signoff run --early`. On a clean clone it took 13 min 31 s (commit
-3a4904f), while run P14 shared the machine.
+and `signoff run --early`. On a clean clone it took 11 min 2 s (commit
+b5991e3), while run P14's sign-off and run E14 shared the machine.
 
 ## Using it
 
