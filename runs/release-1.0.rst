@@ -16,15 +16,20 @@ Run                                          Verdict
                                              clocks, electrical, record; 22 passed
 ``signoff run --release`` (3a4904f config)   SIGNOFF FAIL: the same seven checks
 ``signoff run --only crossings`` (ea7fd74)   crossings PASS, 20 of 20 items
-``signoff run --release`` (ea7fd74)          see below
+``signoff run --release`` (ea7fd74)          SIGNOFF FAIL: clocks; 28 passed
 ============================================ ===================================================
 
 With the configuration of commit 3a4904f, five of the seven failed only on
 pending rows of run P13 under which nothing failed any more (slack, electrical,
 routing, drc, record), and crossings on a chain-end entry that named the chain
 ends of run P13. Commit ea7fd74 carries the corrected entry and a pending list
-with the clock slew row alone. The excerpt of the whole sign-off is
-``runs/p14/signoff.txt``.
+with the clock slew row alone. The release run on that configuration failed
+the clocks check alone::
+
+    fail slew/func/typ_1p20V_25C: 175.72 ps (at most 150), u_core.g_acc[1].u_sram.a_dout[15]$_DFF_P_/CLK; 9 of 7928 pins over
+    SIGNOFF FAIL geneseo_trk (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
+The excerpt of the whole sign-off is ``runs/p14/signoff.txt``.
 
 Hand-off views
 --------------
