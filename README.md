@@ -19,7 +19,8 @@ accumulators at the east edge, the keep-out in the northeast corner and the
 pad ring around them.
 
 **Release 1.0** is commit ea7fd74, built and signed off as run P14. It is
-**not signed off**: one item is open (clock slew at 9 sinks, below). The
+**not signed off**: `signoff run --release` on it ends SIGNOFF FAIL with the
+clocks check alone failing (28 passed; clock slew at 9 sinks, below). The
 release record is `runs/release-1.0.rst`.
 
 ## Status
