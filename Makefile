@@ -76,7 +76,7 @@ BACKEND := NUM_CORES=8
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl \
 	$(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/config.mk flow/global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl
-ECO_INPUTS := flow/config.mk flow/eco.tcl flow/global_route.tcl flow/post_global_route.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS := flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/global_route.tcl flow/post_global_route.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS := flow/config.mk flow/keepout_fill.tcl scripts/fill_front_end.py
 SEAL_RING := $(BUILD)/sealring.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

@@ -229,10 +229,13 @@ proc hang_macros {} {
 # for about 0.13 ns at the typical corner. Cutting every clock wire at 150 um instead
 # (repair_clock_nets) doubled the tree's latency and spread it over 2 ns, and splitting the
 # sinks of a net in halves left single far sinks over the limit.
-proc repair_clock_slew {target} {
+# On a routed database the extracted parasitics are used as they stand, in one round.
+proc repair_clock_slew {target {estimated 1}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set round 0} {$round < 3} {incr round} {
-        estimate_parasitics -placement
+    for {set round 0} {$round < ($estimated ? 3 : 1)} {incr round} {
+        if {$estimated} {
+            estimate_parasitics -placement
+        }
         set slow {}
         foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
             set slew [get_property $pin slew_max]
@@ -251,7 +254,9 @@ proc repair_clock_slew {target} {
                 [expr {double([$box yCenter]) / $dbu}]] -buffer_name clock_sink_ -net_name clock_sink_net_
         }
         global_connect
-        detailed_placement
+        if {$estimated} {
+            detailed_placement
+        }
     }
 }
 

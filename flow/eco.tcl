@@ -96,7 +96,13 @@ proc buffer_macro_inputs {distance} {
     return $count
 }
 
+# Clock sinks that routing left over their slew limit get a buffer beside them. In run P14
+# six sample registers hung 480 um from an upper branch buffer of smp_clk, and two core
+# registers 250 um from one of core_clk: 176 ps at the typical corner against 150 ps, which
+# the clock stage's 0.19 ns at the slow corner on estimated wires had let through.
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 remove_fillers
+repair_clock_slew 0.19 0
 buffer_macro_inputs 50
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -verbose
@@ -179,9 +185,15 @@ proc eco_slew_pins {} {
 
 proc eco_violations {} {
     set slews [llength [eco_slew_pins]]
+    foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > 0.19} {
+            incr slews
+        }
+    }
     set hold [sta::worst_slack -min]
     set setup [sta::worst_slack -max]
-    puts [format "eco: %d core pins over their slew limit, worst hold %.3f ns, worst setup %.3f ns" $slews $hold $setup]
+    puts [format "eco: %d core and clock pins over their slew limit, worst hold %.3f ns, worst setup %.3f ns" $slews $hold $setup]
     return [expr {$slews > 0 || $hold < 0.0 || $setup < 0.0}]
 }
 
@@ -192,6 +204,7 @@ if {[eco_violations]} {
     }
     remove_fillers
     global_route -start_incremental
+    repair_clock_slew 0.19 0
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0.05 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

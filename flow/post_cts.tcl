@@ -6,7 +6,7 @@ read_sdc $::env(FLOW_SDC)
 # macros onto the register tree, branches balanced, scan enable delayed at its pad
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 hang_macros
-repair_clock_slew 0.19
+repair_clock_slew 0.16
 balance_clock core_clk
 delay_scan_enable 0.3
 global_connect
