@@ -252,3 +252,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 0 (sign-off routing and DRC)
      - 1,251,300 um2 cells, 52.51%
      - closing and release run: setup, hold, SRAM slew, routing, DRC, density and utilization closed; clock slew at 9 sinks (175.72 ps at typical) open
+   * - E14
+     - 2026-12-23
+     - ECO on run P14's routed database
+     - +0.453, +0.446 after a second repair (extracted)
+     - 0
+     - +0.050 after a second repair
+     - -
+     - 0 (router)
+     - -
+     - clock slew repair on extracted wires in both ECO rounds: worst sink slew at typical 175.72 to 129 ps; no finish or sign-off run
