@@ -22,17 +22,18 @@ rounds::
 The count after the second round is taken against the flow's own 0.75 ns on
 standard-cell pins and 0.19 ns at the slow corner on clock pins, both tighter
 than the sign-off's limits; which pins it holds was not read. The clock table
-of the database (``scripts/clock_report.py``, ``runs/e14/clock_report.txt``)
-gives 129 ps as the worst sink slew at the typical corner, against 175.72 ps
-in run P14:
+of the database (``scripts/clock_report.py`` with the stage's nominal
+extraction, ``runs/e14/clock_report.txt``) gives 112 ps as the worst sink slew
+at the typical corner, against 175.72 ps in run P14's sign-off and in the same
+report on run P14's final database:
 
 =============================== =========== ===========
 Figure                          run P14     run E14
 =============================== =========== ===========
-worst sink slew, typical        175.72 ps   129 ps
-``core_clk`` register skew,     0.586 ns    0.436 ns
+worst sink slew, typical        175.72 ps   112 ps
+``core_clk`` register skew,     0.586 ns    0.568 ns
 slow
-``smp_clk`` register skew, slow 0.467 ns    0.581 ns
+``smp_clk`` register skew, slow 0.467 ns    0.465 ns
 =============================== =========== ===========
 
 Not run: the finishing steps and the sign-off on this database, and the clock

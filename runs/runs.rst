@@ -261,4 +261,4 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - 0 (router)
      - -
-     - clock slew repair on extracted wires in both ECO rounds: worst sink slew at typical 175.72 to 129 ps; no finish or sign-off run
+     - clock slew repair on extracted wires in both ECO rounds: worst sink slew at typical 175.72 to 112 ps (own report, extracted); no finish or sign-off run
