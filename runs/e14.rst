@@ -39,3 +39,6 @@ slow
 Not run: the finishing steps and the sign-off on this database, and the clock
 stage's lower target of 0.16 ns at the slow corner, which the same commit sets.
 Release 1.0 is run P14 without this change.
+
+The message of commit 49e3c8b gives 129 ps, which the same report read on
+estimated wires; the figure above is the extracted one.

@@ -72,8 +72,10 @@ plan from the routed cells of run P13 (1.44 times the synthesized logic).
 - clock slew at the typical corner over 150 ps on 9 sinks (worst 175.72 ps):
   six sample registers and two accumulator registers hang on upper branch
   buffers 250 to 480 um away. The fix, a lower sink-slew target in the clock
-  stage and the same repair on extracted wires in the ECO stage, is being
-  tried on run P14's database (run E14) and is not part of release 1.0;
+  stage and the same repair on extracted wires in the ECO stage (commit
+  49e3c8b), took the worst sink to 112 ps at the typical corner in the ECO
+  stage alone on run P14's database (run E14, own clock report, no sign-off);
+  it is not part of release 1.0;
 - the mutation survivors listed in run M4.
 
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
