@@ -625,8 +625,14 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
   room, two pins of run P12 ended 283 and 305 um from it.
 * Clock slew at the sinks must stay under 150 ps at the typical corner. Leaves
   and branch nets whose sinks stood up to 600 um apart put 49 sinks over that
-  in run P12, so every sink over 0.19 ns at the slow corner gets a buffer
-  beside it (well-driven sinks see 1.45 times their typical slew there).
+  in run P12, so every sink over 0.16 ns at the slow corner gets a buffer
+  beside it (well-driven sinks see 1.45 times their typical slew there). The
+  clock stage judges this on estimated wires. At 0.19 ns, the target until
+  run P14, 9 sinks that passed it reached 175.72 ps at the typical corner once
+  routed: registers on upper branch buffers 250 to 480 um away, whose routed
+  wires were longer than the estimate. The target is therefore 0.16 ns, and
+  the ECO stage buffers every sink over 0.19 ns at the slow corner again on the
+  extracted wires, in both of its rounds.
 * The registers behind the two lane clock gates (1,802 each) came out 0.8 to
   1.0 ns later than the free registers. Every branch of a clock is grouped by
   the gate above it, and each early group gets ``sg13g2_buf_8`` buffers at its
