@@ -267,3 +267,39 @@ of the retiming flop and the head at both corners.
      - minor
      - *geneseo-trk plan*, section Test protocol, gives 50% duty (20 ns high) in shift, and ``scan_en`` rising in the cycle before the first shift edge and staying high through the last shift cycle. The bench also runs with the inputs at 1 ns after the edge. It has no routed delays, so hold at the retiming flop rests on the sign-off's timing.
      - ``tests/gate`` (16 ns and 1 ns cases)
+
+Review of run P14
+-----------------
+
+Each case gives a failing figure of run P14 or of its sign-off configuration,
+and its cause, read from the sign-off's report, the clock report and the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P14-1
+     - Clock slew at the typical corner over 150 ps on 9 of 7,928 sinks (worst 175.72 ps). Six ``u_smp_port.spacing`` registers hang on ``clkbuf_5_24__f`` of ``smp_clk`` 480 um away, and two accumulator registers on ``clkbuf_7_41__f`` of ``core_clk`` 250 um away. The clock stage buffered sinks over 0.19 ns at the slow corner on wires estimated from placement, which these passed; their routed wires were longer.
+     - serious
+     - The clock stage's target is 0.16 ns at the slow corner, and both ECO rounds buffer every sink over 0.19 ns at the slow corner on the extracted wires (commit 49e3c8b). *geneseo-trk plan*, section Clock trees, gives the reason.
+     - run E14 (ECO stage alone on run P14's database: 112 ps, own report); run P15 sign-off: 105.64 ps, no sink over
+   * - P14-2
+     - The crossings check failed on the chain-end entry, which named the register-ring flops that ended the chains in run P13. Stitching by place moves the chain ends whenever placement changes.
+     - moderate
+     - The entry names the register ring's flops as a group (``u_core.u_reg_ring.*``) and the TAP's ``idcode_shift``, in ``shift`` and ``capture`` (commit b7cc777).
+     - run P14 ``--only crossings`` rerun; run P15 sign-off: crossings 20 of 20
+   * - P14-3
+     - Five checks (slack, electrical, routing, drc, record) failed only on pending rows of run P13 under which nothing failed any more.
+     - minor
+     - The pending list is brought to the open items before each closing run; run P15 began with it empty.
+     - run P15 sign-off: SIGNOFF PASS with an empty pending list
+   * - P14-4
+     - The plan's skew targets are missed: ``core_clk`` registers spread 0.586 ns at the slow corner against 0.5 ns, ``smp_clk`` registers 0.467 ns against 0.35 ns.
+     - minor
+     - Not fixed. Setup and hold, which the targets protect, are met in every mode with +0.49 and +0.052 ns, and the sign-off's skew limits on the port registers are met. Run P15 spreads 0.516 and 0.450 ns.
+     - open: ``runs/p15/clock_report.txt``

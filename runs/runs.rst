@@ -262,3 +262,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router)
      - -
      - clock slew repair on extracted wires in both ECO rounds: worst sink slew at typical 175.72 to 112 ps (own report, extracted); no finish or sign-off run
+   * - P15
+     - 2026-12-23
+     - S to finish, sign-off (one make signoff, clean clone)
+     - +0.365; +0.492 extracted, +0.492 after ECO and sign-off
+     - 0 (sign-off)
+     - +0.052 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,251,410 um2 cells, 52.52%
+     - clock stage's sink target 0.16 ns and the ECO stage's repair on extracted wires close clock slew (105.64 ps at typical); SIGNOFF PASS, release 1.1
