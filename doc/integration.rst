@@ -3,15 +3,14 @@ Integration notes
 
 geneseo-trk is delivered as a finished chip with its pad ring, so the board,
 the tester and the host software are its only neighbours. Figures come from the
-routed database and the sign-off of run P14 unless another run is named. The
-pad table and the port slack table below were read from run P13, whose die was
-2,692 um; the pad rule gives the positions on run P14's die. The chip is not
-signed off, and the item still open is listed at the end.
+routed database and the sign-off of run P15 unless another run is named. Run
+P15 signed the chip off with SIGNOFF PASS and left nothing open in the
+sign-off. The plan's own targets that it still misses are listed at the end.
 
 Die and pads
 ------------
 
-The die of run P14 is 2,662 um square (7.086 mm2) around a core of
+The die of run P15 is 2,662 um square (7.086 mm2) around a core of
 1,935.36 um, inside the specification's outline of 7.0 to 7.25 mm2. Each side
 carries a row of the kit's I/O cells, 80 um wide along the side and 180 um
 deep, between 140 and 320 um inside the die edge, with corner cells in the four
@@ -22,68 +21,69 @@ The seal ring lies in the outer 70 um.
 The pad script (``flow/pads.tcl``) cuts the row of each side into equal slots
 and centres one pad in each, so that pad k (counted from 0) of the n pads on a
 side has its centre at 320 + (k + 0.5)(D - 640)/n um from the die's west or
-south edge, for a die side D, rounded to 1 um. Every pad of run P13 lies on
-this rule, at a pitch of 120.7 um on the west side, 205.2 um on the north,
-128.3 um on the east and 293.1 um on the south. Pads run from south to north on
-the west and east sides, and from west to east on the north and south sides.
+south edge, for a die side D, rounded to 1 um. Every pad of run P15 lies on
+this rule, so on the 2,662 um die the pitch is 118.9 um on the west side,
+202.2 um on the north, 126.4 um on the east and 288.9 um on the south. Pads run
+from south to north on the west and east sides, and from west to east on the
+north and south sides.
 
-The table gives every pad of run P13, read back from its routed database
+The table gives every pad of run P15, read back from its routed database
 (``6_final.def``), where each signal port connects to the pad cell and the bond
 pad named after it. The centre is measured along the side.
 
 =====  ===  ===========  ===========  ======================  ===================
 Side   No.  Centre (um)  Signal       Kit cell                Instance
 =====  ===  ===========  ===========  ======================  ===================
-west   1    380          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w0
-west   2    501          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w0
-west   3    622          smp_data[0]  sg13g2_IOPadIn          g_smp_data[0].u_pad
-west   4    742          VDD          sg13g2_IOPadVdd         u_pad_vdd_w0
-west   5    863          VSS          sg13g2_IOPadVss         u_pad_vss_w0
-west   6    984          smp_data[1]  sg13g2_IOPadIn          g_smp_data[1].u_pad
-west   7    1,105        smp_data[2]  sg13g2_IOPadIn          g_smp_data[2].u_pad
-west   8    1,225        smp_data[3]  sg13g2_IOPadIn          g_smp_data[3].u_pad
-west   9    1,346        smp_clk      sg13g2_IOPadIn          u_pad_smp_clk
-west   10   1,467        smp_data[4]  sg13g2_IOPadIn          g_smp_data[4].u_pad
-west   11   1,587        smp_data[5]  sg13g2_IOPadIn          g_smp_data[5].u_pad
-west   12   1,708        smp_data[6]  sg13g2_IOPadIn          g_smp_data[6].u_pad
-west   13   1,829        VSS          sg13g2_IOPadVss         u_pad_vss_w1
-west   14   1,950        VDD          sg13g2_IOPadVdd         u_pad_vdd_w1
-west   15   2,070        smp_data[7]  sg13g2_IOPadIn          g_smp_data[7].u_pad
-west   16   2,191        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w1
-west   17   2,312        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w1
-north  1    423          epoch        sg13g2_IOPadIn          u_pad_epoch
-north  2    628          rst_n        sg13g2_IOPadIn          u_pad_rst_n
-north  3    833          tck          sg13g2_IOPadIn          u_pad_tck
-north  4    1,038        tms          sg13g2_IOPadIn          u_pad_tms
-north  5    1,243        VDD          sg13g2_IOPadVdd         u_pad_vdd_n0
-north  6    1,449        VSS          sg13g2_IOPadVss         u_pad_vss_n0
-north  7    1,654        tdi          sg13g2_IOPadIn          u_pad_tdi
-north  8    1,859        tdo          sg13g2_IOPadTriOut16mA  u_pad_tdo
-north  9    2,064        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_n0
-north  10   2,269        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_n0
-east   1    384          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e0
-east   2    512          scan_out[0]  sg13g2_IOPadOut16mA     g_scan_out[0].u_pad
-east   3    641          scan_out[1]  sg13g2_IOPadOut16mA     g_scan_out[1].u_pad
-east   4    769          VDD          sg13g2_IOPadVdd         u_pad_vdd_e0
-east   5    897          VSS          sg13g2_IOPadVss         u_pad_vss_e0
-east   6    1,025        scan_out[2]  sg13g2_IOPadOut16mA     g_scan_out[2].u_pad
-east   7    1,154        scan_out[3]  sg13g2_IOPadOut16mA     g_scan_out[3].u_pad
-east   8    1,282        scan_out[4]  sg13g2_IOPadOut16mA     g_scan_out[4].u_pad
-east   9    1,410        scan_out[5]  sg13g2_IOPadOut16mA     g_scan_out[5].u_pad
-east   10   1,538        scan_out[6]  sg13g2_IOPadOut16mA     g_scan_out[6].u_pad
-east   11   1,667        scan_out[7]  sg13g2_IOPadOut16mA     g_scan_out[7].u_pad
-east   12   1,795        VSS          sg13g2_IOPadVss         u_pad_vss_e1
-east   13   1,923        VDD          sg13g2_IOPadVdd         u_pad_vdd_e1
-east   14   2,051        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e0
-east   15   2,180        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e1
-east   16   2,308        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e1
-south  1    467          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_s0
-south  2    760          scan_en      sg13g2_IOPadIn          u_pad_scan_en
-south  3    1,053        VDD          sg13g2_IOPadVdd         u_pad_vdd_s0
-south  4    1,346        core_clk     sg13g2_IOPadIn          u_pad_core_clk
-south  5    1,639        VSS          sg13g2_IOPadVss         u_pad_vss_s0
-south  6    1,932        test_mode    sg13g2_IOPadIn          u_pad_test_mode
-south  7    2,225        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_s0
+west   1    379          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w0
+west   2    498          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w0
+west   3    617          smp_data[0]  sg13g2_IOPadIn          g_smp_data[0].u_pad
+west   4    736          VDD          sg13g2_IOPadVdd         u_pad_vdd_w0
+west   5    855          VSS          sg13g2_IOPadVss         u_pad_vss_w0
+west   6    974          smp_data[1]  sg13g2_IOPadIn          g_smp_data[1].u_pad
+west   7    1,093        smp_data[2]  sg13g2_IOPadIn          g_smp_data[2].u_pad
+west   8    1,212        smp_data[3]  sg13g2_IOPadIn          g_smp_data[3].u_pad
+west   9    1,331        smp_clk      sg13g2_IOPadIn          u_pad_smp_clk
+west   10   1,450        smp_data[4]  sg13g2_IOPadIn          g_smp_data[4].u_pad
+west   11   1,569        smp_data[5]  sg13g2_IOPadIn          g_smp_data[5].u_pad
+west   12   1,688        smp_data[6]  sg13g2_IOPadIn          g_smp_data[6].u_pad
+west   13   1,807        VSS          sg13g2_IOPadVss         u_pad_vss_w1
+west   14   1,926        VDD          sg13g2_IOPadVdd         u_pad_vdd_w1
+west   15   2,045        smp_data[7]  sg13g2_IOPadIn          g_smp_data[7].u_pad
+west   16   2,164        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_w1
+west   17   2,283        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_w1
+north  1    421          epoch        sg13g2_IOPadIn          u_pad_epoch
+north  2    623          rst_n        sg13g2_IOPadIn          u_pad_rst_n
+north  3    826          tck          sg13g2_IOPadIn          u_pad_tck
+north  4    1,028        tms          sg13g2_IOPadIn          u_pad_tms
+north  5    1,230        VDD          sg13g2_IOPadVdd         u_pad_vdd_n0
+north  6    1,432        VSS          sg13g2_IOPadVss         u_pad_vss_n0
+north  7    1,634        tdi          sg13g2_IOPadIn          u_pad_tdi
+north  8    1,837        tdo          sg13g2_IOPadTriOut16mA  u_pad_tdo
+north  9    2,039        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_n0
+north  10   2,241        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_n0
+east   1    383          IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e0
+east   2    510          scan_out[0]  sg13g2_IOPadOut16mA     g_scan_out[0].u_pad
+east   3    636          scan_out[1]  sg13g2_IOPadOut16mA     g_scan_out[1].u_pad
+east   4    762          VDD          sg13g2_IOPadVdd         u_pad_vdd_e0
+east   5    889          VSS          sg13g2_IOPadVss         u_pad_vss_e0
+east   6    1,015        scan_out[2]  sg13g2_IOPadOut16mA     g_scan_out[2].u_pad
+east   7    1,141        scan_out[3]  sg13g2_IOPadOut16mA     g_scan_out[3].u_pad
+east   8    1,268        scan_out[4]  sg13g2_IOPadOut16mA     g_scan_out[4].u_pad
+east   9    1,394        scan_out[5]  sg13g2_IOPadOut16mA     g_scan_out[5].u_pad
+east   10   1,521        scan_out[6]  sg13g2_IOPadOut16mA     g_scan_out[6].u_pad
+east   11   1,647        scan_out[7]  sg13g2_IOPadOut16mA     g_scan_out[7].u_pad
+east   12   1,773        VSS          sg13g2_IOPadVss         u_pad_vss_e1
+east   13   1,900        VDD          sg13g2_IOPadVdd         u_pad_vdd_e1
+east   14   2,026        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e0
+east   15   2,152        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_e1
+east   16   2,279        IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_e1
+south  1    464          IOVDD        sg13g2_IOPadIOVdd       u_pad_iovdd_s0
+south  2    753          scan_en      sg13g2_IOPadIn          u_pad_scan_en
+south  3    1,042        VDD          sg13g2_IOPadVdd         u_pad_vdd_s0
+south  4    1,331        core_clk     sg13g2_IOPadIn          u_pad_core_clk
+south  5    1,620        VSS          sg13g2_IOPadVss         u_pad_vss_s0
+south  6    1,909        test_mode    sg13g2_IOPadIn          u_pad_test_mode
+south  7    2,198        IOVSS        sg13g2_IOPadIOVss       u_pad_iovss_s0
 =====  ===  ===========  ===========  ======================  ===================
 
 Supplies and power
@@ -104,32 +104,36 @@ IOVDD, IOVSS sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  3.3 V   3.0 V at 125 C to 3.6
 ============ ===================================== ======= ================================
 
 Power was taken on the bench's workload run, with all 16 channels tracked in
-``func``, at the typical corner (1.20 V, 25 C). The sign-offs of runs P13 and
-P14 give the total only, so the breakdown is that of run P11. Run P14 gives
-81.1 mW in all.
+``func``, at the typical corner (1.20 V, 25 C). The five groups from clock
+network to pad cells add up to the total, and so do internal, switching and
+leakage power. No split into internal and switching power is on record for run
+P11.
 
-========================== ========== ==========
-Group                      Run P11    Run P13
-========================== ========== ==========
-total                      90.3 mW    81.3 mW
-clock network              41.6 mW    not given
-flip-flops and latches     39.9 mW    not given
-combinational logic        7.4 mW     not given
-memories                   1.2 mW     not given
-pad cells                  0.3 mW     not given
-leakage                    0.02 mW    not given
-========================== ========== ==========
+=================================== ========== ==========
+Group                               Run P11    Run P15
+=================================== ========== ==========
+total                               90.3 mW    81.18 mW
+clock network                       41.6 mW    33.34 mW
+flip-flops and latches              39.9 mW    39.71 mW
+combinational logic                 7.4 mW     6.71 mW
+memories                            1.2 mW     1.16 mW
+pad cells                           0.3 mW     0.25 mW
+internal power                      not given  61.62 mW
+switching power                     not given  19.53 mW
+leakage                             0.02 mW    0.02 mW
+current from 1.2 V (total / 1.2 V)  75.3 mA    67.6 mA
+=================================== ========== ==========
 
-The total of run P13 is about 68 mA from the 1.2 V supply. The activity comes
-from a simulation without cell delays, so glitch power is left out. The current
-that IOVDD delivers into the board loads was not estimated, and no power figure
-was taken in MBIST or scan.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The current that IOVDD delivers into the board loads was not
+estimated, and no power figure was taken in MBIST or scan.
 
-Static IR drop in run P14 is at most 0.29% on the workload, against 1.6% at
-unit load. With all nine memories in MBIST at 1.25 times their load it is 1.70%
-on VDD and 1.55% on VSS, against 2% (``scripts/ir_mbist.py``).
-Both analyses take the supplies as ideal at the pads and leave out the pads'
-own current. IOVDD and IOVSS were not analysed.
+Static IR drop in run P15 is at most 0.29% on the workload (0.285% on VDD and
+0.286% on VSS, 3.43 mV at worst), against 1.6% at unit load. With all nine
+memories in MBIST at 1.25 times their load it is 1.70% (20.40 mV) on VDD and
+1.55% (18.60 mV) on VSS, against 2% (24.0 mV), by ``scripts/ir_mbist.py``. Both
+analyses take the supplies as ideal at the pads and leave out the pads' own
+current. IOVDD and IOVSS were not analysed.
 
 Clocks and reset
 ----------------
@@ -175,16 +179,16 @@ The board loads come from the specification's limits: 10 pF on each
 ``scan_out`` pad and 8 pF on ``tdo``. TDO must be high-impedance outside its
 shift states, and the kit's tri-state pad is characterized only up to 10 pF
 together with its own bond-pad wiring, which is why its board load is the
-lower one. In run P13 the ``tdo`` pad pin carries 8.25 pF with its bond pad,
-inside that table. Both loads lie beyond the output pads' own capacitance limit
-in the kit (2.1 pF for ``sg13g2_IOPadOut16mA``, 2.2 pF for
+lower one. In run P15 the ``tdo`` pad pin carries 8.25 pF with its bond pad at
+the slow corner, inside that table. Both loads lie beyond the output pads' own
+capacitance limit in the kit (2.1 pF for ``sg13g2_IOPadOut16mA``, 2.2 pF for
 ``sg13g2_IOPadTriOut16mA``) but inside their delay tables (15 pF and 10 pF).
 Sign-off holds these nine pad pins to the range of their tables and does not
 judge their slew.
 
 Each budget is the delay outside the chip, against the named clock edge at its
-pin. The slack is the worst of run P13 over the three corners, setup at the
-slow corner and hold at the fast one unless noted.
+pin. The slack is the worst of run P15 over the three corners, which is setup
+at the slow corner and hold at the fast one unless noted.
 
 .. list-table::
    :header-rows: 1
@@ -193,77 +197,86 @@ slow corner and hold at the fast one unless noted.
      - Modes
      - Reference edge
      - Delay outside, max / min
-     - Slack in run P13, setup / hold
+     - Slack in run P15, setup / hold
    * - ``smp_data``
      - func, capture, mbist
      - ``smp_clk`` rising
      - 5.5 / 0 ns
-     - -4.51 / 0.22 ns
+     - 0.492 / 0.165 ns
    * - ``tdi``, ``tms``
      - func, mbist
      - ``tck`` rising
      - 20 / 0 ns
-     - 25.33 ns / no hold path
+     - 25.299 ns / not reported
    * - ``tdo``
      - func, capture, mbist
      - ``tck`` falling
      - 22 / 0 ns
-     - 19.59 / 1.65 ns
+     - 19.631 / 1.634 ns
    * - ``smp_data`` as scan inputs
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - 19.15 / 0.22 ns
+     - 3.612 (fast corner) / 0.165 ns
    * - ``scan_en``
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - -0.79 / 0.75 ns
+     - 1.039 / 0.581 ns
    * - ``scan_out``
      - shift
      - ``core_clk`` rising
      - 18 / 0 ns
-     - 10.12 / 2.29 ns
+     - 10.641 / 2.243 ns
    * - ``tdo``
      - shift
      - ``tck`` falling
      - 22 / 0 ns
-     - 9.89 / 1.65 ns
+     - 9.931 / 1.634 ns
 
-The worst setup endpoints of ``smp_data`` in the functional modes are the
-scan inputs of the four chain heads that the same pads feed, which miss the
-7.5 ns limit on crossings by up to 4.508 ns at the slow corner. The sample
-port's own registers keep 2.70 ns. The ``scan_en`` setup miss lies on 32
-scan-enable pins in the ``tck`` domain, and ``scan_en`` keeps 1.93 ns into the
-``core_clk`` domain. The sign-off reports no hold path from ``tdi`` or
-``tms``. ``scan_out`` is
-driven low and untimed outside test mode, and it is not strobed in
-``capture``. In test mode the TAP stays in Test-Logic-Reset, the tester holds
-``tdi`` and ``tms`` low, and ``tdo`` floats. ``rst_n`` and ``epoch`` are
-synchronized on entry, so they have no budget at the pin.
+The sign-off's timing reports list every endpoint with its worst path, and each
+slack above is the worst of the endpoints whose worst path starts or ends at
+that port. In the functional modes the worst setup from ``smp_data`` is at the
+slow corner, +0.492 ns from ``smp_data[6]`` into the scan input (SCD) of
+``scan_retime_6``, against the 7.5 ns bound on crossings. The head retiming
+flops ``scan_retime_4`` to ``scan_retime_7`` take the same pads on the falling
+``core_clk`` edge. The sample port's own registers keep 3.346 ns of setup at
+the slow corner, and the worst hold from ``smp_data``, 0.165 ns at the fast
+corner in every mode, is into one of them. In ``shift`` the scan inputs are
+worst at the fast corner, where the falling edge reaches the retiming flops
+earliest (3.612 ns into ``scan_retime_4``). The worst ``scan_en`` setup is also
+at ``scan_retime_4``, whose scan enable takes the pad's own net ahead of the
+delay cells. No endpoint's worst hold path starts at ``tdi`` or ``tms``, so
+their hold slack is not reported. The registers that their setup paths reach
+keep at least 0.135 ns of hold at the fast corner, on paths from other TAP
+registers. ``scan_out`` is driven low and untimed outside test mode, and it is
+not strobed in ``capture``. In test mode the TAP stays in Test-Logic-Reset, the
+tester holds ``tdi`` and ``tms`` low, and ``tdo`` floats. ``rst_n`` and
+``epoch`` are synchronized on entry, so they have no budget at the pin.
 
 TDO launches on the falling edge of TCK. Its 22 ns output delay is taken
 against the falling edge one period later, where a tester strobes it, so at
-20 MHz TDO must be valid 28 ns after the edge that launches it. In run P13 it
-settled 6.91 ns after that edge at the slow corner with 8 pF, and it held its
-previous value for at least 1.65 ns at the fast corner. A host that samples TDO
-on the next rising edge instead has 25 ns at 20 MHz, which this budget does not
-cover.
+20 MHz TDO must be valid 28 ns after the edge that launches it. In run P15 it
+settled 6.87 ns after that edge at the slow corner with 8 pF, and its hold
+slack at the fast corner is 1.634 ns. A host that samples TDO on the next
+rising edge instead has 25 ns at 20 MHz, which this budget does not cover.
 
 Test
 ----
 
 Scan uses eight chains with ``test_mode`` high. Chain k runs from
-``smp_data[k]`` to ``scan_out[k]``, and ``scan_en`` high shifts it. In run P11
-the chains hold 987 to 988 flip-flops (7,903 in all), with 6 lockup latches
-where a chain passes between clock domains, so a load takes 988 shifts, 39.5 us
-at 25 MHz. Every flip-flop is on a chain except the 14 in the TAP (its state,
-instruction registers and output stage). ``scripts/scan_description.py``
-writes the chain description from the final netlist, with every cell in shift
-order and its clock. In test mode the TAP is held in Test-Logic-Reset,
-internal resets come straight from ``rst_n``, which must stay high through
-shift and capture, and the clock gates are opened by ``scan_en``. No pattern
-set is generated here.
+``smp_data[k]`` to ``scan_out[k]``, and ``scan_en`` high shifts it. In run P15
+the chains hold 988 to 989 scan cells: 987 to 988 flip-flops each (7,903 in
+all), and on chains 4 to 7 a head retiming flop that takes the scan input on
+the falling edge of its head's clock. Seven lockup latches sit where a chain
+passes between clock domains. A load takes 989 shift cycles, 39.56 us at
+25 MHz. Every flip-flop is on a chain except the 14 in the TAP (its state,
+instruction registers and output stage). ``scripts/scan_description.py`` writes
+the chain description from the final netlist, with every cell in shift order
+and its clock. In test mode the TAP is held in Test-Logic-Reset, internal
+resets come straight from ``rst_n``, which must stay high through shift and
+capture, and the clock gates are opened by ``scan_en``. No pattern set is
+generated here.
 
 *geneseo-trk plan*, section Test protocol, gives the pin states of each step.
 A stuck-at capture lowers ``scan_en`` and pulses exactly one of the three
@@ -272,22 +285,23 @@ A launch-on-capture transition test pulses ``core_clk`` twice, 7.518 ns apart,
 with the other two clocks low, so transition faults are tested at speed in the
 ``core_clk`` domain only.
 
-In run P13 hold in ``shift`` is met at the scan inputs and scan-enable pins
-(0.22 ns at ``smp_data`` and 0.75 ns at ``scan_en``), but one internal scan
-input (``bank_din[31]`` into ``g_bank[1].u_mbist.a_addr[6]``) misses hold by
-0.036 ns at the fast corner in every mode, ``shift`` included. Setup in
-``shift`` misses by 0.788 ns at the slow corner on the 32 ``tck`` scan-enable
-pins. The gate-level shift through all eight chains, which passed on run P11's
-netlist, runs with a fixed 0.1 ns delay on every flip-flop output and no routed
-delays, so it cannot show either miss.
+In run P15 setup and hold in ``shift`` are met at every corner. The worst setup
+is 1.039 ns, from ``scan_en`` at the slow corner, and the worst hold is
+0.052 ns at the fast corner, inside the core. The gate-level shift through all
+eight chains passed on run P15's netlist, with two patterns loaded and unloaded
+in 989 shift cycles each, one capture on ``tck`` and one without a pulse. It
+runs with a fixed 0.1 ns delay on every flip-flop output and no routed delays,
+so it checks the order and connection of the chains, and their timing rests on
+the sign-off.
 
 Memory self-test needs only ``core_clk`` and ``tck``, with ``test_mode`` low.
 The host loads the MBIST instruction (``0011``) and updates its data register
 with bit 0 set. March C- then runs on all nine memories at once and takes 2,569
 core cycles from ``halted`` to ``done``, and bits 12 to 3 name the failing
 memories. The core stays halted until ``rst_n``. IDCODE reads ``0x10E50001``
-after reset. *geneseo-trk memory self-test* gives the sequence and the
-registers for the test floor.
+after reset. In run P15 the gate-level test of the final netlist passed on all
+nine memories and read this IDCODE. *geneseo-trk memory self-test* gives the
+sequence and the registers for the test floor.
 
 Host software
 -------------
@@ -366,25 +380,29 @@ the two descriptions back. The chain description's writer fails on a broken
 chain, and the MBIST description is checked only for being present and not
 empty.
 
-The views of run P13 were built by ``scripts/handoff.py`` from its final
-database, after the ECO stage, and all 17 were written and read back. The
-timing comparison and the instance count below are still those of run P11.
+The views of run P15 were built by ``make handoff`` from its final database,
+after the ECO stage, and all 17 were written and read back. The GDS holds one
+top cell of 2,662 x 2,662 um with the seal ring and 19 fill cells, and every
+instance of the netlist with supplies is on VDD and VSS.
 
 Both SPEF files hold the same parasitics. The platform's extraction rules hold
 a single process corner, so the fast SPEF is a copy of the slow one, extracted
 at nominal capacitance. The sign-off extracts afresh and takes 1.12 times the
 nominal capacitance at the slow corner and 0.88 times at the fast corner. The
-views were also timed with the present constraints, which add the ``shift``
-hold exception at scan-flop D pins and 8 pF on ``tdo`` to those of run P11's
-sign-off. Timing on the views therefore differs from the sign-off's:
+views are timed with each mode's flat SDC, written from the same constraints
+that the sign-off reads. Timing on the views therefore differs from the
+sign-off's, in run P15 by at most 0.062 ns:
 
 =============================== ============== ===========
-Worst slack, run P11            Hand-off views Sign-off
+Worst slack, run P15            Hand-off views Sign-off
 =============================== ============== ===========
-setup, ``func``, slow corner    -0.118 ns      -0.518 ns
-hold, ``func``, fast corner     -0.193 ns      -0.162 ns
-hold, ``shift``, slow corner    -3.227 ns      -3.362 ns
+setup, ``func``, slow corner    0.502 ns       0.492 ns
+setup, ``shift``, slow corner   0.977 ns       1.039 ns
+hold, ``func``, fast corner     0.058 ns       0.052 ns
+hold, ``shift``, slow corner    0.169 ns       0.202 ns
 =============================== ============== ===========
+
+``capture`` and ``mbist`` read back as ``func`` does at both corners.
 
 The timing models exist for ``func`` and ``shift`` only, at the slow and fast
 corners. ``capture`` launches and captures between the chip's own flops while
@@ -393,7 +411,7 @@ the constraints of ``func``, so the ``func`` model stands for both. The fast
 models take the fast cells with the nominal parasitics above. No model is
 given for the typical corner.
 
-The abstract is a block of 2,692 x 2,692 um (run P13) with 30 pins: the 26
+The abstract is a block of 2,662 x 2,662 um (run P15) with 30 pins: the 26
 signal ports and VDD, VSS, IOVDD and IOVSS. Every pin is a 70 um bond pad on
 TopMetal2, and each supply pin has six such ports. Every layer from Metal1 to
 TopMetal2 is obstructed over the die inside the seal ring, bond pads
@@ -404,7 +422,7 @@ The netlists leave out the cells without devices (core fill, pad fillers,
 corner cells and bond pads), which the GDS does contain. Antenna diodes stay in
 both, because the SPEF names their pins. The supply check covers VDD and VSS
 only, so the pad cells' IOVDD and IOVSS connections are not checked. In run
-P11 the netlist held 79,005 instances and 30 ports. The flat SDC of each mode
+P15 the netlist held 78,446 instances and 30 ports. The flat SDC of each mode
 names the pins of this netlist, and the ``shift`` file lists each scan-flop D
 pin of its hold exception, so a netlist with other instance names needs the
 constraints in ``constraints/`` instead. The ``6_final.sdc`` beside the
@@ -414,11 +432,19 @@ sign-off constraint.
 Open items
 ----------
 
-The sign-off of run P14 ended with one item open. Clock slew at the typical
-corner is over its 150 ps limit on 9 of 7,928 clock sinks (worst 175.72 ps at
-``u_core.g_acc[1].u_sram.a_dout[15]``): six ``smp_clk`` sample registers and
-two ``core_clk`` accumulator registers that hang on upper branch buffers 250 to
-480 um away. Setup and hold are met in every mode at every corner (worst setup
-+0.499 ns, worst hold +0.052 ns), and the slew, load, fanout, routing, DRC,
-density, LVS, IR and crossing checks pass. The failing items of run P13 that
-this section listed before are closed in run P14 (``runs/p14.rst``).
+The sign-off of run P15 ended with SIGNOFF PASS and an empty pending list, so
+nothing that it judges is open. Setup and hold are met in every mode at every
+corner (worst setup +0.492 ns, worst hold +0.052 ns), and clock slew at the
+typical corner is 105.64 ps at worst against 150 ps.
+
+Outside the sign-off, two of the plan's own clock skew targets are missed in
+run P15 (*Run P15: closing run with the clock slew repair*, section Clock
+tree). The ``core_clk`` registers spread 0.516 ns at the slow corner against
+0.5 ns, and the ``smp_clk`` registers 0.450 ns against 0.35 ns. *geneseo-trk
+plan*, section Clock trees, derives these targets from the budgets. Setup and
+hold, which they protect, are met with the margins above, and the sign-off's
+skew limits on the registers at the pad ports are met (``smp_clk`` 0.189 ns,
+``tck`` 0.675 ns at the slow corner).
+
+Gaps stated above remain. IOVDD and IOVSS were not analysed for IR drop, no
+power figure was taken in MBIST or scan, and no pattern set is generated here.
