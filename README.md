@@ -11,54 +11,55 @@ loop engine closes a half-wavelength carrier loop and an early-minus-late power
 code loop once per epoch. The host configures, seeds and reads the channels
 through the TAP, which also runs memory self-test.
 
-![routed layout, run P14](runs/p14/layout.png)
+![routed layout, run P15](runs/p15/layout.png)
 
-The picture is the routed design of run P14: the bank macros and lane state 0
+The picture is the routed design of run P15: the bank macros and lane state 0
 in the west column, lane state 1 and the loop state on the north edge, the
 accumulators at the east edge, the keep-out in the northeast corner and the
 pad ring around them.
 
-**Release 1.0** is commit ea7fd74, built and signed off as run P14. It is
-**not signed off**: `signoff run --release` on it ends SIGNOFF FAIL with the
-clocks check alone failing (28 passed; clock slew at 9 sinks, below). The
-release record is `runs/release-1.0.rst`.
+**Release 1.1** is commit 501c669, built as run P15 and **signed off**:
+`make -j8 signoff` in a clean clone ended SIGNOFF PASS, and `signoff run
+--release` on the same database ended SIGNOFF PASS (29 passed). The release record is
+`runs/release-1.1.rst`. Release 1.0 (commit ea7fd74, run P14) was not signed
+off: its `--release` run failed the clocks check on 9 sinks
+(`runs/release-1.0.rst`).
 
 ## Status
 
-Run P14 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone, from
-an empty build folder. Every stage ran on the content of commit ea7fd74 (the
-clone was brought forward twice while it ran, each time before the stages that
-the new files feed; `runs/p14.rst` names the commits). Setup and hold are met
-in all four modes at every corner, and the slew, load, fanout, routing, DRC
+Run P15 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 68f4539, from an empty build folder, with the clone left unchanged
+while it ran. Its verdict is SIGNOFF PASS: setup and hold are met in all four
+modes at every corner, and the clock slew, slew, load, fanout, routing, DRC
 (density included), LVS, antenna, grid, IR drop, power, crossings, constraint,
 exception, equivalence, RTL comparison, bench, coverage, mutation and gate
 simulation checks pass, as do the project's own scan, X, MBIST, IR, floorplan
-and hand-off checks. Clock slew at the typical corner is over its limit on 9
-of 7,928 sinks; that is the one item open.
+and hand-off checks. Commit 501c669 adds only its sign-off record
+(`runs/signoff.csv`) and a paragraph of the plan.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| channel throughput | at least 1,309.44 Msps | 1,952.8 Msps | bench run `workload`, run P14 sign-off |
-| bench, every run | pass | 15 of 15 items pass | run P14 sign-off |
-| line and branch coverage | 90% | pass | run P14 sign-off (figures in run M4) |
-| mutants caught, all / control | 85% / 70% | 90.0% of all; pass | run P14 sign-off |
-| die area (outline) | 7.00 to 7.25 mm2 | 7.086 mm2 (2,662 um square) | run P14 |
-| setup at the slow corner, routed | met | +0.499 ns, every mode | run P14 sign-off |
-| hold, routed | met | +0.052 ns, every mode | run P14 sign-off |
-| clock slew at typical, sinks | 150 ps | 175.72 ps worst, 9 of 7,928 sinks over | run P14 sign-off |
-| detailed routing, antennas, routing rules, DRC | clean | clean | run P14 sign-off |
-| LVS | clean | clean | run P14 sign-off |
-| SRAM pins: output load, input slew | 64 fF, 0.595 ns | within both | run P14 sign-off |
-| utilization of the finished core | 53% +/- 2 | 52.51% (1.251 mm2 cells, 0.716 mm2 macros, 3.746 mm2 core) | run P14, `scripts/check_floorplan.py` |
-| chain lengths | within 2% | 988 to 989 scan cells, 7 lockup latches, 4 head retiming flops | run P14 |
-| hold buffers | under 8% of cell area | 2.12% (1,625 buffers) | run P14 |
+| channel throughput | at least 1,309.44 Msps | 1,952.8 Msps | bench run `workload`, run P15 sign-off |
+| bench, every run | pass | 15 of 15 items pass | run P15 sign-off |
+| line and branch coverage | 90% | 99.0% lines, 98.47% branches | run P15 sign-off |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | run P15 sign-off |
+| die area (outline) | 7.00 to 7.25 mm2 | 7.086 mm2 (2,662 um square) | run P15 |
+| setup at the slow corner, routed | met | +0.492 ns, every mode | run P15 sign-off |
+| hold, routed | met | +0.052 ns, every mode | run P15 sign-off |
+| clock slew at typical, sinks | 150 ps | 105.64 ps worst, none of 7,928 sinks over | run P15 sign-off |
+| detailed routing, antennas, routing rules, DRC | clean | clean | run P15 sign-off |
+| LVS | clean | clean | run P15 sign-off |
+| SRAM pins: output load, input slew | 64 fF, 0.595 ns | within both | run P15 sign-off |
+| utilization of the finished core | 53% +/- 2 | 52.52% (1.251 mm2 cells, 0.716 mm2 macros, 3.746 mm2 core) | run P15, `scripts/check_floorplan.py` |
+| chain lengths | within 2% | 988 to 989 scan cells, 7 lockup latches, 4 head retiming flops | run P15 |
+| hold buffers | under 8% of cell area | 2.10% (1,608 buffers) | run P15 |
 | accumulator write after a dump | at most 8 cycles | 8 cycles, asserted on every dump | squarer assertion, bench |
-| static IR drop on the workload | 1.6% at unit load | 0.29% at 81.1 mW | run P14 sign-off |
-| static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 1.70% VDD, 1.55% VSS | run P14, `scripts/ir_mbist.py` |
-| scan load, capture and unload, X check, MBIST and IDCODE on the final netlist | pass | pass (989 shift cycles a load; IDCODE 0x10E50001, status 0x2002) | run P14 |
-| scan enable network (proof of the shift-mode exception) | buffers only | 7,909 SCE pins, buffers only | run P14, `scripts/check_scan_enable.py` |
-| hand-off views | built and read back | 17 views, each read back | run P14, `scripts/handoff.py` |
-| cell count | 62,000 planned | 59,659 logic cells at LANES = 2 | run P14 sign-off |
+| static IR drop on the workload | 1.6% at unit load | 0.29% at 81.2 mW | run P15 sign-off |
+| static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 1.70% VDD, 1.55% VSS | run P15, `scripts/ir_mbist.py` |
+| scan load, capture and unload, X check, MBIST and IDCODE on the final netlist | pass | pass (989 shift cycles a load; IDCODE 0x10E50001, status 0x2002) | run P15 |
+| scan enable network (proof of the shift-mode exception) | buffers only | 7,909 SCE pins, buffers only | run P15, `scripts/check_scan_enable.py` |
+| hand-off views | built and read back | 17 views, each read back | run P15, `scripts/handoff.py` |
+| cell count | 62,000 planned | 59,659 logic cells at LANES = 2 | run P15 sign-off |
 
 `LANES` is 2, the smallest setting; the planned size of 62,000 cells is the
 specification's estimate of 31,000 corrected to what two lanes measure, as
@@ -68,14 +69,12 @@ specification's estimate of 31,000 corrected to what two lanes measure, as
 outline is a core of 1,935.36 um and a die of 2,662 um square, derived in the
 plan from the routed cells of run P13 (1.44 times the synthesized logic).
 
-**Open items** (in `signoff/pending` with figure and cause):
-- clock slew at the typical corner over 150 ps on 9 sinks (worst 175.72 ps):
-  six sample registers and two accumulator registers hang on upper branch
-  buffers 250 to 480 um away. The fix, a lower sink-slew target in the clock
-  stage and the same repair on extracted wires in the ECO stage (commit
-  49e3c8b), took the worst sink to 112 ps at the typical corner in the ECO
-  stage alone on run P14's database (run E14, own clock report, no sign-off);
-  it is not part of release 1.0;
+**Open items.** `signoff/pending` is empty: nothing that the sign-off judges
+is open. Listed outside it:
+- the plan's own skew targets are missed: `core_clk` registers spread 0.516 ns
+  at the slow corner against 0.5 ns, and `smp_clk` registers 0.450 ns against
+  0.35 ns (run P15, `runs/p15/clock_report.txt`); setup and hold, which they
+  protect, are met, as are the sign-off's skew limits on the port registers;
 - the mutation survivors listed in run M4.
 
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
