@@ -80,8 +80,8 @@ is open. Listed outside it:
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with the floorplan check and the IR check's failing case on a legalized copy
-and `signoff run --early`. On a clean clone it took 11 min 2 s (commit
-b5991e3), while run P14's sign-off and run E14 shared the machine.
+and `signoff run --early`. On a clean clone it took 12 min 37 s (commit
+5e1ef61), while a release run of the sign-off shared the machine.
 
 ## Using it
 
