@@ -131,10 +131,16 @@ if {$sdc_mode eq "shift"} {
     set core_data [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == D"]
     # Hold across clocks at D pins, shift only, by the capture protocol above. With test_mode
     # high and the TAP held in reset, tck and smp_clk meet core_clk at D pins in shift; every
-    # core_clk register there is a scan flop or a lockup latch, and no such path reaches a latch.
+    # core_clk register there is a scan flop or a lockup latch.
     set_false_path -hold -from [get_clocks tck] -to $core_data
     # the sample word's crossing into the core, at D pins in shift only, as above
     set_false_path -hold -from [get_clocks smp_clk] -to $core_data
+    # The clock gates' enables are reached from tck registers too. Their SCE pins are on the
+    # same buffers from scan_en, so in shift every gate is open whatever GATE holds.
+    set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *] -filter "lib_pin_name == GATE"]
+    if {[llength $gate_enables] > 0} {
+        set_false_path -hold -from [get_clocks {tck smp_clk}] -to $gate_enables
+    }
 }
 
 # crossings

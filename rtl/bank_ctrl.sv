@@ -1,6 +1,7 @@
 module bank_ctrl (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         word_valid,
   input  wire [63:0]  word_data,
   input  wire         word_mark,
@@ -57,25 +58,56 @@ module bank_ctrl (
   wire       write_last = write_en && write_addr == 8'd255;
   wire [1:0] write_bank = write_number[1:0];
 
+  wire write_clk;
+  wire write_number_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_en),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_write_number_gate (
+    .clk     (clk),
+    .enable  (write_last),
+    .scan_en (scan_en),
+    .gclk    (write_number_clk)
+  );
+
+  // bits that reset to one keep the free clock. A simulation that starts from
+  // zeros with rst_n already low gives a gated flop neither a reset edge nor a
+  // clock before release, so it would leave reset at zero
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_number <= 16'd0;
-      write_next   <= 16'd1;
-      write_after  <= 16'd2;
-      write_addr   <= 8'd0;
-      overrun      <= 1'b0;
+      write_next[0] <= 1'b1;
+      write_after   <= 16'd2;
+      overrun       <= 1'b0;
     end else begin
-      if (write_en)
-        write_addr <= write_addr + 8'd1;
+      if (write_last)
+        write_next[0] <= write_after[0];
       write_after <= write_next + 16'd1;
-      if (write_last) begin
-        write_number <= write_next;
-        write_next   <= write_after;
-      end
       if (write_en)
         overrun <= 1'b0;
       else if (word_valid && !halt_writes)
         overrun <= 1'b1;
+    end
+  end
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_addr <= 8'd0;
+    else
+      write_addr <= write_addr + 8'd1;
+  end
+
+  always @(posedge write_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_number     <= 16'd0;
+      write_next[15:1] <= 15'd0;
+    end else begin
+      write_number     <= write_next;
+      write_next[15:1] <= write_after[15:1];
     end
   end
 
@@ -95,36 +127,63 @@ module bank_ctrl (
   reg [3:0] restart;
 
   wire bank_start = write_addr == 8'd0;
+  wire mark_write = write_en && word_mark;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_valid <= 4'd0;
       restart    <= 4'd0;
-      for (int b = 0; b < 4; b++) begin
-        mark_word[b]   <= 8'd0;
-        mark_sample[b] <= 3'd0;
-      end
-    end else if (write_en) begin
+    end else begin
       mark_valid[write_bank] <= word_mark || (mark_valid[write_bank] && !bank_start);
       restart[write_bank]    <= word_restart || overrun || (restart[write_bank] && !bank_start);
-      if (word_mark) begin
-        mark_word[write_bank]   <= write_addr;
-        mark_sample[write_bank] <= word_mark_sample;
-      end
     end
   end
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank_mark
+      wire bank_mark_write = mark_write && write_bank == 2'(bank);
+      wire bank_mark_clk;
+
+      clock_gate u_bank_mark_gate (
+        .clk     (clk),
+        .enable  (bank_mark_write),
+        .scan_en (scan_en),
+        .gclk    (bank_mark_clk)
+      );
+
+      always @(posedge bank_mark_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mark_word[bank]   <= 8'd0;
+          mark_sample[bank] <= 3'd0;
+        end else begin
+          mark_word[bank]   <= write_addr;
+          mark_sample[bank] <= word_mark_sample;
+        end
+      end
+    end
+  endgenerate
 
   // marks
   reg [15:0] marks;
   reg [15:0] mark_bank;
   reg [10:0] mark_position;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire mark_clk;
+
+  clock_gate u_mark_gate (
+    .clk     (clk),
+    .enable  (mark_write),
+    .scan_en (scan_en),
+    .gclk    (mark_clk)
+  );
+
+  always @(posedge mark_clk or negedge rst_n) begin
     if (!rst_n) begin
       marks         <= 16'd0;
       mark_bank     <= 16'd0;
       mark_position <= 11'd0;
-    end else if (write_en && word_mark) begin
+    end else begin
       marks         <= marks + 16'd1;
       mark_bank     <= write_number;
       mark_position <= {write_addr, word_mark_sample};
@@ -139,23 +198,63 @@ module bank_ctrl (
   reg [15:0] marks_next;
   reg [3:0]  read_select;
 
-  wire read_mark = |(mark_valid & read_select);
+  wire        read_mark = |(mark_valid & read_select);
+  wire [15:0] read_successor = read_next + 16'd1;
+  wire [15:0] marks_successor = marks_next + 16'd1;
+  wire release_mark = bank_release && read_mark;
+  wire read_clk;
+  wire marks_read_clk;
 
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (bank_release),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_marks_read_gate (
+    .clk     (clk),
+    .enable  (release_mark),
+    .scan_en (scan_en),
+    .gclk    (marks_read_clk)
+  );
+
+  // bit 0 of each successor and of read_select resets to one and keeps the
+  // free clock, as the write pointer's does
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_number <= 16'd0;
-      read_next   <= 16'd1;
-      read_select <= 4'b0001;
-      marks_read  <= 16'd0;
-      marks_next  <= 16'd1;
-    end else if (bank_release) begin
-      read_number <= read_next;
-      read_next   <= read_next + 16'd1;
-      read_select <= {read_select[2:0], read_select[3]};
-      if (read_mark) begin
-        marks_read <= marks_next;
-        marks_next <= marks_next + 16'd1;
+      read_next[0]   <= 1'b1;
+      read_select[0] <= 1'b1;
+      marks_next[0]  <= 1'b1;
+    end else begin
+      if (bank_release) begin
+        read_next[0]   <= read_successor[0];
+        read_select[0] <= read_select[3];
       end
+      if (release_mark)
+        marks_next[0] <= marks_successor[0];
+    end
+  end
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_number      <= 16'd0;
+      read_next[15:1]  <= 15'd0;
+      read_select[3:1] <= 3'b000;
+    end else begin
+      read_number      <= read_next;
+      read_next[15:1]  <= read_successor[15:1];
+      read_select[3:1] <= read_select[2:0];
+    end
+  end
+
+  always @(posedge marks_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marks_read       <= 16'd0;
+      marks_next[15:1] <= 15'd0;
+    end else begin
+      marks_read       <= marks_next;
+      marks_next[15:1] <= marks_successor[15:1];
     end
   end
 
@@ -214,7 +313,6 @@ module bank_ctrl (
     end
   end
 
-  genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_port
       wire reading = rd_en && read_select[bank];
@@ -227,8 +325,10 @@ module bank_ctrl (
 
   assign bank_din = write_word;
 
+  // scan_en opens every clock gate, so the pointers hold together only in
+  // functional mode
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       assert ((write_select & read_select & {4{rd_en}}) == 4'd0);
       assert (!bank_release || held != 3'd0);
       assert (held == 3'(write_number - read_number));

@@ -389,6 +389,7 @@ module corr_lane #(
   lane_accumulator u_code_sum (
     .clk            (gclk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .load           (loading),
     .step           (take_word),
     .value          (code_frac),
@@ -400,6 +401,7 @@ module corr_lane #(
   lane_accumulator u_carrier_sum (
     .clk            (gclk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .load           (loading),
     .step           (take_word),
     .value          (carrier_phase),
@@ -443,82 +445,150 @@ module corr_lane #(
 
   // state load and advance
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  wire rate_clk;
+  wire phase_clk;
+  wire chip_count_clk;
+  wire register_count_clk;
+  wire shift_register_clk;
+  wire history_clk;
+
+  clock_gate u_rate_gate (
+    .clk     (gclk),
+    .enable  (capture[7]),
+    .scan_en (scan_en),
+    .gclk    (rate_clk)
+  );
+
+  clock_gate u_phase_gate (
+    .clk     (gclk),
+    .enable  (capture[0] | take_word),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  clock_gate u_chip_count_gate (
+    .clk     (gclk),
+    .enable  (capture[1] | take_word),
+    .scan_en (scan_en),
+    .gclk    (chip_count_clk)
+  );
+
+  clock_gate u_register_count_gate (
+    .clk     (gclk),
+    .enable  (capture[2] | take_word),
+    .scan_en (scan_en),
+    .gclk    (register_count_clk)
+  );
+
+  clock_gate u_shift_register_gate (
+    .clk     (gclk),
+    .enable  (capture[3] | take_word),
+    .scan_en (scan_en),
+    .gclk    (shift_register_clk)
+  );
+
+  clock_gate u_history_gate (
+    .clk     (gclk),
+    .enable  (capture[4] | take_word),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_rate  <= 32'd0;
-      code_rate     <= 32'd0;
+      carrier_rate <= 32'd0;
+      code_rate    <= 32'd0;
+    end else begin
+      carrier_rate <= seed_take ? seed_rates[31:0] : ls_dout[31:0];
+      code_rate    <= seed_take ? seed_rates[63:32] : ls_dout[63:32];
+    end
+  end
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
       carrier_phase <= 32'd0;
       code_frac     <= 32'd0;
-      t             <= 24'd0;
-      u             <= 24'd0;
-      prn           <= 6'd0;
-      w             <= 5'd0;
-      window        <= 4'd0;
-      a1            <= 12'd0;
-      b1            <= 12'd0;
-      a2            <= 12'd0;
-      b2            <= 12'd0;
-      x1a           <= 12'd0;
-      x1b           <= 12'd0;
-      x2a           <= 12'd0;
-      x2b           <= 12'd0;
-      hist          <= 38'd0;
+    end else if (capture[0]) begin
+      carrier_phase <= seed_take ? 32'd0 : ls_dout[31:0];
+      code_frac     <= seed_take ? seed_data[31:0] : ls_dout[63:32];
     end else begin
-      if (capture[7]) begin
-        carrier_rate <= seed_take ? seed_rates[31:0] : ls_dout[31:0];
-        code_rate    <= seed_take ? seed_rates[63:32] : ls_dout[63:32];
-      end
+      carrier_phase <= carrier_sum[31:0];
+      code_frac     <= code_sum[31:0];
+    end
+  end
 
-      if (capture[0]) begin
-        carrier_phase <= seed_take ? 32'd0 : ls_dout[31:0];
-        code_frac     <= seed_take ? seed_data[31:0] : ls_dout[63:32];
-      end else if (take_word) begin
-        carrier_phase <= carrier_sum[31:0];
-        code_frac     <= code_sum[31:0];
-      end
+  always_ff @(posedge chip_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t      <= 24'd0;
+      u      <= 24'd0;
+      w      <= 5'd0;
+      window <= 4'd0;
+    end else if (capture[1]) begin
+      t      <= seed_take ? seed_data[55:32] : ls_dout[23:0];
+      u      <= seed_take ? seed_data[79:56] : ls_dout[47:24];
+      w      <= seed_take ? seed_data[90:86] : ls_dout[58:54];
+      window <= seed_take ? seed_data[94:91] : ls_dout[62:59];
+    end else begin
+      t      <= t_next;
+      u      <= u_next;
+      w      <= w_next;
+      window <= window_next;
+    end
+  end
 
-      if (capture[1]) begin
-        t      <= seed_take ? seed_data[55:32] : ls_dout[23:0];
-        u      <= seed_take ? seed_data[79:56] : ls_dout[47:24];
-        prn    <= seed_take ? seed_data[85:80] : ls_dout[53:48];
-        w      <= seed_take ? seed_data[90:86] : ls_dout[58:54];
-        window <= seed_take ? seed_data[94:91] : ls_dout[62:59];
-      end else if (take_word) begin
-        t      <= t_next;
-        u      <= u_next;
-        w      <= w_next;
-        window <= window_next;
-      end
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      prn <= 6'd0;
+    end else if (capture[1]) begin
+      prn <= seed_take ? seed_data[85:80] : ls_dout[53:48];
+    end
+  end
 
-      if (capture[2]) begin
-        a1 <= seed_take ? seed_data[106:95] : ls_dout[11:0];
-        b1 <= seed_take ? seed_data[118:107] : ls_dout[23:12];
-        a2 <= seed_take ? seed_data[130:119] : ls_dout[35:24];
-        b2 <= seed_take ? seed_data[142:131] : ls_dout[47:36];
-      end else if (take_word) begin
-        a1 <= a1_next;
-        b1 <= b1_next;
-        a2 <= a2_next;
-        b2 <= b2_next;
-      end
+  always_ff @(posedge register_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a1 <= 12'd0;
+      b1 <= 12'd0;
+      a2 <= 12'd0;
+      b2 <= 12'd0;
+    end else if (capture[2]) begin
+      a1 <= seed_take ? seed_data[106:95] : ls_dout[11:0];
+      b1 <= seed_take ? seed_data[118:107] : ls_dout[23:12];
+      a2 <= seed_take ? seed_data[130:119] : ls_dout[35:24];
+      b2 <= seed_take ? seed_data[142:131] : ls_dout[47:36];
+    end else begin
+      a1 <= a1_next;
+      b1 <= b1_next;
+      a2 <= a2_next;
+      b2 <= b2_next;
+    end
+  end
 
-      if (capture[3]) begin
-        x1a <= seed_take ? seed_data[154:143] : ls_dout[11:0];
-        x1b <= seed_take ? seed_data[166:155] : ls_dout[23:12];
-        x2a <= seed_take ? seed_data[178:167] : ls_dout[35:24];
-        x2b <= seed_take ? seed_data[190:179] : ls_dout[47:36];
-      end else if (take_word) begin
-        x1a <= x1a_next;
-        x1b <= x1b_next;
-        x2a <= x2a_next;
-        x2b <= x2b_next;
-      end
+  always_ff @(posedge shift_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x1a <= 12'd0;
+      x1b <= 12'd0;
+      x2a <= 12'd0;
+      x2b <= 12'd0;
+    end else if (capture[3]) begin
+      x1a <= seed_take ? seed_data[154:143] : ls_dout[11:0];
+      x1b <= seed_take ? seed_data[166:155] : ls_dout[23:12];
+      x2a <= seed_take ? seed_data[178:167] : ls_dout[35:24];
+      x2b <= seed_take ? seed_data[190:179] : ls_dout[47:36];
+    end else begin
+      x1a <= x1a_next;
+      x1b <= x1b_next;
+      x2a <= x2a_next;
+      x2b <= x2b_next;
+    end
+  end
 
-      if (capture[4]) begin
-        hist <= seed_take ? seed_data[228:191] : ls_dout[37:0];
-      end else if (take_word) begin
-        hist <= hist_next;
-      end
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist <= 38'd0;
+    end else if (capture[4]) begin
+      hist <= seed_take ? seed_data[228:191] : ls_dout[37:0];
+    end else begin
+      hist <= hist_next;
     end
   end
 
@@ -984,27 +1054,45 @@ module corr_lane #(
   assign carrier_low_sum  = {1'b0, snap_adding ? snap_carrier_low : carrier_phase[15:0]} + {1'b0, carrier_low_add};
   assign code_low_sum     = {1'b0, snap_adding ? snap_code_low : code_frac[15:0]} + {1'b0, code_low_add};
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_carrier_low  <= 16'd0;
-      snap_carrier_high <= 16'd0;
-      carrier_carry     <= 1'b0;
-      snap_code_low     <= 16'd0;
-      snap_code_high    <= 16'd0;
-      code_carry        <= 1'b0;
-    end else begin
-      if (snap_low_enable) begin
-        {carrier_carry, snap_carrier_low} <= carrier_low_sum;
-        {code_carry, snap_code_low}       <= code_low_sum;
-      end
+  wire snap_low_clk;
+  wire snap_high_clk;
 
-      if (snap_high_adding) begin
-        snap_carrier_high <= snap_carrier_high + carrier_high_add + 16'(carrier_carry);
-        snap_code_high    <= snap_code_high + code_high_add + 16'(code_carry);
-      end else if (snap_following) begin
-        snap_carrier_high <= carrier_phase[31:16];
-        snap_code_high    <= code_frac[31:16];
-      end
+  clock_gate u_snap_low_gate (
+    .clk     (gclk),
+    .enable  (snap_low_enable),
+    .scan_en (scan_en),
+    .gclk    (snap_low_clk)
+  );
+
+  clock_gate u_snap_high_gate (
+    .clk     (gclk),
+    .enable  (snap_high_adding | snap_following),
+    .scan_en (scan_en),
+    .gclk    (snap_high_clk)
+  );
+
+  always_ff @(posedge snap_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_carrier_low <= 16'd0;
+      carrier_carry    <= 1'b0;
+      snap_code_low    <= 16'd0;
+      code_carry       <= 1'b0;
+    end else begin
+      {carrier_carry, snap_carrier_low} <= carrier_low_sum;
+      {code_carry, snap_code_low}       <= code_low_sum;
+    end
+  end
+
+  always_ff @(posedge snap_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_carrier_high <= 16'd0;
+      snap_code_high    <= 16'd0;
+    end else if (snap_high_adding) begin
+      snap_carrier_high <= snap_carrier_high + carrier_high_add + 16'(carrier_carry);
+      snap_code_high    <= snap_code_high + code_high_add + 16'(code_carry);
+    end else begin
+      snap_carrier_high <= carrier_phase[31:16];
+      snap_code_high    <= code_frac[31:16];
     end
   end
 
@@ -1019,28 +1107,67 @@ module corr_lane #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_chip_q <= 24'd0;
-      chip_back   <= 2'd0;
-      chip_borrow <= 1'b0;
-      chip_wrap   <= 1'b0;
+      snap_chip_q[1:0] <= 2'd0;
+      chip_back        <= 2'd0;
+      chip_borrow      <= 1'b0;
+      chip_wrap        <= 1'b0;
     end else begin
       if (mark1) begin
         chip_back <= 2'd3 - chip_index[1][4'(mark_sample_q) + 4'd1];
       end
 
       if (mark2) begin
-        snap_chip_q[11:0] <= chip_low_diff[11:0];
-        chip_borrow       <= chip_low_diff[12];
-        chip_wrap         <= (snap_chip_q[23:2] == 22'd0) & (snap_chip_q[1:0] < chip_back);
-      end else if (mark3) begin
-        if (chip_wrap) begin
-          snap_chip_q <= {CHIP_WRAP[23:2], snap_chip_q[1:0]};
-        end else begin
-          snap_chip_q[23:12] <= snap_chip_q[23:12] - 12'(chip_borrow);
-        end
-      end else if (snap_following) begin
-        snap_chip_q <= t;
+        snap_chip_q[1:0] <= chip_low_diff[1:0];
+        chip_borrow      <= chip_low_diff[12];
+        chip_wrap        <= (snap_chip_q[23:2] == 22'd0) & (snap_chip_q[1:0] < chip_back);
+      end else if (~mark3 & snap_following) begin
+        snap_chip_q[1:0] <= t[1:0];
       end
+    end
+  end
+
+  // the three parts of the chip load under different conditions, so the low
+  // two bits keep their enable and the others get a gate each
+  wire snap_chip_middle_clk;
+  wire snap_chip_high_clk;
+
+  clock_gate u_snap_chip_middle_gate (
+    .clk     (gclk),
+    .enable  (mark2 | (mark3 & chip_wrap) | (~mark3 & snap_following)),
+    .scan_en (scan_en),
+    .gclk    (snap_chip_middle_clk)
+  );
+
+  clock_gate u_snap_chip_high_gate (
+    .clk     (gclk),
+    .enable  (~mark2 & (mark3 | snap_following)),
+    .scan_en (scan_en),
+    .gclk    (snap_chip_high_clk)
+  );
+
+  always_ff @(posedge snap_chip_middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_chip_q[11:2] <= 10'd0;
+    end else if (mark2) begin
+      snap_chip_q[11:2] <= chip_low_diff[11:2];
+    end else if (mark3) begin
+      snap_chip_q[11:2] <= CHIP_WRAP[11:2];
+    end else begin
+      snap_chip_q[11:2] <= t[11:2];
+    end
+  end
+
+  always_ff @(posedge snap_chip_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_chip_q[23:12] <= 12'd0;
+    end else if (mark3) begin
+      if (chip_wrap) begin
+        snap_chip_q[23:12] <= CHIP_WRAP[23:12];
+      end else begin
+        snap_chip_q[23:12] <= snap_chip_q[23:12] - 12'(chip_borrow);
+      end
+    end else begin
+      snap_chip_q[23:12] <= t[23:12];
     end
   end
 
@@ -1325,10 +1452,6 @@ module corr_lane #(
       dump_q_q      <= 48'd0;
       dump_first_q  <= 3'd0;
       dump_parity_q <= 3'd0;
-      for (int arm = 0; arm < 3; arm++) begin
-        open_i[arm] <= 16'd0;
-        open_q[arm] <= 16'd0;
-      end
     end else begin
       dump_valid_q  <= valid5 ? dump5 : 3'd0;
       dump_first_q  <= first5;
@@ -1337,21 +1460,59 @@ module corr_lane #(
         dump_i_q[16*arm +: 16] <= sum_i[arm];
         dump_q_q[16*arm +: 16] <= sum_q[arm];
       end
+    end
+  end
 
-      if (capture[5]) begin
-        open_i[0] <= seed_take ? 16'd0 : ls_dout[15:0];
-        open_q[0] <= seed_take ? 16'd0 : ls_dout[31:16];
-        open_i[1] <= seed_take ? 16'd0 : ls_dout[47:32];
-        open_q[1] <= seed_take ? 16'd0 : ls_dout[63:48];
-      end else if (capture[6]) begin
-        open_i[2] <= seed_take ? 16'd0 : ls_dout[15:0];
-        open_q[2] <= seed_take ? 16'd0 : ls_dout[31:16];
-      end else if (valid5) begin
-        for (int arm = 0; arm < 3; arm++) begin
-          open_i[arm] <= close5[arm] ? 16'($signed(rest_i5[arm])) : sum_i[arm];
-          open_q[arm] <= close5[arm] ? 16'($signed(rest_q5[arm])) : sum_q[arm];
-        end
-      end
+  // open sums
+  // the early and prompt sums load from word 5 and the late sums from word 6,
+  // and a load of one word holds the other's sums
+
+  wire open_early_prompt_clk;
+  wire open_late_clk;
+
+  clock_gate u_open_early_prompt_gate (
+    .clk     (gclk),
+    .enable  (capture[5] | (~capture[6] & valid5)),
+    .scan_en (scan_en),
+    .gclk    (open_early_prompt_clk)
+  );
+
+  clock_gate u_open_late_gate (
+    .clk     (gclk),
+    .enable  (~capture[5] & (capture[6] | valid5)),
+    .scan_en (scan_en),
+    .gclk    (open_late_clk)
+  );
+
+  always_ff @(posedge open_early_prompt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_i[0] <= 16'd0;
+      open_q[0] <= 16'd0;
+      open_i[1] <= 16'd0;
+      open_q[1] <= 16'd0;
+    end else if (capture[5]) begin
+      open_i[0] <= seed_take ? 16'd0 : ls_dout[15:0];
+      open_q[0] <= seed_take ? 16'd0 : ls_dout[31:16];
+      open_i[1] <= seed_take ? 16'd0 : ls_dout[47:32];
+      open_q[1] <= seed_take ? 16'd0 : ls_dout[63:48];
+    end else begin
+      open_i[0] <= close5[0] ? 16'($signed(rest_i5[0])) : sum_i[0];
+      open_q[0] <= close5[0] ? 16'($signed(rest_q5[0])) : sum_q[0];
+      open_i[1] <= close5[1] ? 16'($signed(rest_i5[1])) : sum_i[1];
+      open_q[1] <= close5[1] ? 16'($signed(rest_q5[1])) : sum_q[1];
+    end
+  end
+
+  always_ff @(posedge open_late_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_i[2] <= 16'd0;
+      open_q[2] <= 16'd0;
+    end else if (capture[6]) begin
+      open_i[2] <= seed_take ? 16'd0 : ls_dout[15:0];
+      open_q[2] <= seed_take ? 16'd0 : ls_dout[31:16];
+    end else begin
+      open_i[2] <= close5[2] ? 16'($signed(rest_i5[2])) : sum_i[2];
+      open_q[2] <= close5[2] ? 16'($signed(rest_q5[2])) : sum_q[2];
     end
   end
 

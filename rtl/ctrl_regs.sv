@@ -1,6 +1,7 @@
 module ctrl_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         init_done,
   input  wire         req_valid,
   input  wire         req_we,
@@ -116,32 +117,64 @@ module ctrl_regs (
   end
 
   // responses
+  wire response_load = (host_req_q && host_ack) || local_read || local_write;
+  wire host_clk;
+  wire response_clk;
+
+  clock_gate u_host_gate (
+    .clk     (clk),
+    .enable  (loop_access),
+    .scan_en (scan_en),
+    .gclk    (host_clk)
+  );
+
+  clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (response_load),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_req_q <= 1'b0;
-      host_we_q <= 1'b0;
-      host_addr_q <= '0;
-      host_wdata_q <= '0;
       rsp_valid_q <= 1'b0;
-      rsp_rdata_q <= '0;
     end else begin
       rsp_valid_q <= 1'b0;
       if (loop_access) begin
         host_req_q <= 1'b1;
-        host_we_q <= req_we;
-        host_addr_q <= req_addr[7:0];
-        host_wdata_q <= req_wdata;
       end else if (host_req_q && host_ack) begin
         host_req_q <= 1'b0;
         rsp_valid_q <= 1'b1;
-        rsp_rdata_q <= host_we_q ? host_wdata_q : host_rdata;
-      end else if (local_read) begin
+      end else if (local_read || local_write) begin
         rsp_valid_q <= 1'b1;
-        rsp_rdata_q <= read_data;
-      end else if (local_write) begin
-        rsp_valid_q <= 1'b1;
-        rsp_rdata_q <= req_wdata;
       end
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_we_q <= 1'b0;
+      host_addr_q <= '0;
+      host_wdata_q <= '0;
+    end else begin
+      host_we_q <= req_we;
+      host_addr_q <= req_addr[7:0];
+      host_wdata_q <= req_wdata;
+    end
+  end
+
+  // loop_access never meets a host response or a local access, so it is left
+  // out of the response enable
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_rdata_q <= '0;
+    end else if (host_req_q && host_ack) begin
+      rsp_rdata_q <= host_we_q ? host_wdata_q : host_rdata;
+    end else if (local_read) begin
+      rsp_rdata_q <= read_data;
+    end else begin
+      rsp_rdata_q <= req_wdata;
     end
   end
 
@@ -153,33 +186,96 @@ module ctrl_regs (
   assign host_wdata = host_wdata_q;
 
   // control, gains and seed buffer
+  wire control_write = local_write && req_addr == ADDRESS_CONTROL;
+  wire carrier_write = local_write && req_addr == ADDRESS_CARRIER;
+  wire code_write = local_write && req_addr == ADDRESS_CODE;
+  wire control_clk;
+  wire carrier_gain_clk;
+  wire code_gain_clk;
+
+  clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (control_write),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  clock_gate u_carrier_gain_gate (
+    .clk     (clk),
+    .enable  (carrier_write),
+    .scan_en (scan_en),
+    .gclk    (carrier_gain_clk)
+  );
+
+  clock_gate u_code_gain_gate (
+    .clk     (clk),
+    .enable  (code_write),
+    .scan_en (scan_en),
+    .gclk    (code_gain_clk)
+  );
+
+  // packer_reset feeds a synchronizer and keeps the free clock. So does the
+  // power shift bit that resets to one, because a simulation that starts from
+  // zeros with rst_n already low gives a gated flop neither a reset edge nor a
+  // clock before release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= '0;
       packer_reset_q <= 1'b0;
-      power_shift_q <= 4'd8;
+      power_shift_q[3] <= 1'b1;
+    end else if (control_write) begin
+      packer_reset_q <= req_wdata[16];
+      power_shift_q[3] <= req_wdata[23];
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      power_shift_q[2:0] <= 3'd0;
+    end else begin
+      enable_q <= req_wdata[15:0];
+      power_shift_q[2:0] <= req_wdata[22:20];
+    end
+  end
+
+  always_ff @(posedge carrier_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       carrier_gain <= '0;
+    end else begin
+      carrier_gain <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge code_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       code_gain <= '0;
-      seed_words <= '0;
-    end else if (local_write) begin
-      if (req_addr == ADDRESS_CONTROL) begin
-        enable_q <= req_wdata[15:0];
-        packer_reset_q <= req_wdata[16];
-        power_shift_q <= req_wdata[23:20];
-      end
-      if (req_addr == ADDRESS_CARRIER) begin
-        carrier_gain <= req_wdata;
-      end
-      if (req_addr == ADDRESS_CODE) begin
-        code_gain <= req_wdata;
-      end
-      for (int word = 0; word < 8; word++) begin
-        if (seed_access && req_addr[2:0] == 3'(word)) begin
+    end else begin
+      code_gain <= req_wdata;
+    end
+  end
+
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : g_seed_word
+      wire seed_word_write = local_write && seed_access && req_addr[2:0] == 3'(word);
+      wire seed_word_clk;
+
+      clock_gate u_seed_word_gate (
+        .clk     (clk),
+        .enable  (seed_word_write),
+        .scan_en (scan_en),
+        .gclk    (seed_word_clk)
+      );
+
+      always_ff @(posedge seed_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          seed_words[32*word +: 32] <= '0;
+        end else begin
           seed_words[32*word +: 32] <= req_wdata;
         end
       end
     end
-  end
+  endgenerate
 
   assign channel_enable = enable_q;
   assign packer_reset = packer_reset_q;
@@ -188,18 +284,31 @@ module ctrl_regs (
   assign seed_data = seed_words;
 
   // seed command
+  wire seed_command_write = local_write && req_addr == ADDRESS_SEED_CMD && !seed_busy;
+  wire seed_command_clk;
+
+  clock_gate u_seed_command_gate (
+    .clk     (clk),
+    .enable  (seed_command_write),
+    .scan_en (scan_en),
+    .gclk    (seed_command_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_cmd_q <= 1'b0;
+    end else begin
+      seed_cmd_q <= seed_command_write;
+    end
+  end
+
+  always_ff @(posedge seed_command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_channel_q <= '0;
       seed_bank_q <= '0;
     end else begin
-      seed_cmd_q <= 1'b0;
-      if (local_write && req_addr == ADDRESS_SEED_CMD && !seed_busy) begin
-        seed_cmd_q <= 1'b1;
-        seed_channel_q <= req_wdata[3:0];
-        seed_bank_q <= req_wdata[31:16];
-      end
+      seed_channel_q <= req_wdata[3:0];
+      seed_bank_q <= req_wdata[31:16];
     end
   end
 

@@ -1,6 +1,7 @@
 module lane_accumulator (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        load,
   input  wire        step,
   input  wire [31:0] value,
@@ -47,7 +48,16 @@ module lane_accumulator (
   assign middle_next_sum = {1'b0, middle1} + {1'b0, increment[21:11]} + 12'(load_next_carry);
   assign low_last_sum    = {1'b0, low2} + {1'b0, increment[10:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (load | step),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       low1              <= 11'd0;
       low2              <= 11'd0;
@@ -67,7 +77,7 @@ module lane_accumulator (
       {load_next_carry, low2}      <= low_next_sum;
       {middle_carry, middle2}      <= middle_next_sum;
       {low_carry, low3}            <= low_last_sum;
-    end else if (step) begin
+    end else begin
       low1                    <= low2;
       low2                    <= low3;
       {low_carry, low3}       <= low_sum;

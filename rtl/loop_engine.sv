@@ -3,6 +3,7 @@ module loop_engine #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   output wire                 init_done,
   input  wire [63:0]          gains,
   input  wire                 host_req,
@@ -92,11 +93,20 @@ module loop_engine #(
   logic       initializing;
   logic [7:0] init_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire initialization_clk;
+
+  clock_gate u_initialization_gate (
+    .clk     (clk),
+    .enable  (initializing),
+    .scan_en (scan_en),
+    .gclk    (initialization_clk)
+  );
+
+  always_ff @(posedge initialization_clk or negedge rst_n) begin
     if (!rst_n) begin
       initializing <= 1'b1;
       init_address <= '0;
-    end else if (initializing) begin
+    end else begin
       init_address <= init_address + 8'd1;
       if (init_address == 8'hff) begin
         initializing <= 1'b0;
@@ -123,6 +133,8 @@ module loop_engine #(
   logic [15:0] closed_seeded;
   logic [15:0] seeded_since_mark;
   logic [15:0] unlocked_flags;
+  logic        unlocked_restart;
+  logic        unlocked_clear;
 
   // seed
   logic        seed_busy_q;
@@ -204,6 +216,8 @@ module loop_engine #(
   logic        acc_request;
   logic        acc_slot;
   logic [1:0]  acc_count;
+  logic        prompt_load;
+  logic        power_load;
   logic [31:0] prompt_re;
   logic [31:0] prompt_im;
   logic [31:0] early_power;
@@ -282,6 +296,17 @@ module loop_engine #(
   logic        fetch_done;
   logic        seed_blocks;
 
+  // gated load conditions
+  logic        update_load;
+  logic        carrier_error_load;
+  logic        code_error_load;
+  logic        engine_select_load;
+  logic        carrier_base_sum;
+  logic        code_base_sum;
+  logic        carrier_integ_sum;
+  logic        code_integ_sum;
+  logic        total_clear;
+
   // snapshots
   // the lane and word of the next snapshot word are decoded ahead into one-hot selects,
   // so that the data multiplexer in front of the loop-state port is steered by flops
@@ -316,10 +341,6 @@ module loop_engine #(
       snap_pending <= '0;
       snap_lane <= '0;
       snap_select <= (LANES*3)'(1);
-      snap_buffer_channel <= '0;
-      snap_buffer_carrier <= '0;
-      snap_buffer_code <= '0;
-      snap_buffer_chip <= '0;
       snap_word <= '0;
     end else begin
       snap_pending <= snap_pending_next;
@@ -329,18 +350,48 @@ module loop_engine #(
         for (int word = 0; word < 3; word++) begin
           snap_select[lane*3+word] <= snap_lane_next == LANE_BITS'(lane) && snap_word_next == 2'(word);
         end
-        if (snap_valid[lane]) begin
-          snap_buffer_channel[lane*4 +: 4] <= snap_channel[lane*4 +: 4];
-          snap_buffer_carrier[lane*32 +: 32] <= snap_carrier[lane*32 +: 32];
-          snap_buffer_code[lane*32 +: 32] <= snap_code_frac[lane*32 +: 32];
-          snap_buffer_chip[lane*24 +: 24] <= snap_chip[lane*24 +: 24];
-        end
+      end
+    end
+  end
+
+  // snapshot words, one gate a lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_snapshot
+    wire snapshot_clk;
+
+    clock_gate u_snapshot_gate (
+      .clk     (clk),
+      .enable  (snap_valid[lane]),
+      .scan_en (scan_en),
+      .gclk    (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_buffer_channel[lane*4 +: 4] <= '0;
+        snap_buffer_carrier[lane*32 +: 32] <= '0;
+        snap_buffer_code[lane*32 +: 32] <= '0;
+        snap_buffer_chip[lane*24 +: 24] <= '0;
+      end else begin
+        snap_buffer_channel[lane*4 +: 4] <= snap_channel[lane*4 +: 4];
+        snap_buffer_carrier[lane*32 +: 32] <= snap_carrier[lane*32 +: 32];
+        snap_buffer_code[lane*32 +: 32] <= snap_code_frac[lane*32 +: 32];
+        snap_buffer_chip[lane*24 +: 24] <= snap_chip[lane*24 +: 24];
       end
     end
   end
 
   // channel flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one gate serves all sixteen channels, so each flag keeps its own load condition behind it
+  wire flags_clk;
+
+  clock_gate u_flags_gate (
+    .clk     (clk),
+    .enable  (snap_valid != '0 || seed_taken_hit),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       parity <= '0;
       closed_active <= '0;
@@ -364,12 +415,24 @@ module loop_engine #(
   end
 
   // a restart wins over an aiding write in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign unlocked_restart = pass_load && bank_restart && pass_index == 4'd0;
+  assign unlocked_clear = host_grant && host_we && host_addr[3:0] == 4'd1;
+
+  wire unlocked_clk;
+
+  clock_gate u_unlocked_gate (
+    .clk     (clk),
+    .enable  (unlocked_restart || unlocked_clear),
+    .scan_en (scan_en),
+    .gclk    (unlocked_clk)
+  );
+
+  always_ff @(posedge unlocked_clk or negedge rst_n) begin
     if (!rst_n) begin
       unlocked_flags <= '0;
-    end else if (pass_load && bank_restart && pass_index == 4'd0) begin
+    end else if (unlocked_restart) begin
       unlocked_flags <= '1;
-    end else if (host_grant && host_we && host_addr[3:0] == 4'd1) begin
+    end else begin
       unlocked_flags[host_addr[7:4]] <= 1'b0;
     end
   end
@@ -377,12 +440,21 @@ module loop_engine #(
   assign unlocked = unlocked_flags;
 
   // loads seen from the scheduler
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire load_clk;
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (pass_load),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_seen <= 1'b0;
       load_bank <= '0;
       load_index <= '0;
-    end else if (pass_load) begin
+    end else begin
       load_seen <= 1'b1;
       load_bank <= bank_num;
       load_index <= pass_index;
@@ -423,17 +495,12 @@ module loop_engine #(
       seed_finishing <= 1'b0;
       seed_writes <= '0;
       seed_late_q <= 1'b0;
-      seed_channel_q <= '0;
-      seed_bank_q <= '0;
-      seed_rates_q <= '0;
     end else begin
       seed_late_q <= seed_late_hit;
 
       if (seed_cmd && !seed_busy_q) begin
         seed_busy_q <= 1'b1;
         seed_prepare <= 1'b1;
-        seed_channel_q <= seed_cmd_channel;
-        seed_bank_q <= seed_cmd_bank;
       end
 
       if (seed_prepare && state == IDLE) begin
@@ -444,7 +511,6 @@ module loop_engine #(
       end
 
       if (seed_ready) begin
-        seed_rates_q <= {total, carrier_base};
         if (halt_req) begin
           seed_busy_q <= 1'b0;
         end else begin
@@ -469,6 +535,44 @@ module loop_engine #(
         seed_finishing <= 1'b0;
         seed_busy_q <= 1'b0;
       end
+    end
+  end
+
+  // seed command
+  wire seed_command_clk;
+
+  clock_gate u_seed_command_gate (
+    .clk     (clk),
+    .enable  (seed_cmd && !seed_busy_q),
+    .scan_en (scan_en),
+    .gclk    (seed_command_clk)
+  );
+
+  always_ff @(posedge seed_command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_channel_q <= '0;
+      seed_bank_q <= '0;
+    end else begin
+      seed_channel_q <= seed_cmd_channel;
+      seed_bank_q <= seed_cmd_bank;
+    end
+  end
+
+  // seed rates
+  wire seed_rates_clk;
+
+  clock_gate u_seed_rates_gate (
+    .clk     (clk),
+    .enable  (seed_ready),
+    .scan_en (scan_en),
+    .gclk    (seed_rates_clk)
+  );
+
+  always_ff @(posedge seed_rates_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_rates_q <= '0;
+    end else begin
+      seed_rates_q <= {total, carrier_base};
     end
   end
 
@@ -580,16 +684,29 @@ module loop_engine #(
       port_men <= 1'b0;
       port_wen <= 1'b0;
       port_ren <= 1'b0;
-      port_addr <= '0;
-      port_din <= '0;
     end else begin
       port_men <= port_load;
       port_wen <= initializing || snap_grant || (engine_grant && engine_write) || seed_grant || (host_grant && host_we);
       port_ren <= (engine_grant && !engine_write) || (host_grant && !host_we);
-      if (port_load) begin
-        port_addr <= port_addr_next;
-        port_din <= port_din_next;
-      end
+    end
+  end
+
+  wire port_clk;
+
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (port_load),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_addr <= '0;
+      port_din <= '0;
+    end else begin
+      port_addr <= port_addr_next;
+      port_din <= port_din_next;
     end
   end
 
@@ -635,10 +752,6 @@ module loop_engine #(
       acc_request <= 1'b0;
       acc_slot <= 1'b0;
       acc_count <= '0;
-      prompt_re <= '0;
-      prompt_im <= '0;
-      early_power <= '0;
-      late_power <= '0;
     end else begin
       if (state == IDLE && !seed_prepare && update_active && update_started && channel_go && !halt_req) begin
         acc_request <= 1'b1;
@@ -653,14 +766,49 @@ module loop_engine #(
 
       if (acc_rd_valid && state == FETCH) begin
         acc_count <= acc_count + 2'd1;
-        if (acc_count == 2'd0) begin
-          prompt_re <= acc_rd_data0;
-          prompt_im <= acc_rd_data1;
-        end else begin
-          early_power <= acc_rd_data0;
-          late_power <= acc_rd_data1;
-        end
       end
+    end
+  end
+
+  // the first read returns the prompt words, the second the powers
+  assign prompt_load = acc_rd_valid && state == FETCH && acc_count == 2'd0;
+  assign power_load = acc_rd_valid && state == FETCH && acc_count != 2'd0;
+
+  wire prompt_clk;
+
+  clock_gate u_prompt_gate (
+    .clk     (clk),
+    .enable  (prompt_load),
+    .scan_en (scan_en),
+    .gclk    (prompt_clk)
+  );
+
+  always_ff @(posedge prompt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_re <= '0;
+      prompt_im <= '0;
+    end else begin
+      prompt_re <= acc_rd_data0;
+      prompt_im <= acc_rd_data1;
+    end
+  end
+
+  wire power_clk;
+
+  clock_gate u_power_gate (
+    .clk     (clk),
+    .enable  (power_load),
+    .scan_en (scan_en),
+    .gclk    (power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_power <= '0;
+      late_power <= '0;
+    end else begin
+      early_power <= acc_rd_data0;
+      late_power <= acc_rd_data1;
     end
   end
 
@@ -695,6 +843,7 @@ module loop_engine #(
   loop_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (divide_start),
     .numerator   (divide_numerator),
     .denominator (divide_denominator),
@@ -724,6 +873,7 @@ module loop_engine #(
   loop_multiplier #(.WIDTH(32), .HALVES(2)) u_aid (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (aid_start),
     .multiplicand (aid_operand),
     .multiplier   (aid_scale),
@@ -752,6 +902,7 @@ module loop_engine #(
   loop_multiplier #(.WIDTH(16), .COUNT(2)) u_gain (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (gain_start),
     .multiplicand (gain_error),
     .multiplier   ({proportional_gain, integral_gain}),
@@ -801,22 +952,11 @@ module loop_engine #(
       step <= '0;
       engine_request <= 1'b0;
       engine_word <= '0;
-      engine_select <= '0;
       update_active <= 1'b0;
       update_started <= 1'b0;
-      update_bank <= '0;
-      update_epoch <= '0;
-      total <= '0;
       term <= '0;
       sum_high <= 1'b0;
       sum_carry <= 1'b0;
-      carrier_base <= '0;
-      code_base <= '0;
-      carrier_integ <= '0;
-      code_integ <= '0;
-      carrier_error <= '0;
-      code_error <= '0;
-      carrier_half <= 1'b0;
       lock_q <= 1'b0;
       valid_q <= 1'b0;
       saturated_q <= 1'b0;
@@ -825,22 +965,9 @@ module loop_engine #(
       if (bank_done && done_mark_valid && !update_active) begin
         update_active <= 1'b1;
         update_started <= 1'b0;
-        update_bank <= done_bank_num;
-        update_epoch <= done_mark_epoch;
         channel <= '0;
       end else if (update_active && !update_started && squarer_idle) begin
         update_started <= 1'b1;
-      end
-
-      if (read_stage[2]) begin
-        case (read_word[8:6])
-          3'd0: carrier_base <= lsm_dout;
-          3'd2: code_base <= lsm_dout;
-          3'd3: carrier_integ <= lsm_dout;
-          3'd4: code_integ <= lsm_dout;
-          default: begin
-          end
-        endcase
       end
 
       // fetch order is words 1, 0, 2, 3, 4
@@ -854,10 +981,8 @@ module loop_engine #(
       if (sum_add) begin
         sum_high <= !sum_high;
         if (!sum_high) begin
-          total[15:0] <= sum_low[15:0];
           sum_carry <= sum_low[16];
         end else begin
-          total[31:16] <= sum_upper[15:0];
           step <= step + 3'd1;
         end
       end
@@ -889,24 +1014,19 @@ module loop_engine #(
             engine_word <= '0;
             state <= seed_job ? SEED_AID : DIVIDE_CARRIER;
             term <= seed_job ? TERM_CARRIER_BASE : '0;
-            total <= '0;
           end
         end
 
         DIVIDE_CARRIER: begin
           if (!divide_busy) begin
-            carrier_error <= carrier_result;
-            carrier_half <= divide_half;
             state <= DIVIDE_CODE;
           end
         end
 
         DIVIDE_CODE: begin
           if (!divide_busy && !gain_busy) begin
-            code_error <= code_result;
             state <= SUM_CARRIER;
             term <= TERM_CARRIER_INTEG;
-            total <= '0;
           end
         end
 
@@ -920,11 +1040,7 @@ module loop_engine #(
               default: term <= '0;
             endcase
           end
-          if (step == 3'd2 && !sum_high) begin
-            carrier_integ <= total;
-          end
           if (step == 3'd5) begin
-            carrier_base <= total;
             step <= '0;
             state <= GAIN_CODE;
           end
@@ -934,7 +1050,6 @@ module loop_engine #(
           if (!gain_busy && !gain_start) begin
             state <= SUM_CODE;
             term <= TERM_CODE_INTEG;
-            total <= '0;
           end
         end
 
@@ -948,11 +1063,7 @@ module loop_engine #(
               default: term <= '0;
             endcase
           end
-          if (step == 3'd2 && !sum_high) begin
-            code_integ <= total;
-          end
           if (step == 3'd5) begin
-            code_base <= total;
             step <= '0;
             state <= DECIDE;
           end
@@ -966,7 +1077,6 @@ module loop_engine #(
             unlocked_q <= unlocked_flags[channel];
             engine_request <= 1'b1;
             engine_word <= valid ? 4'd3 : 4'd11;
-            engine_select <= 16'd1 << (valid ? 4'd3 : 4'd11);
             state <= WRITE;
           end
         end
@@ -977,21 +1087,17 @@ module loop_engine #(
             case (engine_word)
               4'd6: begin
                 engine_word <= 4'd11;
-                engine_select <= 16'd1 << 11;
               end
               4'd10: begin
                 engine_request <= 1'b0;
                 engine_word <= '0;
-                engine_select <= '0;
                 state <= RATE;
               end
               4'd15: begin
                 engine_word <= 4'd10;
-                engine_select <= 16'd1 << 10;
               end
               default: begin
                 engine_word <= engine_word + 4'd1;
-                engine_select <= 16'd1 << (engine_word + 4'd1);
               end
             endcase
           end
@@ -1012,11 +1118,9 @@ module loop_engine #(
             term <= TERM_AID;
           end
           if (step == 3'd2) begin
-            carrier_base <= total;
             step <= '0;
             state <= SEED_SUM;
             term <= TERM_CODE_BASE;
-            total <= '0;
           end
         end
 
@@ -1025,7 +1129,6 @@ module loop_engine #(
             term <= TERM_AID;
           end
           if (step == 3'd2) begin
-            code_base <= total;
             step <= '0;
             state <= IDLE;
             term <= '0;
@@ -1037,9 +1140,220 @@ module loop_engine #(
           term <= '0;
           engine_request <= 1'b0;
           engine_word <= '0;
-          engine_select <= '0;
         end
       endcase
+    end
+  end
+
+  // load conditions of the gated engine registers
+  assign update_load = bank_done && done_mark_valid && !update_active;
+  assign carrier_error_load = state == DIVIDE_CARRIER && !divide_busy;
+  assign code_error_load = state == DIVIDE_CODE && !divide_busy && !gain_busy;
+  assign engine_select_load = (state == DECIDE && !seed_blocks) || (state == WRITE && engine_grant) || state > SEED_SUM;
+  assign carrier_base_sum = (state == SUM_CARRIER && step == 3'd5) || (state == SEED_AID && step == 3'd2);
+  assign code_base_sum = (state == SUM_CODE && step == 3'd5) || (state == SEED_SUM && step == 3'd2);
+  assign carrier_integ_sum = state == SUM_CARRIER && step == 3'd2 && !sum_high;
+  assign code_integ_sum = state == SUM_CODE && step == 3'd2 && !sum_high;
+  assign total_clear = (state == FETCH && fetch_done) || code_error_load || (state == GAIN_CODE && !gain_busy && !gain_start) || (state == SEED_AID && step == 3'd2);
+
+  // bank and epoch of the update
+  wire update_clk;
+
+  clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (update_load),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_bank <= '0;
+      update_epoch <= '0;
+    end else begin
+      update_bank <= done_bank_num;
+      update_epoch <= done_mark_epoch;
+    end
+  end
+
+  // carrier error
+  wire carrier_error_clk;
+
+  clock_gate u_carrier_error_gate (
+    .clk     (clk),
+    .enable  (carrier_error_load),
+    .scan_en (scan_en),
+    .gclk    (carrier_error_clk)
+  );
+
+  always_ff @(posedge carrier_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_error <= '0;
+      carrier_half <= 1'b0;
+    end else begin
+      carrier_error <= carrier_result;
+      carrier_half <= divide_half;
+    end
+  end
+
+  // code error
+  wire code_error_clk;
+
+  clock_gate u_code_error_gate (
+    .clk     (clk),
+    .enable  (code_error_load),
+    .scan_en (scan_en),
+    .gclk    (code_error_clk)
+  );
+
+  always_ff @(posedge code_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_error <= '0;
+    end else begin
+      code_error <= code_result;
+    end
+  end
+
+  // port data select
+  wire engine_select_clk;
+
+  clock_gate u_engine_select_gate (
+    .clk     (clk),
+    .enable  (engine_select_load),
+    .scan_en (scan_en),
+    .gclk    (engine_select_clk)
+  );
+
+  always_ff @(posedge engine_select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_select <= '0;
+    end else if (state == DECIDE) begin
+      engine_select <= 16'd1 << (valid ? 4'd3 : 4'd11);
+    end else if (state == WRITE) begin
+      case (engine_word)
+        4'd6: engine_select <= 16'd1 << 11;
+        4'd10: engine_select <= '0;
+        4'd15: engine_select <= 16'd1 << 10;
+        default: engine_select <= 16'd1 << (engine_word + 4'd1);
+      endcase
+    end else begin
+      engine_select <= '0;
+    end
+  end
+
+  // loop words, read from the loop state or taken from the sum
+  wire carrier_base_clk;
+
+  clock_gate u_carrier_base_gate (
+    .clk     (clk),
+    .enable  ((read_stage[2] && read_word[8:6] == 3'd0) || carrier_base_sum),
+    .scan_en (scan_en),
+    .gclk    (carrier_base_clk)
+  );
+
+  always_ff @(posedge carrier_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_base <= '0;
+    end else if (carrier_base_sum) begin
+      carrier_base <= total;
+    end else begin
+      carrier_base <= lsm_dout;
+    end
+  end
+
+  wire code_base_clk;
+
+  clock_gate u_code_base_gate (
+    .clk     (clk),
+    .enable  ((read_stage[2] && read_word[8:6] == 3'd2) || code_base_sum),
+    .scan_en (scan_en),
+    .gclk    (code_base_clk)
+  );
+
+  always_ff @(posedge code_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_base <= '0;
+    end else if (code_base_sum) begin
+      code_base <= total;
+    end else begin
+      code_base <= lsm_dout;
+    end
+  end
+
+  wire carrier_integ_clk;
+
+  clock_gate u_carrier_integ_gate (
+    .clk     (clk),
+    .enable  ((read_stage[2] && read_word[8:6] == 3'd3) || carrier_integ_sum),
+    .scan_en (scan_en),
+    .gclk    (carrier_integ_clk)
+  );
+
+  always_ff @(posedge carrier_integ_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_integ <= '0;
+    end else if (carrier_integ_sum) begin
+      carrier_integ <= total;
+    end else begin
+      carrier_integ <= lsm_dout;
+    end
+  end
+
+  wire code_integ_clk;
+
+  clock_gate u_code_integ_gate (
+    .clk     (clk),
+    .enable  ((read_stage[2] && read_word[8:6] == 3'd4) || code_integ_sum),
+    .scan_en (scan_en),
+    .gclk    (code_integ_clk)
+  );
+
+  always_ff @(posedge code_integ_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_integ <= '0;
+    end else if (code_integ_sum) begin
+      code_integ <= total;
+    end else begin
+      code_integ <= lsm_dout;
+    end
+  end
+
+  // shared sum, each half behind its own gate
+  wire total_lower_clk;
+
+  clock_gate u_total_lower_gate (
+    .clk     (clk),
+    .enable  ((sum_add && !sum_high) || total_clear),
+    .scan_en (scan_en),
+    .gclk    (total_lower_clk)
+  );
+
+  always_ff @(posedge total_lower_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total[15:0] <= '0;
+    end else if (total_clear) begin
+      total[15:0] <= '0;
+    end else begin
+      total[15:0] <= sum_low[15:0];
+    end
+  end
+
+  wire total_upper_clk;
+
+  clock_gate u_total_upper_gate (
+    .clk     (clk),
+    .enable  ((sum_add && sum_high) || total_clear),
+    .scan_en (scan_en),
+    .gclk    (total_upper_clk)
+  );
+
+  always_ff @(posedge total_upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total[31:16] <= '0;
+    end else if (total_clear) begin
+      total[31:16] <= '0;
+    end else begin
+      total[31:16] <= sum_upper[15:0];
     end
   end
 

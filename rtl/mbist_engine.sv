@@ -5,6 +5,7 @@ module mbist_engine #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   input  wire                 start,
   output wire                 done,
   output wire                 fail,
@@ -43,26 +44,56 @@ module mbist_engine #(
     if (!rst_n) begin
       active <= 1'b0;
       element <= 3'd0;
-      address <= '0;
       write <= 1'b0;
     end else if (start && !active) begin
       active <= 1'b1;
       element <= 3'd0;
-      address <= '0;
       write <= 1'b1;
     end else if (active) begin
       if (!address_done) begin
         write <= 1'b1;
       end else if (!at_end) begin
-        address <= descending ? address - 1'b1 : address + 1'b1;
         write <= (element == 3'd0);
       end else if (last_element) begin
         active <= 1'b0;
         write <= 1'b0;
       end else begin
         element <= element + 3'd1;
-        address <= (element == 3'd2 || element == 3'd3) ? '1 : '0;
         write <= 1'b0;
+      end
+    end
+  end
+
+  // address, gated where it is a full clock leaf
+  localparam bit GATE_ADDRESS = ADDR_BITS >= 8;
+
+  wire starting     = start && !active;
+  wire address_load = starting || (active && address_done && !(at_end && last_element));
+  wire address_clk;
+
+  generate
+    if (GATE_ADDRESS) begin : g_address_gate
+      clock_gate u_address_gate (
+        .clk     (clk),
+        .enable  (address_load),
+        .scan_en (scan_en),
+        .gclk    (address_clk)
+      );
+    end else begin : g_address_clock
+      assign address_clk = clk;
+    end
+  endgenerate
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (GATE_ADDRESS || address_load) begin
+      if (starting) begin
+        address <= '0;
+      end else if (!at_end) begin
+        address <= descending ? address - 1'b1 : address + 1'b1;
+      end else begin
+        address <= (element == 3'd2 || element == 3'd3) ? '1 : '0;
       end
     end
   end

@@ -3,6 +3,7 @@ module pass_sched #(
 ) (
   input  wire              clk,
   input  wire              rst_n,
+  input  wire              scan_en,
   input  wire              init_done,
   input  wire              bank_ready,
   input  wire [15:0]       ready_bank_num,
@@ -60,6 +61,7 @@ module pass_sched #(
   wire all_ready = &lane_ready;
   wire last_pass = pass == 4'(PASSES - 1);
   wire take      = state == IDLE && init_done && bank_ready && !halt_req;
+  wire streaming = state == STREAM;
 
   // pass sequence
   // reading is the read enable and is high exactly in STREAM, so the bank
@@ -70,7 +72,6 @@ module pass_sched #(
     if (!rst_n) begin
       state     <= IDLE;
       pass      <= 4'd0;
-      read_addr <= 8'd0;
       reading   <= 1'b0;
     end else begin
       reading <= state == LOAD_WAIT ? all_ready : state == STREAM && read_addr != 8'd255;
@@ -85,11 +86,9 @@ module pass_sched #(
         LOAD_WAIT:
           if (all_ready)
             state <= STREAM;
-        STREAM: begin
-          read_addr <= read_addr + 8'd1;
+        STREAM:
           if (read_addr == 8'd255)
             state <= STREAM_WAIT;
-        end
         STREAM_WAIT:
           if (in_flight == '0 && all_ready)
             state <= STORE;
@@ -115,16 +114,45 @@ module pass_sched #(
     end
   end
 
+  // read address
+  wire read_addr_clk;
+
+  clock_gate u_read_addr_gate (
+    .clk     (clk),
+    .enable  (streaming),
+    .scan_en (scan_en),
+    .gclk    (read_addr_clk)
+  );
+
+  always @(posedge read_addr_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_addr <= 8'd0;
+    else
+      read_addr <= read_addr + 8'd1;
+  end
+
   // word stream
+  wire index_clk;
+
+  clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (in_flight[LATENCY-1]),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_flight <= '0;
-      index     <= 8'd0;
-    end else begin
+    else
       in_flight <= {in_flight[LATENCY-2:0], reading};
-      if (in_flight[LATENCY-1])
-        index <= index + 8'd1;
-    end
+  end
+
+  always @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n)
+      index <= 8'd0;
+    else
+      index <= index + 8'd1;
   end
 
   // bank in hand
@@ -135,7 +163,16 @@ module pass_sched #(
   reg [15:0] held_mark_epoch;
   reg        held_restart;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire held_clk;
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_bank_num    <= 16'd0;
       held_mark_valid  <= 1'b0;
@@ -143,7 +180,7 @@ module pass_sched #(
       held_mark_sample <= 3'd0;
       held_mark_epoch  <= 16'd0;
       held_restart     <= 1'b0;
-    end else if (take) begin
+    end else begin
       held_bank_num    <= ready_bank_num;
       held_mark_valid  <= ready_mark_valid;
       held_mark_word   <= ready_mark_word;
@@ -157,18 +194,29 @@ module pass_sched #(
   reg [15:0] cycles;
   reg [15:0] last_cycles;
 
+  wire last_cycles_clk;
+
+  clock_gate u_last_cycles_gate (
+    .clk     (clk),
+    .enable  (bank_done),
+    .scan_en (scan_en),
+    .gclk    (last_cycles_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycles      <= 16'd0;
+    if (!rst_n)
+      cycles <= 16'd0;
+    else if (state == IDLE)
+      cycles <= 16'd0;
+    else
+      cycles <= cycles + 16'd1;
+  end
+
+  always @(posedge last_cycles_clk or negedge rst_n) begin
+    if (!rst_n)
       last_cycles <= 16'd0;
-    end else begin
-      if (state == IDLE)
-        cycles <= 16'd0;
-      else
-        cycles <= cycles + 16'd1;
-      if (state == DONE)
-        last_cycles <= cycles;
-    end
+    else
+      last_cycles <= cycles;
   end
 
   assign rd_en        = reading;

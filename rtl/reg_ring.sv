@@ -10,6 +10,7 @@ module reg_ring (
   output wire         dr_tdo,
   input  wire         core_clk,
   input  wire         core_rst_n,
+  input  wire         scan_en,
   input  wire         core_ready,
   output wire         req_valid,
   output wire         req_we,
@@ -106,16 +107,45 @@ module reg_ring (
   wire mbist_update  = sel_mbist && update_dr;
 
   // the mbist register is the low 16 bits of the ring register
-  always_ff @(posedge tck or negedge tck_rst_n) begin
+  wire ring_high_load = ring_capture || (ring_shift && !mbist_capture);
+  wire ring_low_load = ring_high_load || mbist_capture || mbist_shift;
+  wire ring_high_clk;
+  wire ring_low_clk;
+
+  clock_gate u_ring_high_gate (
+    .clk     (tck),
+    .enable  (ring_high_load),
+    .scan_en (scan_en),
+    .gclk    (ring_high_clk)
+  );
+
+  clock_gate u_ring_low_gate (
+    .clk     (tck),
+    .enable  (ring_low_load),
+    .scan_en (scan_en),
+    .gclk    (ring_low_clk)
+  );
+
+  always_ff @(posedge ring_high_clk or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
-      data_shift <= '0;
+      data_shift[47:16] <= '0;
     end else if (ring_capture) begin
-      data_shift <= {update_dropped, !core_ready_tck, pending, result_we, result_addr, result_data};
+      data_shift[47:16] <= {update_dropped, !core_ready_tck, pending, result_we, result_addr, result_data[31:16]};
+    end else begin
+      data_shift[47:16] <= {tdi, data_shift[47:17]};
+    end
+  end
+
+  always_ff @(posedge ring_low_clk or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      data_shift[15:0] <= '0;
+    end else if (ring_capture) begin
+      data_shift[15:0] <= result_data[15:0];
     end else if (mbist_capture) begin
       data_shift[15:0] <= {2'b00, status_copy};
     end else if (ring_shift) begin
-      data_shift <= {tdi, data_shift[47:1]};
-    end else if (mbist_shift) begin
+      data_shift[15:0] <= data_shift[16:1];
+    end else begin
       data_shift[15:0] <= {tdi, data_shift[15:1]};
     end
   end
@@ -126,18 +156,29 @@ module reg_ring (
   wire accept   = ring_update && !pending && core_ready_tck;
   wire response = pending && (response_level != response_ref);
 
+  wire request_clk;
+  wire result_clk;
+
+  clock_gate u_request_gate (
+    .clk     (tck),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk     (tck),
+    .enable  (response),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
       update_dropped <= 1'b0;
       pending <= 1'b0;
       request_toggle <= 1'b0;
-      request_we <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
       response_ref <= 1'b0;
-      result_we <= 1'b0;
-      result_addr <= '0;
-      result_data <= '0;
     end else begin
       if (ring_capture) begin
         update_dropped <= 1'b0;
@@ -148,39 +189,69 @@ module reg_ring (
       if (accept) begin
         pending <= 1'b1;
         request_toggle <= !request_toggle;
-        request_we <= data_shift[44];
-        request_addr <= data_shift[43:32];
-        request_wdata <= data_shift[31:0];
       end else if (response) begin
         pending <= 1'b0;
       end
 
-      // a write reports the data it wrote, whatever the core returned
       response_ref <= response_level;
-      if (response) begin
-        result_we <= request_we;
-        result_addr <= request_addr;
-        result_data <= request_we ? request_wdata : response_data;
-      end
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      request_we <= 1'b0;
+      request_addr <= '0;
+      request_wdata <= '0;
+    end else begin
+      request_we <= data_shift[44];
+      request_addr <= data_shift[43:32];
+      request_wdata <= data_shift[31:0];
+    end
+  end
+
+  // a write reports the data it wrote, whatever the core returned
+  always_ff @(posedge result_clk or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      result_we <= 1'b0;
+      result_addr <= '0;
+      result_data <= '0;
+    end else begin
+      result_we <= request_we;
+      result_addr <= request_addr;
+      result_data <= request_we ? request_wdata : response_data;
     end
   end
 
   // mbist start and status
   wire status_new = (status_level != status_ack);
+  wire status_copy_clk;
+
+  clock_gate u_status_copy_gate (
+    .clk     (tck),
+    .enable  (status_new),
+    .scan_en (scan_en),
+    .gclk    (status_copy_clk)
+  );
 
   always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
       start_toggle <= 1'b0;
-      status_copy <= '0;
       status_ack <= 1'b0;
     end else begin
       if (mbist_update && data_shift[0] && core_ready_tck) begin
         start_toggle <= !start_toggle;
       end
       if (status_new) begin
-        status_copy <= status_held;
         status_ack <= status_level;
       end
+    end
+  end
+
+  always_ff @(posedge status_copy_clk or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= status_held;
     end
   end
 
@@ -191,6 +262,24 @@ module reg_ring (
   wire start_new   = core_armed && (start_level != start_ref);
   wire status_idle = (status_toggle == status_ack_level);
 
+  wire status_load = status_idle && (mbist_status[13:0] != status_held);
+  wire response_data_clk;
+  wire status_held_clk;
+
+  clock_gate u_response_data_gate (
+    .clk     (core_clk),
+    .enable  (rsp_valid),
+    .scan_en (scan_en),
+    .gclk    (response_data_clk)
+  );
+
+  clock_gate u_status_held_gate (
+    .clk     (core_clk),
+    .enable  (status_load),
+    .scan_en (scan_en),
+    .gclk    (status_held_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready_q <= 1'b0;
@@ -198,8 +287,6 @@ module reg_ring (
       request_ref <= 1'b0;
       start_ref <= 1'b0;
       response_toggle <= 1'b0;
-      response_data <= '0;
-      status_held <= '0;
       status_toggle <= 1'b0;
     end else begin
       core_ready_q <= core_ready;
@@ -208,16 +295,30 @@ module reg_ring (
       start_ref <= start_level;
 
       if (rsp_valid) begin
-        response_data <= rsp_rdata;
         response_toggle <= !response_toggle;
       end
 
       // one status word is in flight at a time, because two changes closer than a
       // tck period would cancel in the toggle, so the next word waits for the acknowledge
-      if (status_idle && (mbist_status[13:0] != status_held)) begin
-        status_held <= mbist_status[13:0];
+      if (status_load) begin
         status_toggle <= !status_toggle;
       end
+    end
+  end
+
+  always_ff @(posedge response_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= rsp_rdata;
+    end
+  end
+
+  always_ff @(posedge status_held_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_held <= '0;
+    end else begin
+      status_held <= mbist_status[13:0];
     end
   end
 

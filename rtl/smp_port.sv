@@ -3,6 +3,7 @@ module smp_port (
   input  wire        smp_rst_n,
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        scan_en,
   input  wire        rst_n_raw,
   input  wire        test_mode,
   input  wire [7:0]  smp_data,
@@ -64,17 +65,36 @@ module smp_port (
   wire too_soon   = epoch_rise && !spacing[12];
   wire [2:0] sample_taken = slot - 3'd1;
 
+  wire        spacing_load = accept || (!hold && !spacing[12]);
+  wire [12:0] spacing_next = accept ? {12'd0, !hold} : spacing + 13'd1;
+  wire        spacing_clk;
+
+  clock_gate u_spacing_gate (
+    .clk     (smp_clk),
+    .enable  (spacing_load),
+    .scan_en (scan_en),
+    .gclk    (spacing_clk)
+  );
+
+  // the top bit resets to one and keeps the free clock. A simulation that
+  // starts from zeros with the reset already low gives a gated flop neither a
+  // reset edge nor a clock before release
   always @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      epoch_last <= 1'b1;
-      spacing    <= 13'h1000;
+      epoch_last  <= 1'b1;
+      spacing[12] <= 1'b1;
     end else begin
       epoch_last <= epoch_level;
-      if (accept)
-        spacing <= {12'd0, !hold};
-      else if (!hold && !spacing[12])
-        spacing <= spacing + 13'd1;
+      if (spacing_load)
+        spacing[12] <= spacing_next[12];
     end
+  end
+
+  always @(posedge spacing_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n)
+      spacing[11:0] <= 12'd0;
+    else
+      spacing[11:0] <= spacing_next[11:0];
   end
 
   // flags of the word being packed
@@ -112,21 +132,36 @@ module smp_port (
   reg        held_restart;
   reg        toggle;
 
+  wire held_clk;
+
+  clock_gate u_held_gate (
+    .clk     (smp_clk),
+    .enable  (full),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  // the toggle keeps the free clock, as it feeds the core's synchronizer
   always @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n)
+      toggle <= 1'b0;
+    else if (full)
+      toggle <= !toggle;
+  end
+
+  always @(posedge held_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       held_data        <= 64'd0;
       held_mark        <= 1'b0;
       held_mark_sample <= 3'd0;
       held_dropped     <= 1'b0;
       held_restart     <= 1'b0;
-      toggle           <= 1'b0;
-    end else if (full) begin
+    end else begin
       held_data        <= shift;
       held_mark        <= next_mark;
       held_mark_sample <= next_mark_sample;
       held_dropped     <= next_dropped;
       held_restart     <= restart_pending;
-      toggle           <= !toggle;
     end
   end
 
@@ -165,14 +200,23 @@ module smp_port (
     end
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk     (core_clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always @(posedge word_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       data_q        <= 64'd0;
       mark_q        <= 1'b0;
       mark_sample_q <= 3'd0;
       dropped_q     <= 1'b0;
       restart_q     <= 1'b0;
-    end else if (take) begin
+    end else begin
       data_q        <= held_data;
       mark_q        <= held_mark;
       mark_sample_q <= held_mark_sample;

@@ -3,6 +3,7 @@ module squarer #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   output wire                 init_done,
   input  wire [3:0]           power_shift,
   input  wire [LANES*3-1:0]   dump_valid,
@@ -41,11 +42,20 @@ module squarer #(
   reg       clearing;
   reg [7:0] clear_addr;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (clearing),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing   <= 1'b1;
       clear_addr <= 8'd0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'd255)
         clearing <= 1'b0;
@@ -131,15 +141,10 @@ module squarer #(
   // queue update
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued       <= '0;
-      queue_first  <= '0;
-      queue_parity <= '0;
+      queued <= '0;
       for (int s = 0; s < SOURCES; s++) begin
-        older[s]         <= '0;
-        age[s]           <= 3'd0;
-        queue_i[s]       <= 16'd0;
-        queue_q[s]       <= 16'd0;
-        queue_channel[s] <= 4'd0;
+        older[s] <= '0;
+        age[s]   <= 3'd0;
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
@@ -147,16 +152,40 @@ module squarer #(
         age[s]    <= dump_valid[s] ? 3'd0 : age[s] + 3'd1;
         for (int t = 0; t < SOURCES; t++)
           older[s][t] <= !dump_valid[s] && (dump_valid[t] || older[s][t]);
-        if (dump_valid[s]) begin
-          queue_i[s]       <= dump_i[s*16 +: 16];
-          queue_q[s]       <= dump_q[s*16 +: 16];
-          queue_first[s]   <= dump_first[s];
-          queue_parity[s]  <= dump_parity[s];
-          queue_channel[s] <= dump_channel[(s/3)*4 +: 4];
-        end
       end
     end
   end
+
+  // queue entries, one gate each
+  genvar source;
+  generate
+    for (source = 0; source < SOURCES; source = source + 1) begin : g_queue
+      wire queue_clk;
+
+      clock_gate u_queue_gate (
+        .clk     (clk),
+        .enable  (dump_valid[source]),
+        .scan_en (scan_en),
+        .gclk    (queue_clk)
+      );
+
+      always @(posedge queue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_i[source]       <= 16'd0;
+          queue_q[source]       <= 16'd0;
+          queue_first[source]   <= 1'b0;
+          queue_parity[source]  <= 1'b0;
+          queue_channel[source] <= 4'd0;
+        end else begin
+          queue_i[source]       <= dump_i[source*16 +: 16];
+          queue_q[source]       <= dump_q[source*16 +: 16];
+          queue_first[source]   <= dump_first[source];
+          queue_parity[source]  <= dump_parity[source];
+          queue_channel[source] <= dump_channel[(source/3)*4 +: 4];
+        end
+      end
+    end
+  endgenerate
 
   // issue: read the old words and square
   reg        issue_prompt;

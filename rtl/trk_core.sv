@@ -70,6 +70,7 @@ module trk_core #(
   wire        smp_word_restart;
 
   smp_port u_smp_port (
+    .scan_en           (scan_en),
     .smp_clk           (smp_clk),
     .smp_rst_n         (smp_rst_n),
     .core_clk          (core_clk),
@@ -114,6 +115,7 @@ module trk_core #(
   wire         too_soon_pulse;
 
   bank_ctrl u_bank_ctrl (
+    .scan_en           (scan_en),
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .word_valid        (smp_word_valid),
@@ -161,6 +163,7 @@ module trk_core #(
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
       sram_bank u_sram (
+        .scan_en   (scan_en),
         .clk       (core_clk),
         .rst_n     (core_rst_n),
         .mem_block (mem_block),
@@ -179,6 +182,7 @@ module trk_core #(
       );
 
       mbist_engine #(.ADDR_BITS(8), .DATA_BITS(64), .TWO_PORT(1'b0)) u_mbist (
+        .scan_en(scan_en),
         .clk    (core_clk),
         .rst_n  (core_rst_n),
         .start  (engine_start),
@@ -219,6 +223,7 @@ module trk_core #(
   wire [15:0]      bank_cycles;
 
   pass_sched #(.LANES(LANES)) u_pass_sched (
+    .scan_en           (scan_en),
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .init_done         (init_done),
@@ -345,6 +350,7 @@ module trk_core #(
       );
 
       sram_lane u_sram (
+        .scan_en   (scan_en),
         .clk       (core_clk),
         .rst_n     (core_rst_n),
         .mem_block (mem_block),
@@ -363,6 +369,7 @@ module trk_core #(
       );
 
       mbist_engine #(.ADDR_BITS(6), .DATA_BITS(64), .TWO_PORT(1'b0)) u_mbist (
+        .scan_en(scan_en),
         .clk    (core_clk),
         .rst_n  (core_rst_n),
         .start  (engine_start),
@@ -401,6 +408,7 @@ module trk_core #(
   wire [63:0] acc_b_din;
 
   squarer #(.LANES(LANES)) u_squarer (
+    .scan_en      (scan_en),
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .init_done    (squarer_init_done),
@@ -443,6 +451,7 @@ module trk_core #(
   generate
     for (acc = 0; acc < 2; acc = acc + 1) begin : g_acc
       sram_acc u_sram (
+        .scan_en     (scan_en),
         .clk         (core_clk),
         .rst_n       (core_rst_n),
         .mem_block   (mem_block),
@@ -468,6 +477,7 @@ module trk_core #(
       );
 
       mbist_engine #(.ADDR_BITS(8), .DATA_BITS(32), .TWO_PORT(1'b1)) u_mbist (
+        .scan_en(scan_en),
         .clk    (core_clk),
         .rst_n  (core_rst_n),
         .start  (engine_start),
@@ -504,6 +514,7 @@ module trk_core #(
   wire [31:0] lsm_dout;
 
   loop_engine #(.LANES(LANES)) u_loop_engine (
+    .scan_en          (scan_en),
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .init_done        (loop_init_done),
@@ -570,6 +581,7 @@ module trk_core #(
   wire [31:0] loop_bist_din;
 
   sram_loop u_sram_loop (
+    .scan_en   (scan_en),
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .mem_block (mem_block),
@@ -588,6 +600,7 @@ module trk_core #(
   );
 
   mbist_engine #(.ADDR_BITS(8), .DATA_BITS(32), .TWO_PORT(1'b0)) u_loop_mbist (
+    .scan_en(scan_en),
     .clk    (core_clk),
     .rst_n  (core_rst_n),
     .start  (engine_start),
@@ -615,6 +628,7 @@ module trk_core #(
   wire [31:0] rsp_rdata;
 
   ctrl_regs u_ctrl_regs (
+    .scan_en          (scan_en),
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .init_done        (init_done),
@@ -676,6 +690,7 @@ module trk_core #(
   );
 
   reg_ring u_reg_ring (
+    .scan_en      (scan_en),
     .tck          (tck),
     .tck_rst_n    (tck_rst_n),
     .tdi          (tdi),
@@ -699,6 +714,7 @@ module trk_core #(
   );
 
   mbist_ctrl #(.MACROS(MACROS)) u_mbist_ctrl (
+    .scan_en      (scan_en),
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .start        (mbist_start),

@@ -155,3 +155,10 @@ name = ["g_scan_out[0].u_pad/pad", "g_scan_out[1].u_pad/pad", "g_scan_out[2].u_p
         "g_scan_out[3].u_pad/pad", "g_scan_out[4].u_pad/pad", "g_scan_out[5].u_pad/pad",
         "g_scan_out[6].u_pad/pad", "g_scan_out[7].u_pad/pad", "u_pad_tdo/pad"]
 reason = "output pad driving the board load given by the specification"
+
+# Release 1.1 drew 81.18 mW on the workload, nine tenths of it in the clock network and the
+# flip-flops, with two clock gates for 7,917 flops. Gating the register groups that hold
+# their value most of the time and a tree sized to its loads must take it a quarter lower.
+[[goal]]
+figure = "power_mw"
+max = 61.0
