@@ -135,12 +135,16 @@ if {$sdc_mode eq "shift"} {
     set_false_path -hold -from [get_clocks tck] -to $core_data
     # the sample word's crossing into the core, at D pins in shift only, as above
     set_false_path -hold -from [get_clocks smp_clk] -to $core_data
-    # The clock gates' enables are reached from tck registers too. Their SCE pins are on the
-    # same buffers from scan_en, so in shift every gate is open whatever GATE holds.
-    set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *] -filter "lib_pin_name == GATE"]
-    if {[llength $gate_enables] > 0} {
-        set_false_path -hold -from [get_clocks {tck smp_clk}] -to $gate_enables
+    # The core clock gates' enables are reached from tck registers too. Their SCE pins are on
+    # the same buffers from scan_en, so in shift every gate is open whatever GATE holds.
+    set core_gate_enables {}
+    foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *] {
+        set clocks [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
+        if {"core_clk" in [lmap clock $clocks {get_name $clock}]} {
+            lappend core_gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+        }
     }
+    set_false_path -hold -from [get_clocks {tck smp_clk}] -to $core_gate_enables
 }
 
 # crossings

@@ -63,21 +63,19 @@ module bank_ctrl (
 
   clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (write_en),
+    .enable  (write_en | ~rst_n),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
 
   clock_gate u_write_number_gate (
     .clk     (clk),
-    .enable  (write_last),
+    .enable  (write_last | ~rst_n),
     .scan_en (scan_en),
     .gclk    (write_number_clk)
   );
 
-  // bits that reset to one keep the free clock. A simulation that starts from
-  // zeros with rst_n already low gives a gated flop neither a reset edge nor a
-  // clock before release, so it would leave reset at zero
+  // bits that reset to one, on the free clock
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_next[0] <= 1'b1;
@@ -147,7 +145,7 @@ module bank_ctrl (
 
       clock_gate u_bank_mark_gate (
         .clk     (clk),
-        .enable  (bank_mark_write),
+        .enable  (bank_mark_write | ~rst_n),
         .scan_en (scan_en),
         .gclk    (bank_mark_clk)
       );
@@ -173,7 +171,7 @@ module bank_ctrl (
 
   clock_gate u_mark_gate (
     .clk     (clk),
-    .enable  (mark_write),
+    .enable  (mark_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (mark_clk)
   );
@@ -207,14 +205,14 @@ module bank_ctrl (
 
   clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (bank_release),
+    .enable  (bank_release | ~rst_n),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
 
   clock_gate u_marks_read_gate (
     .clk     (clk),
-    .enable  (release_mark),
+    .enable  (release_mark | ~rst_n),
     .scan_en (scan_en),
     .gclk    (marks_read_clk)
   );

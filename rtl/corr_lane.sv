@@ -454,42 +454,42 @@ module corr_lane #(
 
   clock_gate u_rate_gate (
     .clk     (gclk),
-    .enable  (capture[7]),
+    .enable  (capture[7] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (rate_clk)
   );
 
   clock_gate u_phase_gate (
     .clk     (gclk),
-    .enable  (capture[0] | take_word),
+    .enable  ((capture[0] | take_word) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (phase_clk)
   );
 
   clock_gate u_chip_count_gate (
     .clk     (gclk),
-    .enable  (capture[1] | take_word),
+    .enable  ((capture[1] | take_word) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (chip_count_clk)
   );
 
   clock_gate u_register_count_gate (
     .clk     (gclk),
-    .enable  (capture[2] | take_word),
+    .enable  ((capture[2] | take_word) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (register_count_clk)
   );
 
   clock_gate u_shift_register_gate (
     .clk     (gclk),
-    .enable  (capture[3] | take_word),
+    .enable  ((capture[3] | take_word) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (shift_register_clk)
   );
 
   clock_gate u_history_gate (
     .clk     (gclk),
-    .enable  (capture[4] | take_word),
+    .enable  ((capture[4] | take_word) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (history_clk)
   );
@@ -1059,14 +1059,14 @@ module corr_lane #(
 
   clock_gate u_snap_low_gate (
     .clk     (gclk),
-    .enable  (snap_low_enable),
+    .enable  (snap_low_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (snap_low_clk)
   );
 
   clock_gate u_snap_high_gate (
     .clk     (gclk),
-    .enable  (snap_high_adding | snap_following),
+    .enable  ((snap_high_adding | snap_following) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (snap_high_clk)
   );
@@ -1133,14 +1133,14 @@ module corr_lane #(
 
   clock_gate u_snap_chip_middle_gate (
     .clk     (gclk),
-    .enable  (mark2 | (mark3 & chip_wrap) | (~mark3 & snap_following)),
+    .enable  ((mark2 | (mark3 & chip_wrap) | (~mark3 & snap_following)) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (snap_chip_middle_clk)
   );
 
   clock_gate u_snap_chip_high_gate (
     .clk     (gclk),
-    .enable  (~mark2 & (mark3 | snap_following)),
+    .enable  ((~mark2 & (mark3 | snap_following)) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (snap_chip_high_clk)
   );
@@ -1472,14 +1472,14 @@ module corr_lane #(
 
   clock_gate u_open_early_prompt_gate (
     .clk     (gclk),
-    .enable  (capture[5] | (~capture[6] & valid5)),
+    .enable  ((capture[5] | (~capture[6] & valid5)) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (open_early_prompt_clk)
   );
 
   clock_gate u_open_late_gate (
     .clk     (gclk),
-    .enable  (~capture[5] & (capture[6] | valid5)),
+    .enable  ((~capture[5] & (capture[6] | valid5)) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (open_late_clk)
   );

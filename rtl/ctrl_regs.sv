@@ -123,14 +123,14 @@ module ctrl_regs (
 
   clock_gate u_host_gate (
     .clk     (clk),
-    .enable  (loop_access),
+    .enable  (loop_access | ~rst_n),
     .scan_en (scan_en),
     .gclk    (host_clk)
   );
 
   clock_gate u_response_gate (
     .clk     (clk),
-    .enable  (response_load),
+    .enable  (response_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (response_clk)
   );
@@ -195,29 +195,27 @@ module ctrl_regs (
 
   clock_gate u_control_gate (
     .clk     (clk),
-    .enable  (control_write),
+    .enable  (control_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (control_clk)
   );
 
   clock_gate u_carrier_gain_gate (
     .clk     (clk),
-    .enable  (carrier_write),
+    .enable  (carrier_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (carrier_gain_clk)
   );
 
   clock_gate u_code_gain_gate (
     .clk     (clk),
-    .enable  (code_write),
+    .enable  (code_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (code_gain_clk)
   );
 
-  // packer_reset feeds a synchronizer and keeps the free clock. So does the
-  // power shift bit that resets to one, because a simulation that starts from
-  // zeros with rst_n already low gives a gated flop neither a reset edge nor a
-  // clock before release
+  // packer_reset feeds a synchronizer and keeps the free clock, as does the
+  // power shift bit that resets to one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packer_reset_q <= 1'b0;
@@ -262,7 +260,7 @@ module ctrl_regs (
 
       clock_gate u_seed_word_gate (
         .clk     (clk),
-        .enable  (seed_word_write),
+        .enable  (seed_word_write | ~rst_n),
         .scan_en (scan_en),
         .gclk    (seed_word_clk)
       );
@@ -289,7 +287,7 @@ module ctrl_regs (
 
   clock_gate u_seed_command_gate (
     .clk     (clk),
-    .enable  (seed_command_write),
+    .enable  (seed_command_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (seed_command_clk)
   );

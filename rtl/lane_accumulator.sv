@@ -52,7 +52,7 @@ module lane_accumulator (
 
   clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (load | step),
+    .enable  ((load | step) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );

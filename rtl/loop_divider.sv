@@ -187,7 +187,7 @@ module loop_divider (
 
   clock_gate u_divisor_gate (
     .clk     (clk),
-    .enable  (divisor_load),
+    .enable  (divisor_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (divisor_clk)
   );
@@ -205,7 +205,7 @@ module loop_divider (
 
   clock_gate u_upper_gate (
     .clk     (clk),
-    .enable  (upper_load),
+    .enable  (upper_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (upper_clk)
   );
@@ -229,7 +229,7 @@ module loop_divider (
 
   clock_gate u_lower_gate (
     .clk     (clk),
-    .enable  (lower_load),
+    .enable  (lower_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (lower_clk)
   );
@@ -253,7 +253,7 @@ module loop_divider (
 
   clock_gate u_bits_gate (
     .clk     (clk),
-    .enable  (bits_load),
+    .enable  (bits_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (bits_clk)
   );
@@ -277,7 +277,7 @@ module loop_divider (
 
   clock_gate u_quotient_gate (
     .clk     (clk),
-    .enable  (quotient_load),
+    .enable  (quotient_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (quotient_clk)
   );

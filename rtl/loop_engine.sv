@@ -97,7 +97,7 @@ module loop_engine #(
 
   clock_gate u_initialization_gate (
     .clk     (clk),
-    .enable  (initializing),
+    .enable  (initializing | ~rst_n),
     .scan_en (scan_en),
     .gclk    (initialization_clk)
   );
@@ -360,7 +360,7 @@ module loop_engine #(
 
     clock_gate u_snapshot_gate (
       .clk     (clk),
-      .enable  (snap_valid[lane]),
+      .enable  (snap_valid[lane] | ~rst_n),
       .scan_en (scan_en),
       .gclk    (snapshot_clk)
     );
@@ -386,7 +386,7 @@ module loop_engine #(
 
   clock_gate u_flags_gate (
     .clk     (clk),
-    .enable  (snap_valid != '0 || seed_taken_hit),
+    .enable  ((snap_valid != '0 || seed_taken_hit) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (flags_clk)
   );
@@ -422,7 +422,7 @@ module loop_engine #(
 
   clock_gate u_unlocked_gate (
     .clk     (clk),
-    .enable  (unlocked_restart || unlocked_clear),
+    .enable  ((unlocked_restart || unlocked_clear) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (unlocked_clk)
   );
@@ -444,7 +444,7 @@ module loop_engine #(
 
   clock_gate u_load_gate (
     .clk     (clk),
-    .enable  (pass_load),
+    .enable  (pass_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (load_clk)
   );
@@ -543,7 +543,7 @@ module loop_engine #(
 
   clock_gate u_seed_command_gate (
     .clk     (clk),
-    .enable  (seed_cmd && !seed_busy_q),
+    .enable  ((seed_cmd && !seed_busy_q) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (seed_command_clk)
   );
@@ -563,7 +563,7 @@ module loop_engine #(
 
   clock_gate u_seed_rates_gate (
     .clk     (clk),
-    .enable  (seed_ready),
+    .enable  (seed_ready | ~rst_n),
     .scan_en (scan_en),
     .gclk    (seed_rates_clk)
   );
@@ -695,7 +695,7 @@ module loop_engine #(
 
   clock_gate u_port_gate (
     .clk     (clk),
-    .enable  (port_load),
+    .enable  (port_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );
@@ -778,7 +778,7 @@ module loop_engine #(
 
   clock_gate u_prompt_gate (
     .clk     (clk),
-    .enable  (prompt_load),
+    .enable  (prompt_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (prompt_clk)
   );
@@ -797,7 +797,7 @@ module loop_engine #(
 
   clock_gate u_power_gate (
     .clk     (clk),
-    .enable  (power_load),
+    .enable  (power_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (power_clk)
   );
@@ -1161,7 +1161,7 @@ module loop_engine #(
 
   clock_gate u_update_gate (
     .clk     (clk),
-    .enable  (update_load),
+    .enable  (update_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (update_clk)
   );
@@ -1181,7 +1181,7 @@ module loop_engine #(
 
   clock_gate u_carrier_error_gate (
     .clk     (clk),
-    .enable  (carrier_error_load),
+    .enable  (carrier_error_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (carrier_error_clk)
   );
@@ -1201,7 +1201,7 @@ module loop_engine #(
 
   clock_gate u_code_error_gate (
     .clk     (clk),
-    .enable  (code_error_load),
+    .enable  (code_error_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (code_error_clk)
   );
@@ -1219,7 +1219,7 @@ module loop_engine #(
 
   clock_gate u_engine_select_gate (
     .clk     (clk),
-    .enable  (engine_select_load),
+    .enable  (engine_select_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (engine_select_clk)
   );
@@ -1246,7 +1246,7 @@ module loop_engine #(
 
   clock_gate u_carrier_base_gate (
     .clk     (clk),
-    .enable  ((read_stage[2] && read_word[8:6] == 3'd0) || carrier_base_sum),
+    .enable  (((read_stage[2] && read_word[8:6] == 3'd0) || carrier_base_sum) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (carrier_base_clk)
   );
@@ -1265,7 +1265,7 @@ module loop_engine #(
 
   clock_gate u_code_base_gate (
     .clk     (clk),
-    .enable  ((read_stage[2] && read_word[8:6] == 3'd2) || code_base_sum),
+    .enable  (((read_stage[2] && read_word[8:6] == 3'd2) || code_base_sum) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (code_base_clk)
   );
@@ -1284,7 +1284,7 @@ module loop_engine #(
 
   clock_gate u_carrier_integ_gate (
     .clk     (clk),
-    .enable  ((read_stage[2] && read_word[8:6] == 3'd3) || carrier_integ_sum),
+    .enable  (((read_stage[2] && read_word[8:6] == 3'd3) || carrier_integ_sum) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (carrier_integ_clk)
   );
@@ -1303,7 +1303,7 @@ module loop_engine #(
 
   clock_gate u_code_integ_gate (
     .clk     (clk),
-    .enable  ((read_stage[2] && read_word[8:6] == 3'd4) || code_integ_sum),
+    .enable  (((read_stage[2] && read_word[8:6] == 3'd4) || code_integ_sum) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (code_integ_clk)
   );
@@ -1323,7 +1323,7 @@ module loop_engine #(
 
   clock_gate u_total_lower_gate (
     .clk     (clk),
-    .enable  ((sum_add && !sum_high) || total_clear),
+    .enable  (((sum_add && !sum_high) || total_clear) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (total_lower_clk)
   );
@@ -1342,7 +1342,7 @@ module loop_engine #(
 
   clock_gate u_total_upper_gate (
     .clk     (clk),
-    .enable  ((sum_add && sum_high) || total_clear),
+    .enable  (((sum_add && sum_high) || total_clear) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (total_upper_clk)
   );

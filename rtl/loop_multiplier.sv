@@ -44,7 +44,7 @@ module loop_multiplier #(
 
   clock_gate u_operand_gate (
     .clk     (clk),
-    .enable  (start),
+    .enable  (start | ~rst_n),
     .scan_en (scan_en),
     .gclk    (operand_clk)
   );
@@ -73,7 +73,7 @@ module loop_multiplier #(
 
       clock_gate u_product_gate (
         .clk     (clk),
-        .enable  (start || shift),
+        .enable  ((start || shift) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (product_clk)
       );
@@ -105,7 +105,7 @@ module loop_multiplier #(
       // upper half and multiplier bits shift in the second cycle of a bit
       clock_gate u_upper_gate (
         .clk     (clk),
-        .enable  (start || shift),
+        .enable  ((start || shift) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (upper_clk)
       );
@@ -126,7 +126,7 @@ module loop_multiplier #(
       // lower half loads in both cycles of a bit
       clock_gate u_lower_gate (
         .clk     (clk),
-        .enable  (start || count != 5'd0),
+        .enable  ((start || count != 5'd0) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (lower_clk)
       );

@@ -3,7 +3,6 @@ module mbist_ctrl #(
 ) (
   input  wire              clk,
   input  wire              rst_n,
-  input  wire              scan_en,
   input  wire              start,
   output wire              halt_req,
   input  wire              sched_halted,

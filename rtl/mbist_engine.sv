@@ -75,7 +75,7 @@ module mbist_engine #(
     if (GATE_ADDRESS) begin : g_address_gate
       clock_gate u_address_gate (
         .clk     (clk),
-        .enable  (address_load),
+        .enable  (address_load | ~rst_n),
         .scan_en (scan_en),
         .gclk    (address_clk)
       );

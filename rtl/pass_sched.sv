@@ -119,7 +119,7 @@ module pass_sched #(
 
   clock_gate u_read_addr_gate (
     .clk     (clk),
-    .enable  (streaming),
+    .enable  (streaming | ~rst_n),
     .scan_en (scan_en),
     .gclk    (read_addr_clk)
   );
@@ -136,7 +136,7 @@ module pass_sched #(
 
   clock_gate u_index_gate (
     .clk     (clk),
-    .enable  (in_flight[LATENCY-1]),
+    .enable  ((in_flight[LATENCY-1]) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (index_clk)
   );
@@ -167,7 +167,7 @@ module pass_sched #(
 
   clock_gate u_held_gate (
     .clk     (clk),
-    .enable  (take),
+    .enable  (take | ~rst_n),
     .scan_en (scan_en),
     .gclk    (held_clk)
   );
@@ -198,7 +198,7 @@ module pass_sched #(
 
   clock_gate u_last_cycles_gate (
     .clk     (clk),
-    .enable  (bank_done),
+    .enable  (bank_done | ~rst_n),
     .scan_en (scan_en),
     .gclk    (last_cycles_clk)
   );

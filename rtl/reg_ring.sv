@@ -114,14 +114,14 @@ module reg_ring (
 
   clock_gate u_ring_high_gate (
     .clk     (tck),
-    .enable  (ring_high_load),
+    .enable  (ring_high_load | ~tck_rst_n),
     .scan_en (scan_en),
     .gclk    (ring_high_clk)
   );
 
   clock_gate u_ring_low_gate (
     .clk     (tck),
-    .enable  (ring_low_load),
+    .enable  (ring_low_load | ~tck_rst_n),
     .scan_en (scan_en),
     .gclk    (ring_low_clk)
   );
@@ -161,14 +161,14 @@ module reg_ring (
 
   clock_gate u_request_gate (
     .clk     (tck),
-    .enable  (accept),
+    .enable  (accept | ~tck_rst_n),
     .scan_en (scan_en),
     .gclk    (request_clk)
   );
 
   clock_gate u_result_gate (
     .clk     (tck),
-    .enable  (response),
+    .enable  (response | ~tck_rst_n),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );
@@ -228,7 +228,7 @@ module reg_ring (
 
   clock_gate u_status_copy_gate (
     .clk     (tck),
-    .enable  (status_new),
+    .enable  (status_new | ~tck_rst_n),
     .scan_en (scan_en),
     .gclk    (status_copy_clk)
   );
@@ -268,14 +268,14 @@ module reg_ring (
 
   clock_gate u_response_data_gate (
     .clk     (core_clk),
-    .enable  (rsp_valid),
+    .enable  (rsp_valid | ~core_rst_n),
     .scan_en (scan_en),
     .gclk    (response_data_clk)
   );
 
   clock_gate u_status_held_gate (
     .clk     (core_clk),
-    .enable  (status_load),
+    .enable  (status_load | ~core_rst_n),
     .scan_en (scan_en),
     .gclk    (status_held_clk)
   );

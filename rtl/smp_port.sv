@@ -71,14 +71,12 @@ module smp_port (
 
   clock_gate u_spacing_gate (
     .clk     (smp_clk),
-    .enable  (spacing_load),
+    .enable  (spacing_load | ~smp_rst_n),
     .scan_en (scan_en),
     .gclk    (spacing_clk)
   );
 
-  // the top bit resets to one and keeps the free clock. A simulation that
-  // starts from zeros with the reset already low gives a gated flop neither a
-  // reset edge nor a clock before release
+  // top bit resets to one, on the free clock
   always @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       epoch_last  <= 1'b1;
@@ -136,7 +134,7 @@ module smp_port (
 
   clock_gate u_held_gate (
     .clk     (smp_clk),
-    .enable  (full),
+    .enable  (full | ~smp_rst_n),
     .scan_en (scan_en),
     .gclk    (held_clk)
   );
@@ -204,7 +202,7 @@ module smp_port (
 
   clock_gate u_word_gate (
     .clk     (core_clk),
-    .enable  (take),
+    .enable  (take | ~core_rst_n),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );

@@ -46,7 +46,7 @@ module squarer #(
 
   clock_gate u_clear_gate (
     .clk     (clk),
-    .enable  (clearing),
+    .enable  (clearing | ~rst_n),
     .scan_en (scan_en),
     .gclk    (clear_clk)
   );
@@ -164,7 +164,7 @@ module squarer #(
 
       clock_gate u_queue_gate (
         .clk     (clk),
-        .enable  (dump_valid[source]),
+        .enable  (dump_valid[source] | ~rst_n),
         .scan_en (scan_en),
         .gclk    (queue_clk)
       );

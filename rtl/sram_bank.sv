@@ -1,7 +1,6 @@
 module sram_bank (
   input  wire           clk,
   input  wire           rst_n,
-  input  wire           scan_en,
   input  wire           mem_block,
   input  wire           bist_en,
   input  wire           men,

@@ -163,7 +163,6 @@ module trk_core #(
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
       sram_bank u_sram (
-        .scan_en   (scan_en),
         .clk       (core_clk),
         .rst_n     (core_rst_n),
         .mem_block (mem_block),
@@ -350,7 +349,6 @@ module trk_core #(
       );
 
       sram_lane u_sram (
-        .scan_en   (scan_en),
         .clk       (core_clk),
         .rst_n     (core_rst_n),
         .mem_block (mem_block),
@@ -451,7 +449,6 @@ module trk_core #(
   generate
     for (acc = 0; acc < 2; acc = acc + 1) begin : g_acc
       sram_acc u_sram (
-        .scan_en     (scan_en),
         .clk         (core_clk),
         .rst_n       (core_rst_n),
         .mem_block   (mem_block),
@@ -581,7 +578,6 @@ module trk_core #(
   wire [31:0] loop_bist_din;
 
   sram_loop u_sram_loop (
-    .scan_en   (scan_en),
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .mem_block (mem_block),
@@ -714,7 +710,6 @@ module trk_core #(
   );
 
   mbist_ctrl #(.MACROS(MACROS)) u_mbist_ctrl (
-    .scan_en      (scan_en),
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .start        (mbist_start),

@@ -74,9 +74,9 @@ reason = "chip reset pin, asserted asynchronously and released through a synchro
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.g_lane[*].u_lane.u_clock_gate.u_gate.GATE"]
+to = ["u_core.*u_gate.GATE"]
 modes = ["shift", "capture"]
-reason = "in test mode the lane clock gate is held open in reset straight from the pin, which the tester keeps steady while it clocks"
+reason = "in test mode every clock gate is held open in reset straight from the pin, which the tester keeps steady while it clocks"
 
 [[crossing]]
 scheme = "other"
