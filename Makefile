@@ -132,15 +132,16 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: model and check tests, the bench with coverage and
-# mutants, and the flow through global placement with its own checks
+# mutants, the equivalence with release 1.1, and the flow through global placement
+# with its own checks
 SIGNOFF_CONFIG := signoff/geneseo_trk.toml
 
 .PHONY: test test-model test-function test-flow signoff
 
-test: test-model test-function test-flow
+test: test-model test-function test-flow equiv
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff
+	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -215,6 +216,16 @@ signoff-gate-mbist: signoff-start
 signoff-gate-tests: signoff-start
 	$(call own,gate_tests,GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
 		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate)
+
+# equivalence of the RTL with release 1.1, each clock gate taken as a load enable
+EQUIV_RELEASE := 501c669
+
+.PHONY: equiv
+equiv:
+	rm -rf build/equiv
+	mkdir -p build/equiv/release
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C build/equiv/release
+	python3 scripts/equiv_gating.py build/equiv/release/rtl rtl --work build/equiv
 
 # views for chip integration, each read back once by the tool that would use it
 .PHONY: handoff

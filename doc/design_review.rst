@@ -303,3 +303,62 @@ routed database.
      - minor
      - Not fixed. Setup and hold, which the targets protect, are met in every mode with +0.49 and +0.052 ns, and the sign-off's skew limits on the port registers are met. Run P15 spreads 0.516 and 0.450 ns.
      - open: ``runs/p15/clock_report.txt``
+
+Review of the clock gating
+--------------------------
+
+The gating plan (*geneseo-trk plan*, sections Clock gating, Workload power and
+Test) and the gated RTL of commit eb54961 were read against release 1.1 by a
+reader who had no part in them, with the requirements and the plan. The reader
+ran small Verilator benches of the squarer, loop engine, bank control and pass
+scheduler, and read every changed register block. No flow, timing or
+gate-level run stood behind the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - ``clearing`` in the squarer and ``initializing`` in the loop engine reset to one behind gates whose enable is the flop itself. The bench drives ``rst_n`` low from time 0 on a simulator that starts at zero, so neither flop sees a reset edge or a clock: both leave reset at 0, ``init_done`` rises at once and the 256-cycle clear of the accumulators and loop state never runs. The bench passes only because its memory models start at zero.
+     - serious
+     - Every new gate takes its flops' own reset into its enable (``enable | ~rst_n``), as the lane gates do, so that every gate is open while its domain is in reset (commit eaaace7).
+     - Verilator bench of the squarer and loop engine with ``rst_n`` low from time 0: ``clearing`` and ``initializing`` are 1 at release and fall after 256 cycles
+   * - G-2
+     - In a simulation that starts from random states with ``rst_n`` already low, a gated register gets neither a reset edge nor a clock and leaves reset with its random value. A random start of ``bank_ctrl`` fired its pointer assertions at the first edge after release for three seeds.
+     - serious
+     - As G-1. The reset crossing of test mode (``rst_n`` straight to a gate's GATE pin, ``shift`` and ``capture``) covers every gate.
+     - the sign-off's gate simulation from three random starts; the same Verilator bench
+   * - G-3
+     - The plan's tree settings (levels balanced across gates, leaf buffers sized to their loads, a bounded balancing correction) were not in the flow, whose balancing would pad every group with ``sg13g2_buf_8`` strings up to the latest nested lane group.
+     - serious for the power goal
+     - The clock stage of the flow (see *geneseo-trk plan*, section Clock trees).
+     - the clock stage's log and clock report of the first gated run
+   * - G-4
+     - The shift-mode hold exception at GATE pins named every gate, so hold from ``tck`` registers to ``tck`` gates was excepted in shift as well, and a guard on an empty list would have hidden an exception that matches nothing.
+     - minor
+     - The exception names the GATE pins of the gates clocked by ``core_clk`` only, with no guard (commit eaaace7).
+     - the sign-off's exception and slack checks in ``shift``
+   * - G-5
+     - The enables of the control and gain registers and the seed words in the control registers are decoded from ``tck`` registers of the register ring, ANDed with the core's request strobe. A latch gate that closes on a hazard would clock a whole 32-bit group.
+     - minor
+     - No change. The decode is the same logic that drove the multiplexer selects of release 1.1, and a select that settles wrongly at the edge loads a wrong value just as a latch that closes on it does. The request is held by the TAP from before the strobe until after the response, so the decode is steady whenever the strobe is high.
+     - the sign-off's crossing check (qualified request)
+   * - G-6
+     - Some enables are wider than a shallow decode: the pass scheduler's ``take`` (from five units), the loop engine's ``port_load``, ``total_clear`` and ``engine_select_load``, and the divider's halves, which depend on a 17-bit sum. Each has 0.3 to 0.5 ns less than it had as a select.
+     - minor
+     - Judged at placement and after the clock tree from the worst paths into GATE pins at the slow corner. An enable that fails gets its sources registered, never a retimed enable.
+     - run P16 after the clock tree
+   * - G-7
+     - ``scan_en`` ports on the four SRAM wrappers and the MBIST controller are read by nothing.
+     - minor
+     - Removed (commit eaaace7).
+     - lint in the sign-off's RTL checks
+   * - G-8
+     - The equivalence run takes each gate as a load enable, so it cannot see whether a gated flop is clocked in reset (G-1 and G-2). The response register of the control registers is equal only while one request is in flight, which induction from an unreachable state does not know.
+     - minor
+     - Reset behaviour is covered by simulation (G-1, G-2). The equivalence run's handling of such registers is given with its figures in the run record.
+     - ``make equiv``

@@ -652,6 +652,91 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
   flops of the scan chains take ``scan_en`` from the pad's own net, ahead of the
   delay cells.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 has two clock gates, one a lane, for 7,917 flops. Synthesis turns
+every register that loads under a condition into a scan flop with a
+multiplexer that reloads its own output, and 3,850 flops are built that way.
+They take the clock in every cycle, and the leaves of the tree that feed them
+switch with it. A register group is the set of bits that load under exactly one
+condition. Every group of at least 8 bits gets a gate of its own
+(``clock_gate``, an ``sg13g2_slgcp_1``) whose GATE pin takes that condition, and
+the group's registers load unconditionally on the gated clock. Smaller groups
+keep their multiplexer. A gate costs 30.8 um2 and 5.0 fF on the clock, about two
+flops' clock pins, and each gated flop loses an 18.1 um2 multiplexer, so a gate
+pays for itself in area from two bits and in clock power at a little over two
+bits that are idle most of the time. Eight bits, one full leaf of the tree, is
+the smallest group that takes a leaf buffer off the free clock as well, and
+groups below it hold 496 bits in all.
+
+The groups are taken in order of their power in run P15's instance report.
+
+.. list-table:: Gated groups by unit
+   :header-rows: 1
+
+   * - Unit
+     - Enable flops, run P15
+     - Gates
+     - Gated bits
+   * - loop engine
+     - 5.20 mW, 1,007
+     - 32
+     - about 1,044
+   * - lanes 0 and 1
+     - 3.82 and 3.78 mW, 704 and 705
+     - 14 each
+     - 641 each
+   * - control registers, register ring, sample port, pass scheduler, bank control
+     - 4.84 mW, 1,081
+     - 38
+     - about 1,040
+   * - squarer
+     - 1.21 mW, 233
+     - 7
+     - 235
+   * - MBIST engines with 8-bit addresses
+     - in bank control and the accumulators
+     - 7
+     - 56
+
+The loop engine's base, integral and total registers hold through case
+multiplexers, which synthesis counts as plain flops, and they are gated by
+their load conditions too. Gates inside a lane sit behind the lane gate and
+take its gated clock. Synchronizer stages, the handshake toggles and the TAP
+controller keep their clocks. Bits that reset to one stay on the free clock
+with their multiplexer, because a simulation that starts from zeros with
+``rst_n`` already low gives a gated flop neither a reset edge nor a clock.
+
+A gate's enable has less time than a flop's D. The gate sees the edge ahead of
+its own flops by the delay of its subtree, about 0.3 to 0.5 ns at the slow
+corner, and its latch needs the enable settled before the clock rises. Enables
+are therefore registers or a shallow decode of them, and none is retimed,
+since that would change when a group loads. The flow judges the enable slack
+at the gates after placement and after the tree, ahead of routing.
+
+Plain pipeline registers that load in every cycle whether their data is valid
+or not are not gated in this step. Inside a lane they already stop with the
+lane gate outside its passes, which take 67% of the bank time, and a gate
+from their valid bit would hold a value where the ungated register reloads
+one, which a proof that matches registers by name cannot take.
+
+Function does not change. ``scripts/equiv_gating.py`` proves it between
+release 1.1's RTL and the gated RTL: each gate is taken as a load enable on its
+flops, the macros and pads are cut into common inputs and outputs, registers
+are matched by name, and induction proves every matched register equal with
+``scan_en`` low.
+
+The tree is built with the gates as its branch points. Each gate is placed
+among its own flops, and the builder is asked to balance the number of levels
+across gates (``-balance_levels``), so that a gated group and a free one of the
+same size reach their flops through the same count of stages, with the gate in
+the place of one buffer. Leaves drive at most eight sinks and take the
+smallest buffer that holds the sink slew target, not ``sg13g2_buf_8`` at every
+level. What is left of the spread between group medians is corrected at the
+group roots as before, now with a bounded count of buffers that the clock stage
+reports.
+
 The skew target follows from the budgets. A core stage leaves about 6.2 ns for
 logic with no allowance for skew, so skew between a late launch and an early
 capture comes straight off the slack, and run P11's worst path lost 1.15 ns
@@ -692,6 +777,22 @@ checks the MBIST case: every macro is held in the first March C- element, which
 writes on every cycle, the logic toggles its inputs once in ten cycles, and the
 rails are fed only at the supply pads, with the kit's sheet and via
 resistances. The figures are in the run records.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Run P15 draws 81.18 mW on the workload at the typical corner, of which the
+clock network takes 33.34 mW and the flip-flops 39.71 mW. The goal is at most
+61 mW, a quarter less, with every other target kept. The flops that hold their
+value most of the time and the leaves that clock them carry most of what can
+be saved, so the saving comes from the clock gates above and from a tree whose
+buffers are sized to their loads rather than ``sg13g2_buf_8`` at every level.
+The enable flops take about 19 mW in run P15 and sit under roughly 42% of
+the tree's sinks. The saving expected, before the cost of the gates
+themselves, is about 15 mW in the flops and about 9 mW in the tree if the
+groups are open a tenth of the time, and the buffer sizing and the loss of the
+balancing strings come on top. The sign-off's power check on the final
+netlist, with the workload's own activity, is the figure that counts.
 
 Test
 ----
@@ -841,10 +942,24 @@ and needs no at-speed timing.
 During shift the tester pulses ``core_clk``, ``smp_clk`` and ``tck``
 together, in phase, at 40 ns (25 MHz) with a 50% duty cycle. Each clock rises
 at the start of the cycle and falls at 20 ns. Every scan flop takes SCD, and
-both lane clock gates are open because their SCE pins take ``scan_en`` as well.
+every clock gate is open because its SCE pin takes ``scan_en`` as well.
 The scan inputs and ``scan_en`` change between 0 and 16 ns after the rising
 edge, so they are stable at the falling edge where the head retiming flops take
 them, and the scan outputs are strobed before the next rising edge.
+
+Every clock gate takes ``scan_en`` on its SCE pin from the same buffer tree as
+the scan flops. In shift every gate is open, so every chain shifts whatever its
+groups' enables hold, and a gate whose enable logic is faulty still passes the
+shift clock. In capture ``scan_en`` is low and every gate follows its
+functional enable. A launch-on-capture pattern therefore clocks a group only
+if its enable logic asks for it, and the enable logic is tested like any other
+logic between scan cells: a stuck-at fault on an enable (*VLSI Test Principles
+and Architectures*, section 1.3.2.1, as quoted in *Test Introduction, Defects
+and Fault Modeling*) leaves the group's flops with their loaded values, or
+loads them when it should not, and the unload shows the difference, and a slow
+enable is a transition fault of the launch and capture cycles of *ATPG Test
+Flow* (section "At-speed fault model: transition"). A gate's latch is not a
+scan cell. Its GATE pin is observed only through the flops behind it.
 
 ``scan_en`` rises in the cycle before the first shift edge and stays high
 through the last shift cycle, its falling edge included. A load or unload takes
