@@ -33,7 +33,12 @@ endef
 .PHONY: synth floorplan gplace place cts route eco finish clean run-synth run-floorplan run-gplace run-place run-cts \
 	run-route run-eco run-finish
 
-synth:
+# every tool, Python module, kit and flow folder that the flow and the sign-off use
+.PHONY: preflight
+preflight:
+	python3 scripts/preflight.py --pdk-root "$(PDK_ROOT)" --flow-home "$(FLOW_HOME)" --python-exe "$(PYTHON_EXE)"
+
+synth: preflight
 	$(call stage,synth,,$(SYNTH_INPUTS))
 
 floorplan: synth
@@ -177,7 +182,7 @@ signoff: signoff-excerpt
 	@failed=$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; else echo "signoff: every step passed"; fi
 
-signoff-start: finish
+signoff-start: preflight finish
 	@mkdir -p build/signoff; rm -f build/signoff/*.failed
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, after a change that moves its figures

@@ -24,6 +24,9 @@ def enable_depth(netlist, net, source, memo):
         if net == source:
             result = (0, None)
             break
+        if CONSTANT.match(net):
+            result = (None, f"it is tied to {net}")
+            break
         if net not in netlist.drivers:
             result = (None, f"net {net} is driven by nothing")
             break
@@ -136,8 +139,11 @@ def main():
 
         # The kit's scan flops take SCD while SCE is high. With SCE reached from scan_en through
         # buffers alone, scan_en = 1 makes every scan flop shift, whatever its D pin holds.
+        # a scan flop or clock gate without a net on SCE fails too, so does a gate cell with no SCE pin
         memo = {}
-        enabled = [name for name, (master, pins) in sorted(netlist.instances.items()) if "SCE" in pins]
+        enabled = [name for name, (master, pins) in sorted(netlist.instances.items())
+                   if "SCE" in pins or scan_description.SCAN_FLOP.match(master)
+                   or scan_description.CLOCK_GATE.match(master)]
         flops = [name for name in enabled if scan_description.SCAN_FLOP.match(netlist.instances[name][0])]
         gates = [name for name in enabled if scan_description.CLOCK_GATE.match(netlist.instances[name][0])]
         others = sorted(set(enabled) - set(flops) - set(gates))
@@ -147,9 +153,9 @@ def main():
         depths = []
         failures = []
         for name in enabled:
-            nets = netlist.instances[name][1]["SCE"]
+            nets = netlist.instances[name][1].get("SCE", [])
             if len(nets) != 1:
-                failures.append(f"{name} SCE is open")
+                failures.append(f"{name} ({netlist.instances[name][0]}) has no net on SCE")
                 continue
             depth, reason = enable_depth(netlist, nets[0], scan_en, memo)
             if depth is None:

@@ -65,9 +65,9 @@ def chain_difference(netlist, chain, cache):
         if kind != cell["kind"]:
             return f"chain {index} position {position}: {cell['name']} is a {kind} ({master}), not a {cell['kind']}"
         timing = scan_description.timing(netlist, cell["name"], cache)
-        for key in ("clock", "edge", "transparent"):
-            if key in timing and timing[key] != cell.get(key):
-                return (f"chain {index} position {position}: {cell['name']} has {key} {timing[key]} "
+        for key in ("clock", "edge", "transparent", "gate", "gates"):
+            if timing.get(key) != cell.get(key) and (key in timing or key in ("gate", "gates")):
+                return (f"chain {index} position {position}: {cell['name']} has {key} {timing.get(key)} "
                         f"in the netlist, {cell.get(key)} in the description")
 
         if kind == "flop" and timing.get("edge") != "rise":
@@ -296,8 +296,10 @@ def main():
         if os.path.exists(response_file):
             os.remove(response_file)
 
+        # a full load and unload of the chip takes about four minutes
         gatesim.simulate(NAME, arguments.work, vvp,
-                         [f"+cycles={cycles}", f"+stimulus={stimulus_file}", f"+response={response_file}"])
+                         [f"+cycles={cycles}", f"+stimulus={stimulus_file}", f"+response={response_file}"],
+                         timeout=1800)
         with open(response_file) as handle:
             response = [line.strip() for line in handle if line.strip()]
         if len(response) != cycles:

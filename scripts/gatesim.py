@@ -100,7 +100,10 @@ class Netlist:
         self.instances = {}
         self.drivers = {}
         self.loads = {}
-        statements = module.group(1).split(";")
+
+        # attributes, as the synthesized netlist carries them ahead of each cell
+        body = re.sub(r"\(\*.*?\*\)", "", module.group(1))
+        statements = body.split(";")
 
         # a net joined to another by an assignment takes that net's name
         alias = {}

@@ -32,6 +32,8 @@ NOTES = [
     "the bit applied in the cycle before pulse S - p, of any other chain. scan_en rises in the cycle before the "
     "first pulse and stays high through the last one. In an unload, the scan output read before pulse k + 1 "
     "carries the cell at position scan_cells - 1 - k.",
+    "gate names the clock gate that drives a cell's clock through buffers and inverters alone. Where that gate "
+    "takes its own clock from another gate, gates lists every gate from the cell's own up to the clock pad.",
 ]
 
 
@@ -122,13 +124,14 @@ def unbuffered(netlist, net):
 
 
 # clock port behind a net, through buffers, inverters, clock gates and its pad;
-# returns the port, whether the net sees it inverted, and the last clock gate
+# returns the port, whether the net sees it inverted, and the clock gates passed,
+# the one nearest the net first
 def trace_clock(netlist, net, cache=None):
     if cache is not None and net in cache:
         return cache[net]
     start = net
     parity = False
-    gate = None
+    gates = []
     for _ in range(256):
         if net not in netlist.drivers:
             raise gatesim.CheckError(f"clock net {net} is driven by nothing")
@@ -138,7 +141,7 @@ def trace_clock(netlist, net, cache=None):
             port = port_of_pad(netlist, name)
             if port not in CLOCKS:
                 raise gatesim.CheckError(f"clock net {start} comes from port {port}, which is no clock")
-            result = (port, parity, gate)
+            result = (port, parity, tuple(gates))
             break
         if is_buffer(master):
             net = pins["A"][0]
@@ -146,7 +149,7 @@ def trace_clock(netlist, net, cache=None):
             net = pins["A"][0]
             parity = not parity
         elif CLOCK_GATE.match(master) and pin == "GCLK":
-            gate = gate or name
+            gates.append(name)
             net = pins["CLK"][0]
         else:
             raise gatesim.CheckError(f"clock net {start} comes from {name} ({master}), "
@@ -158,7 +161,9 @@ def trace_clock(netlist, net, cache=None):
     return result
 
 
-# clock, edge or open phase, and clock gate of a flop or latch
+# clock, edge or open phase, and clock gates of a flop or latch: gate is the one that
+# drives its clock, and gates lists every gate from that one up to the clock pad when
+# gates are nested
 def timing(netlist, name, cache=None):
     master, pins = netlist.instances[name]
     if FLOP.match(master):
@@ -170,11 +175,13 @@ def timing(netlist, name, cache=None):
         raise gatesim.CheckError(f"{name} ({master}) is no flop or latch")
     if len(pins.get(pin, [])) != 1:
         raise gatesim.CheckError(f"{name} has no net on {pin}")
-    clock, inverted, gate = trace_clock(netlist, pins[pin][0], cache)
+    clock, inverted, gates = trace_clock(netlist, pins[pin][0], cache)
     entry = {"clock": clock}
     entry["edge" if pin == "CLK" else "transparent"] = active[inverted]
-    if gate:
-        entry["gate"] = gate
+    if gates:
+        entry["gate"] = gates[0]
+    if len(gates) > 1:
+        entry["gates"] = list(gates)
     return entry
 
 
@@ -380,6 +387,11 @@ def table(description):
                  f"{sum(chain['retiming_flops'] for chain in chains)} head retiming flops) on {len(chains)} chains, "
                  f"{min(cells)} to {max(cells)} a chain ({spread:.2f}% apart), "
                  f"{sum(chain['lockup_latches'] for chain in chains)} lockup latches")
+    gated = [cell for chain in chains for cell in chain["cells"] if cell.get("gate")]
+    nested = [cell for cell in gated if cell.get("gates")]
+    depth = max((len(cell["gates"]) for cell in nested), default=1 if gated else 0)
+    lines.append(f"{len(gated)} chain cells behind {len({cell['gate'] for cell in gated})} clock gates, "
+                 f"{len(nested)} of them behind nested gates, at most {depth} gates deep")
     retimed = [str(chain["chain"]) for chain in chains if chain["retiming_flops"]]
     if retimed:
         lines.append(f"Chains {', '.join(retimed)} start with a head retiming flop, which takes the scan input on "

@@ -3,7 +3,8 @@ import re
 
 import pytest
 
-from test_gate import NETLIST, broken_copy, gatesim, needs_netlist, rewire, run_script, small_netlist  # noqa: F401
+from test_gate import (NETLIST, broken_copy, gatesim, needs_netlist, rewire, run_script, small_netlist,  # noqa: F401
+                       tie_low, write_small)
 
 
 def describe(folder, text):
@@ -403,3 +404,122 @@ def test_chip_rising_retiming_fails(tmp_path):
     assert f"gate_scan: chain {index} position 0: {cell['name']} has edge rise in the netlist, fall in the " \
            f"description" in output
 
+
+
+# chain 7 behind two clock gates: flop_7_0 behind the outer one, flop_7_1 and flop_7_2 behind the
+# inner one, which takes the outer one's gated clock as its own
+def nested_gates(inner_enable="scan_en_p2c", outer_enable="scan_en_p2c"):
+    text = small_netlist()
+    text = rewire(text, "flop_7_0", "CLK", "outer_clk")
+    text = rewire(text, "flop_7_1", "CLK", "inner_clk")
+    text = rewire(text, "flop_7_2", "CLK", "inner_tree_clk")
+    cells = (f" sg13g2_slgcp_1 outer_gate (.CLK(core_clk_p2c), .GATE(low), .SCE({outer_enable}), .GCLK(outer_clk));\n"
+             f" sg13g2_slgcp_1 inner_gate (.CLK(outer_clk), .GATE(flop_7_0_q), .SCE({inner_enable}), "
+             f".GCLK(inner_clk));\n"
+             " sg13g2_buf_8 inner_tree (.A(inner_clk), .X(inner_tree_clk));\n")
+    return text.replace("endmodule", cells + "endmodule")
+
+
+def test_nested_gates_described(tmp_path):
+    _, description = small_description(tmp_path, nested_gates())
+    cells = description["chains"][7]["cells"]
+    assert cells[0] == {"name": "flop_7_0", "kind": "flop", "master": "sg13g2_sdfrbp_1", "clock": "core_clk",
+                        "edge": "rise", "gate": "outer_gate", "inverted": False}
+    for cell in cells[1:]:
+        assert (cell["clock"], cell["gate"], cell["gates"]) == ("core_clk", "inner_gate", ["inner_gate", "outer_gate"])
+    assert all("gate" not in cell for chain in description["chains"][:7] for cell in chain["cells"])
+    assert any(note.startswith("gate names the clock gate") for note in description["notes"])
+    table = (tmp_path / "scan_description.txt").read_text()
+    assert "3 chain cells behind 2 clock gates, 2 of them behind nested gates, at most 2 gates deep" in table
+
+
+def test_nested_gates_shift(tmp_path):
+    # the outer gate is never enabled and the inner one follows a flop, so only SCE opens them in shift
+    lengths = [4 if chain == 6 else 3 for chain in range(8)]
+    path = write_small(tmp_path, nested_gates(), lengths)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64, "--patterns", 4)
+    assert code == 0
+    assert "gate_scan: chain 7 shifts" in output
+    assert "gate_scan: PASS, 8 of 8 chains shift, load and unload correctly" in output
+
+
+def test_nested_gates_closed_fail(tmp_path):
+    # with the inner gate's SCE tied low, its flops take no shift pulse
+    lengths = [4 if chain == 6 else 3 for chain in range(8)]
+    path = write_small(tmp_path, nested_gates(inner_enable="low"), lengths)
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert re.search(r"gate_scan: chain 7 \(3 flops\): \d+ of \d+ bits of the continuous shift wrong", output)
+    assert "gate_scan: FAIL, 7 of 8 chains shift, load and unload correctly" in output
+
+
+def test_nested_gate_description_differs_fails(tmp_path):
+    path, description = small_description(tmp_path, nested_gates())
+    del description["chains"][7]["cells"][2]["gates"]
+    (tmp_path / "scan_description.json").write_text(json.dumps(description))
+    code, output = run_script("gate_scan.py", path, "--work", tmp_path / "work", "--bits", 64)
+    assert code == 1
+    assert "gate_scan: chain 7 position 2: flop_7_2 has gates ['inner_gate', 'outer_gate'] in the netlist, " \
+           "None in the description" in output
+    assert "gate_scan: FAIL, the netlist differs from the scan description" in output
+
+
+def test_nested_gates_scan_enable(tmp_path):
+    path, _ = small_description(tmp_path, nested_gates())
+    code, output = run_script("check_scan_enable.py", path)
+    assert code == 0
+    assert "check_scan_enable: 27 SCE pins (25 scan flops, 2 clock gates) driven from scan_en through 0 to 0 " \
+           "buffers and nothing else" in output
+
+
+@pytest.mark.parametrize("enable, cells, reason", [
+    ("low", "", "it passes u_tie (sg13g2_tielo)"),
+    ("1'b1", "", "it is tied to 1'b1"),
+    ("gated_enable", " sg13g2_and2_1 enable_logic (.A(scan_en_p2c), .B(test_mode_p2c), .X(gated_enable));\n",
+     "it passes enable_logic (sg13g2_and2_1)"),
+])
+def test_gate_enable_not_from_scan_en_fails(tmp_path, enable, cells, reason):
+    # the inner gate's SCE tied or driven by logic, while the description still reads the netlist
+    text = nested_gates(inner_enable=enable).replace("endmodule", cells + "endmodule")
+    path, _ = small_description(tmp_path, text)
+    code, output = run_script("check_scan_enable.py", path)
+    assert code == 1
+    assert f"check_scan_enable: inner_gate SCE is not driven from scan_en through buffers only: {reason}" in output
+    assert "check_scan_enable: FAIL, 1 of 27 SCE pins are not driven from scan_en through buffers only" in output
+
+
+def test_gate_without_scan_enable_fails(tmp_path):
+    # a latch gate with no SCE pin stays closed in shift while its enable is low
+    text = nested_gates().replace("sg13g2_slgcp_1 outer_gate (.CLK(core_clk_p2c), .GATE(low), .SCE(scan_en_p2c),",
+                                  "sg13g2_lgcp_1 outer_gate (.CLK(core_clk_p2c), .GATE(low),")
+    assert "sg13g2_lgcp_1 outer_gate" in text
+    path, _ = small_description(tmp_path, text)
+    code, output = run_script("check_scan_enable.py", path)
+    assert code == 1
+    assert "check_scan_enable: outer_gate (sg13g2_lgcp_1) has no net on SCE" in output
+    assert "check_scan_enable: FAIL, 1 of 27 SCE pins are not driven from scan_en through buffers only" in output
+
+
+@pytest.mark.gate
+@pytest.mark.usefixtures("needs_netlist")
+def test_chip_nested_gate_tied_fails(tmp_path):
+    # the inner gate of the most flops behind two or more gates, its SCE tied low
+    description = tmp_path / "scan_description.json"
+    assert run_script("scan_description.py", NETLIST, "--output", description)[0] == 0
+    chains = json.loads(description.read_text())["chains"]
+    nested = [(cell["gate"], chain["chain"]) for chain in chains for cell in chain["cells"] if cell.get("gates")]
+    assert nested, "no chain cell of the netlist is behind nested clock gates"
+    gate = max({gate for gate, _ in nested}, key=lambda name: sum(entry[0] == name for entry in nested))
+    victims = sorted({index for name, index in nested if name == gate})
+    path = broken_copy(tmp_path, lambda text: [(gate, "SCE", tie_low(text))])
+    code, output = run_script("check_scan_enable.py", path, "--description", description,
+                              "--list", tmp_path / "crossing.txt")
+    assert code == 1
+    assert f"check_scan_enable: {gate} SCE is not driven from scan_en through buffers only: it passes" in output
+    code, output = run_script("gate_scan.py", path, "--description", description, "--work", tmp_path / "work",
+                              "--chains", tmp_path / "absent.json")
+    assert code == 1
+    for index in victims:
+        assert re.search(rf"gate_scan: chain {index} \(\d+ flops\): \d+ of \d+ bits of the continuous shift wrong",
+                         output)
+    assert f"gate_scan: FAIL, {8 - len(victims)} of 8 chains shift, load and unload correctly" in output

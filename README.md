@@ -88,10 +88,16 @@ and `signoff run --early`. On a clean clone it took 12 min 37 s (commit
 Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-
 scripts with OpenROAD and Yosys (with its built-in `read_slang`), Verilator,
 Icarus Verilog, KLayout with its Python module, Python 3 with pytest, and the
-IHP SG13G2 PDK at `$PDK_ROOT`.
+IHP SG13G2 PDK at `$PDK_ROOT`. Before the first build, install pytest into the
+`python3` on the path, as CI does (`python3 -m pip install pytest`), and set
+`PYTHON_EXE` to a Python that has KLayout's module. `make preflight` lists
+every tool, Python module and folder that the flow and the sign-off use and
+that is missing, and `make synth` and `make signoff` run it first.
 
 | Command | What it does |
 |---|---|
+| `make preflight` | checks the tools, the Python modules, `$PDK_ROOT`, `$FLOW_HOME` and KLayout in `$PYTHON_EXE`, and lists what is missing |
+| `make equiv` | the equivalence of the RTL with release 1.1 (commit 501c669), each clock gate taken as a load enable on its flops, registers matched by name |
 | `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, and `signoff run --early` |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
 | `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
