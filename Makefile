@@ -232,6 +232,16 @@ equiv:
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C build/equiv/release
 	python3 scripts/equiv_gating.py build/equiv/release/rtl rtl --work build/equiv
 
+# workload power of a placed or clock-tree database before routing, typical corner
+POWER_DATABASE ?= $(RESULTS)/4_cts.odb
+
+.PHONY: power-estimate test-power
+power-estimate:
+	python3 scripts/power_estimate.py $(POWER_DATABASE) --out $(BUILD)/power_estimate --threads 4
+
+test-power:
+	POWER_DATABASE=$(RESULTS)/3_place.odb python3 -m pytest -q -p no:cacheprovider tests/power
+
 # views for chip integration, each read back once by the tool that would use it
 .PHONY: handoff
 handoff: finish

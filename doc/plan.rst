@@ -608,8 +608,9 @@ Clock trees
 
 Each clock enters at its pad on the south (``core_clk``), west (``smp_clk``)
 or north (``tck``) side, and the tree builder takes it from there to the
-registers with ``sg13g2_buf_8`` alone, a buffer every 200 um and at most eight
-sinks a leaf, since the kit's fanout limit of 8 binds the tree too. With buffers
+registers with ``sg13g2_buf_8``, a buffer every 200 um and at most eight
+sinks a leaf, since the kit's fanout limit of 8 binds the tree too. The leaves
+are sized to their loads once the tree is built (Clock gating, below). With buffers
 every 100 um (run P11) the register tree of ``core_clk`` was four levels deeper
 and spread 0.07 ns more on the same placement.
 
@@ -631,13 +632,17 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
   run P14, 9 sinks that passed it reached 175.72 ps at the typical corner once
   routed: registers on upper branch buffers 250 to 480 um away, whose routed
   wires were longer than the estimate. The target is therefore 0.16 ns, and
-  the ECO stage buffers every sink over 0.19 ns at the slow corner again on the
-  extracted wires, in both of its rounds.
+  the ECO stage buffers every sink over 0.17 ns at the slow corner again on the
+  extracted wires, in both of its rounds (0.19 ns until release 1.1; Clock
+  gating, below, gives the reason).
 * The registers behind the two lane clock gates (1,802 each) came out 0.8 to
-  1.0 ns later than the free registers. Every branch of a clock is grouped by
-  the gate above it, and each early group gets ``sg13g2_buf_8`` buffers at its
-  roots, the highest nets that feed no other group, until every group's median
-  arrival is within 0.05 ns of the latest.
+  1.0 ns later than the free registers in run P11. Every branch of a clock is
+  grouped by the gate above it. Until release 1.1 each early group got
+  ``sg13g2_buf_8`` buffers at its roots, the highest nets that feed no other
+  group, until every group's median arrival was within 0.05 ns of the latest,
+  seven in series on the free branch in run P15. The gates are now hung on the
+  tree by their branches (Clock gating, below), and the buffers at the group
+  roots only correct what is left.
 * ``scan_en`` reaches 7,905 scan enable pins and must arrive after the clock in
   shift. It is distributed by a tree built after global placement: the pins
   are split by place into clusters of at most eight, each driven by an
@@ -727,15 +732,49 @@ flops, the macros and pads are cut into common inputs and outputs, registers
 are matched by name, and induction proves every matched register equal with
 ``scan_en`` low.
 
-The tree is built with the gates as its branch points. Each gate is placed
-among its own flops, and the builder is asked to balance the number of levels
-across gates (``-balance_levels``), so that a gated group and a free one of the
-same size reach their flops through the same count of stages, with the gate in
-the place of one buffer. Leaves drive at most eight sinks and take the
-smallest buffer that holds the sink slew target, not ``sg13g2_buf_8`` at every
-level. What is left of the spread between group medians is corrected at the
-group roots as before, now with a bounded count of buffers that the clock stage
-reports.
+The tree builder puts the clock gates on a short tree of their own near the
+root and builds each gate's branch from its output, so a gate's flops come out
+later than the free ones by the gate and its branch, 0.6 to 0.7 ns for the lane
+gates on release 1.1's placement. Its option to balance levels across gates is
+obsolete in this tool and inserts nothing. The clock stage
+(``flow/post_cts.tcl``) therefore works in this order:
+
+#. Leaves, the tree buffers that drive no other tree buffer, are sized to the
+   smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` whose
+   loads see at most 0.12 ns at the slow corner on estimated wires, and never
+   above the ``sg13g2_buf_8`` that they were built as. Branch buffers keep
+   their size: sized to 0.07 ns as well, they added 1.2 ns of insertion delay.
+#. Each gate is hung, through an ``sg13g2_buf_4`` beside it, on the net of the
+   tree above it whose arrival lets its own branch end with the registers that
+   the tree clocks directly (``hang_gates`` in ``flow/clock_balance.tcl``). The
+   net must have room under the fanout limit and lie within 600 um of the gate,
+   and a nested gate moves only within the branch of the gate above it. Sizing
+   comes first because it moves every arrival.
+#. Sinks over the slew target get a buffer of their own (below).
+#. What is left between group medians is corrected at the group roots with at
+   most 150 buffers for each clock, and the stage reports the count and every
+   group that it leaves.
+
+On release 1.1's placement, with its two gates, sizing and hanging took the
+clock network from 36.3 to 25.9 mW in the flow's own estimate (typical
+corner, default activity), the tree's buffer area from 49,132 to 29,575 um2,
+and left no balancing buffer where the stock tree needed eight. The sink
+buffers of the slew repair are ``sg13g2_buf_4``. Sinks on branch nets see as
+little as 1.18 times their typical slew at the slow corner, so the ECO stage
+buffers every sink over 0.17 ns at the slow corner on extracted wires
+(0.144 ns at the typical corner).
+
+With the 113 gates of the gated RTL the hanging does not balance the groups.
+On run P16's placement 65 of the 106 ``core_clk`` gates were hung, the lane
+gates' own registers still ended 0.6 ns after the free ones with the gates on
+the root net, the balancing used all of its 150 buffers, and the ``core_clk``
+registers spread 1.19 ns at the slow corner on estimated wires, against
+0.5 ns. Splitting each lane gate into four copies by place, and a trunk of
+buffers ahead of every group but the lanes, each left the spread at 1.19 and
+1.24 ns, and neither is in the flow. Setup and hold after the clock stage were
++0.41 and +0.04 ns in every mode, so the spread is left as it stands and
+listed as a miss of the plan's target, which the sign-off's setup and hold
+checks take path by path.
 
 The skew target follows from the budgets. A core stage leaves about 6.2 ns for
 logic with no allowance for skew, so skew between a late launch and an early

@@ -24,7 +24,7 @@ foreach clock [all_clocks] {
 }
 
 # The gated branches are found by walking back from each sink's net through
-# single-input cells to the output of a clock gate.
+# single-input cells to the output of a clock gate, and named by the gate.
 array set branch_of {}
 proc branch {net} {
     global branch_of
@@ -37,7 +37,7 @@ proc branch {net} {
     if {$driver ne "NULL"} {
         set instance [$driver getInst]
         if {[string match sg13g2_slgcp* [[$instance getMaster] getName]]} {
-            set branch [string map {\\ {}} $name]
+            set branch [string map {\\ {}} [$instance getName]]
         } else {
             set inputs {}
             foreach iterm [$instance getITerms] {

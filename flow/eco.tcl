@@ -99,10 +99,12 @@ proc buffer_macro_inputs {distance} {
 # Clock sinks that routing left over their slew limit get a buffer beside them. In run P14
 # six sample registers hung 480 um from an upper branch buffer of smp_clk, and two core
 # registers 250 um from one of core_clk: 176 ps at the typical corner against 150 ps, which
-# the clock stage's 0.19 ns at the slow corner on estimated wires had let through.
+# the clock stage's 0.19 ns at the slow corner on estimated wires had let through. Sinks on
+# branch nets see as little as 1.18 times their typical slew at the slow corner, so 0.17 ns
+# there stands for 0.144 ns at the typical corner.
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 remove_fillers
-repair_clock_slew 0.19 0
+repair_clock_slew 0.17 0
 buffer_macro_inputs 50
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -verbose
@@ -204,7 +206,7 @@ if {[eco_violations]} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_clock_slew 0.19 0
+    repair_clock_slew 0.17 0
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0.05 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -3,11 +3,20 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# macros onto the register tree, branches balanced, scan enable delayed at its pad
+# macros onto the register tree, leaves sized, clock gates hung, branches balanced, scan enable
+# delayed at its pad
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 hang_macros
+report_clock_buffers
+size_clock_buffers 0.12
+foreach clock {core_clk smp_clk tck} {
+    hang_gates $clock
+}
 repair_clock_slew 0.16
-balance_clock core_clk
+foreach clock {core_clk smp_clk tck} {
+    balance_clock $clock
+}
+report_clock_buffers
 delay_scan_enable 0.3
 global_connect
 detailed_placement

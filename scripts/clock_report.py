@@ -64,14 +64,25 @@ def read_sinks(table):
 
 
 def groups(clocks, sinks):
-    # every clock's registers and macros, then each gated branch of it
+    # every clock's registers, split by whether a clock gate is above them, then its macros
     found = []
     for clock in clocks:
         own = [sink for sink in sinks if sink["clock"] == clock]
-        found.append((clock, "registers", [sink for sink in own if sink["kind"] == "register"]))
-        for gated in sorted({sink["gated"] for sink in own if sink["gated"]}):
-            found.append((clock, f"gated {gated}", [sink for sink in own if sink["gated"] == gated]))
+        registers = [sink for sink in own if sink["kind"] == "register"]
+        found.append((clock, "registers", registers))
+        found.append((clock, "gated registers", [sink for sink in registers if sink["gated"]]))
+        found.append((clock, "ungated registers", [sink for sink in registers if not sink["gated"]]))
         found.append((clock, "macros", [sink for sink in own if sink["kind"] == "macro"]))
+    return found
+
+
+def gates(clocks, sinks):
+    # the sinks of each clock gate, by the gate nearest above them
+    found = []
+    for clock in clocks:
+        own = [sink for sink in sinks if sink["clock"] == clock and sink["gated"]]
+        for gate in sorted({sink["gated"] for sink in own}):
+            found.append((clock, gate, [sink for sink in own if sink["gated"] == gate]))
     return found
 
 
@@ -115,6 +126,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     rows = []
+    gate_rows = []
     lines = []
     for corner, libraries in corners.items():
         if not libraries:
@@ -145,14 +157,16 @@ def main():
                     problems.append(f"{clock} reaches no register at the {corner} corner")
                 continue
             rows.append({"clock": clock, "group": group, "corner": corner, **summary(members)})
+        for clock, gate, members in gates(clocks, sinks):
+            gate_rows.append({"clock": clock, "gate": gate, "corner": corner, **summary(members)})
 
     # delay corners
     header = f"{'clock':9} {'group':34} {'corner':6} {'sinks':>6} {'min ns':>7} {'max ns':>7} {'skew ns':>7} {'slew ns':>7}"
     text = [f"Clock arrivals at the sinks of {arguments.database}",
             f"with {arguments.sdc} and parasitics from {arguments.spef or 'placement (estimated)'}.",
             "Each sink's arrival is the late arrival of its clock's rising edge, without the OCV derates.",
-            "Skew is max minus min, and slew the worst at a sink of the group. A gated group is a branch",
-            "of the registers above it, behind one clock gate.", "", header]
+            "Skew is max minus min, and slew the worst at a sink of the group. Gated registers have a",
+            "clock gate above them, and each gate's own sinks are listed in clock_gates.txt.", "", header]
     keys = []
     for row in rows:
         if (row["clock"], row["group"]) not in keys:
@@ -171,6 +185,33 @@ def main():
         for row in typical:
             text.append(f"{row['clock']:9} {row['group']:34} {row['worst_slew_ns']:7.3f}  {row['worst_slew_pin']}")
     text += [""] + lines if lines else []
+
+    # every gate's sinks, delay corners, with the worst slew at the typical corner
+    typical_slew = {(row["clock"], row["gate"]): row["worst_slew_ns"] for row in gate_rows if row["corner"] == "typ"}
+    gate_text = [f"Clock arrivals at the sinks of each clock gate of {arguments.database}, as in clock_report.txt.",
+                 "Typ slew is the worst slew at a sink of the gate at the typical corner.", "",
+                 f"{'clock':9} {'gate':50} {'corner':6} {'sinks':>6} {'min ns':>7} {'max ns':>7} {'skew ns':>7} "
+                 f"{'slew ns':>7} {'typ slew':>8}"]
+    for row in gate_rows:
+        if row["corner"] in DELAY_CORNERS:
+            typical = typical_slew.get((row["clock"], row["gate"]))
+            gate_text.append(f"{row['clock']:9} {row['gate']:50} {row['corner']:6} {row['sinks']:6d} "
+                             f"{row['min_ns']:7.3f} {row['max_ns']:7.3f} {row['skew_ns']:7.3f} "
+                             f"{row['worst_slew_ns']:7.3f} {'' if typical is None else f'{typical:8.3f}':>8}")
+    gate_fields = ["clock", "gate", "corner", "sinks", "min_ns", "max_ns", "skew_ns", "worst_slew_ns",
+                   "earliest_pin", "latest_pin", "worst_slew_pin"]
+    with open(os.path.join(arguments.out, "clock_gates.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=gate_fields)
+        writer.writeheader()
+        for row in gate_rows:
+            writer.writerow({key: f"{value:.4f}" if isinstance(value, float) else value for key, value in row.items()})
+    with open(os.path.join(arguments.out, "clock_gates.txt"), "w") as handle:
+        handle.write("\n".join(gate_text) + "\n")
+    gate_count = {}
+    for row in gate_rows:
+        if row["corner"] == DELAY_CORNERS[0]:
+            gate_count[row["clock"]] = gate_count.get(row["clock"], 0) + 1
+    text += [""] + [f"{clock}: {count} clock gates, see clock_gates.txt" for clock, count in gate_count.items()]
 
     with open(os.path.join(arguments.out, "clock_report.csv"), "w", newline="") as handle:
         fields = ["clock", "group", "corner", "sinks", "min_ns", "max_ns", "skew_ns", "worst_slew_ns",

@@ -98,6 +98,7 @@ that is missing, and `make synth` and `make signoff` run it first.
 |---|---|
 | `make preflight` | checks the tools, the Python modules, `$PDK_ROOT`, `$FLOW_HOME` and KLayout in `$PYTHON_EXE`, and lists what is missing |
 | `make equiv` | the equivalence of the RTL with release 1.1 (commit 501c669), each clock gate taken as a load enable on its flops, registers matched by name |
+| `make power-estimate` | the workload's power on the clock-tree database (or `POWER_DATABASE=...`) before routing: the locked bench's workload on that netlist, its activity and estimated wires at the typical corner, by group and by unit |
 | `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, and `signoff run --early` |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
 | `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
