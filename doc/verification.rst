@@ -265,7 +265,9 @@ in the same step. No routed delay is simulated, so the hold misses of the
        and shift on the falling edge of that flop's clock, through an inverter
        of its own. Every other flop must shift on the rising edge. It writes
        every cell in shift order with its clock, edge or open phase and
-       inversion (and a retiming flop's inverter), the length, lockup latches,
+       inversion (and a retiming flop's inverter), the clock gate that drives
+       its clock and, where gates are nested, every gate up to the clock pad,
+       the length, lockup latches,
        retiming flops, scan cells and shift cycles of each chain and the flops
        off the chains, as JSON and as a table. The length counts flops alone,
        as the stitching record does. The scan cells add the retiming flop, and
@@ -275,12 +277,13 @@ in the same step. No routed delay is simulated, so the hold misses of the
      - Every SCE pin, of scan flops and clock gates alike, must be driven from
        the ``scan_en`` pad through buffers (``sg13g2_buf``,
        ``sg13g2_dlygate``) and nothing else, and no other cell may have an SCE
-       pin. It then traces the D input of every scan flop back through the
+       pin. A scan flop or clock gate with no net on SCE fails, and so does a
+       clock gate cell that has no SCE pin. It then traces the D input of every scan flop back through the
        combinational logic to registers, latches, clock gates and macro outputs
        and lists the scan flops that see another clock there.
    * - ``gate_scan.py``
-     - Checks the netlist against the scan description and the stitching
-       record, then shifts a random pattern through all eight chains, and
+     - Checks the netlist against the scan description (clock gates included)
+       and the stitching record, then shifts a random pattern through all eight chains, and
        loads, captures and unloads patterns through them.
    * - ``gate_xcheck.py``
      - Runs 1,000 core cycles and 150 TCK cycles after reset, with every input
@@ -535,6 +538,43 @@ netlist and the timing models must agree. *Integration notes*, section
 Hand-off, lists the views and what each read-back requires. Neither ``make
 test`` nor ``make signoff`` runs it.
 
+``make equiv`` runs ``scripts/equiv_gating.py``, which proves the RTL
+equivalent to that of release 1.1 (commit 501c669) with ``scan_en`` low. Both
+designs are elaborated into one flattened module each. Every flop behind a
+clock gate becomes a flop with a load enable on the first ungated clock, the
+enable being the AND of ``GATE | SCE`` of each gate on the way, and the gates
+go. The macros and pads are cut: their outputs become common inputs and their
+inputs outputs, named by instance and pin. Registers are matched by name and
+must have the same clock and edge, and net names that only one design has are
+made internal, so that no comparison point hangs on a name of the gated RTL
+alone. ``equiv_simple`` and ``equiv_induct`` at depth 1 must then prove every
+``$equiv`` cell. An unmatched register, an unproven cell, a cell without a
+logic model, a gated clock that reaches anything but a flop's rising clock pin
+or another gate, a crash or an unparsed status fails the run. It takes each
+gate as an enable, so it does not see whether a gated flop is clocked while
+in reset (design review G-1 and G-2), and it assumes that both designs start
+in step from reset. ``tests/equiv`` shows it failing on a wrong enable, a
+wrong enable behind a lane gate and a renamed register.
+
+``make preflight`` (``scripts/preflight.py``) checks, ahead of ``synth`` and
+of the sign-off, every tool, Python module, kit folder and flow folder that
+they use, and lists what is missing. ``tests/gate/test_preflight.py`` shows it
+failing on a missing module, a missing tool and an unset kit.
+
+``make power-estimate`` (``scripts/power_estimate.py``) gives the workload's
+power before routing. It writes the netlist of a placed or clock-tree
+database, runs the locked bench's workload on it in Verilator with the kit's
+models and no delays, counts every net's transitions and time high, and
+reports power at the typical corner with wires estimated from placement, by
+group and by unit. The clocks are removed after grouping, so that the
+simulated activity, gated clocks included, counts on every clock pin. It fails
+when the bench does not pass, when the activity covers less than 95% of the
+pins, or when an instance's power is outside 0 to 1 W (the tool's power
+calculation on several threads gave such figures, so it runs on one).
+``tests/power`` shows it failing on a missing database, failing bench logs and
+activity from another design. It estimates and judges nothing: the sign-off's
+power check on the routed design is the figure that counts.
+
 Three scripts write the run records and judge nothing. Each fails when it
 cannot do its work, and since the first two run inside a flow stage, their
 failure stops that stage.
@@ -574,16 +614,17 @@ failure stops that stage.
 Where the checks run
 --------------------
 
-``make test`` is the CI command. It runs three parts:
+``make test`` is the CI command. It runs four parts:
 
 1. ``pytest -m 'not gate'`` over ``model``, ``tests/check_floorplan``,
-   ``tests/gate``, ``tests/reports`` and ``tests/handoff``: the model's tests
-   and the failing cases marked CI above.
+   ``tests/gate``, ``tests/reports``, ``tests/handoff`` and ``tests/equiv``:
+   the model's tests and the failing cases marked CI above.
 2. ``signoff run --only lock,design,bench,coverage,mutants``.
 3. The flow through global placement (synthesis, floorplan, global placement
    with the chains stitched), then ``check_floorplan.py --placed`` on
    ``3_3_place_gp.odb``, ``pytest tests/ir``, and ``signoff run --early`` on
    ``3_3_place_gp.odb``.
+4. ``make equiv``.
 
 The IR case reads the detailed placement (``3_place.odb``), which the CI flow
 does not build. On a clean checkout it therefore finds no database and fails,

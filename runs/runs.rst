@@ -272,3 +272,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 0 (sign-off routing and DRC)
      - 1,251,410 um2 cells, 52.52%
      - clock stage's sink target 0.16 ns and the ECO stage's repair on extracted wires close clock slew (105.64 ps at typical); SIGNOFF PASS, release 1.1
+   * - P16
+     - 2026-12-23
+     - S to P once, then four clock stages (C1 to C4) on that placement; development clone
+     - +0.309; +0.41 C (C2, every mode)
+     -
+     - +0.04 C (C2)
+     -
+     -
+     - 1,824,177 um2 design area at placement, 113 clock gates
+     - the clock stage for the gated RTL (leaves sized, then gates hung, bounded balancing); head retiming flops back on the pad's scan_en net; core_clk spread 1.19 ns at C, a listed miss; workload power estimate 50.05 mW at C (release 1.1's RTL: 75.55 mW)
