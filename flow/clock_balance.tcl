@@ -171,6 +171,62 @@ proc balance_clock {clock {limit 150}} {
     puts "clock tree: $clock balanced with $inserted buffers"
 }
 
+# The builder grew a one-level H-tree of sixteen leaves below the root buffer of some small
+# gated nets (64 registers behind u_flags_gate, for one), and the kit's fanout limit of 8
+# holds for clock buffers too: the sign-off of run P17 failed seven such pins. Each is split
+# by place into halves, each under a buffer of its own, as often as it takes.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_buffer]
+    set split 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set net [$output getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set box [$iterm getBBox]
+                    lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+                }
+            }
+            if {[llength $loads] <= $limit} {
+                continue
+            }
+            set loads [lsort -integer -index 1 $loads]
+            set half [expr {[llength $loads] / 2}]
+            foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+                set x 0
+                set y 0
+                foreach load $part {
+                    incr x [lindex $load 1]
+                    incr y [lindex $load 2]
+                }
+                set buffer [odb::dbInst_create $block $master clock_split_$split]
+                $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+                $buffer setPlacementStatus PLACED
+                set branch [odb::dbNet_create $block clock_split_net_$split]
+                $branch setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $branch
+                foreach load $part {
+                    [lindex $load 0] disconnect
+                    [lindex $load 0] connect $branch
+                }
+                incr split
+            }
+            set again 1
+        }
+    }
+    global_connect
+    puts "clock tree: $split buffers split clock nets over a fanout of $limit"
+}
+
 # Leaf buffers, those that drive no other tree buffer, are sized to the smallest size whose
 # loads see at most the target slew on estimated wires. The tree is built of sg13g2_buf_8 alone,
 # which drives a leaf of eight registers with room to spare. Branch buffers keep their size:

@@ -199,7 +199,14 @@ proc eco_violations {} {
     return [expr {$slews > 0 || $hold < 0.0 || $setup < 0.0}]
 }
 
-if {[eco_violations]} {
+# Run P17's second repair read +0.091 ns of setup on its own estimate and -0.181 ns once the
+# changed nets were routed and extracted again, and it left one SRAM input 15 ps over its
+# limit, so the repair goes on until the extracted database is clean, at most three times,
+# each round aiming further above zero.
+set repair_round 0
+while {[eco_violations] && $repair_round < 3} {
+    set setup_margin [expr {0.05 + 0.15 * $repair_round}]
+    incr repair_round
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -208,7 +215,7 @@ if {[eco_violations]} {
     global_route -start_incremental
     repair_clock_slew 0.17 0
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     detailed_placement
     check_placement -verbose
@@ -233,7 +240,7 @@ if {[eco_violations]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: second repair, $changed cells added, resized or moved, [dict size $nets] nets to route again"
+    puts "eco: repair round $repair_round after routing, $changed cells added, resized or moved, [dict size $nets] nets to route again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_2.rpt
     detailed_route {*}$route_args
     set rounds 0
@@ -247,7 +254,6 @@ if {[eco_violations]} {
     check_placement -verbose
     write_db $::env(RESULTS_DIR)/5_4_eco.odb
     write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-    puts "eco: after the second repair"
+    puts "eco: after repair round $repair_round"
     extract 5_4_eco
-    eco_violations
 }

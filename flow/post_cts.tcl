@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 # delayed at its pad
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 hang_macros
+split_clock_fanout 8
 report_clock_buffers
 size_clock_buffers 0.12
 foreach clock {core_clk smp_clk tck} {
