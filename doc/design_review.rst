@@ -362,3 +362,39 @@ gate-level run stood behind the review.
      - minor
      - Reset behaviour is covered by simulation (G-1, G-2). The equivalence run's handling of such registers is given with its figures in the run record.
      - ``make equiv``
+
+Review of run P17
+-----------------
+
+Each case gives a failing figure of run P17's sign-off, the first of the gated
+design, and its cause, read from the sign-off's report, the ECO log and the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P17-1
+     - Setup at the slow corner -0.181 ns in ``func``, ``capture`` and ``mbist`` on 7 endpoints, from ``u_core.u_ctrl_regs.power_shift[0]``, clocked behind the control registers' gate at 3.856 ns, to the squarer's ``write_data``, clocked about 0.6 ns earlier. The ECO's second repair read +0.091 ns with its new nets on wire-load models and stopped.
+     - serious
+     - The ECO repair after routing repeats while the extracted database misses, at most three times, each round with 0.15 ns more setup margin (commit 85e8dba). The spread of the tree that set the path up is not fixed.
+     - open: the next full run
+   * - P17-2
+     - Fanout 16 against 8 at seven root buffers of small gated clock nets, under which the tree builder hung sixteen leaves.
+     - serious
+     - Every clock net over eight loads is split by place under buffers of its own after the tree (commit 85e8dba).
+     - run P16 clock stage C5: 14 buffers, no clock net over 8 loads; the next full run
+   * - P17-3
+     - Slew 0.610 ns against 0.595 ns at ``u_core.g_bank[2].u_sram.u_macro/A_DIN[6]`` at the slow corner, left by the ECO's second repair.
+     - moderate
+     - As P17-1: the repeated repair takes the pins over their limit on the extracted wires again.
+     - open: the next full run
+   * - P17-4
+     - The ``core_clk`` registers spread 1.245 ns at the slow corner against the plan's 0.5 ns, ``smp_clk`` 0.537 ns against 0.35 ns.
+     - moderate
+     - Not fixed. Hanging the gates by their branches leaves the lane gates' registers 0.6 ns late with the gates on the root net, and splitting the lane gates or a trunk ahead of the other groups did not narrow it (run P16).
+     - open: ``runs/p17/clock_report.txt``

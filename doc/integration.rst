@@ -6,6 +6,9 @@ the tester and the host software are its only neighbours. Figures come from the
 routed database and the sign-off of run P15 unless another run is named. Run
 P15 signed the chip off with SIGNOFF PASS and left nothing open in the
 sign-off. The plan's own targets that it still misses are listed at the end.
+These notes describe release 1.1. The clock-gated design that follows it is
+not signed off yet, and its figures are in the run records (*Run P17: the
+gated design to sign-off, first attempt*), not here.
 
 Die and pads
 ------------
