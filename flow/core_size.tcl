@@ -30,6 +30,15 @@ set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
 # about 360 um, takes pad, bond pad, seal ring and the core ring.
 set step 30.24
 set side [expr {ceil($side / $step) * $step}]
+
+# The outline stays that of release 1.1 (core 1,935.36 um, die 2,662 um), which the limits
+# hold to 7.00 to 7.25 mm2. The clock gates took the enable multiplexers out of the logic,
+# and the rule above then gave a core one step smaller and a die of 6.92 mm2 (run P17).
+set released_side [expr {64 * $step}]
+if {$side < $released_side} {
+    puts [format "core size: %.2f um from the netlist, held at release 1.1's %.2f um" $side $released_side]
+    set side $released_side
+}
 set margin [expr {ceil(360.0 / $step) * $step}]
 set die [expr {int(ceil(2 * $margin + $side))}]
 

@@ -282,3 +282,23 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      - 1,824,177 um2 design area at placement, 113 clock gates
      - the clock stage for the gated RTL (leaves sized, then gates hung, bounded balancing); head retiming flops back on the pad's scan_en net; core_clk spread 1.19 ns at C, a listed miss; workload power estimate 50.05 mW at C (release 1.1's RTL: 75.55 mW)
+   * - P17
+     - 2026-12-24
+     - S to finish, sign-off (one make signoff, clean clone)
+     - +0.309; +0.102 extracted, -0.181 after ECO and sign-off
+     - -0.98 (sign-off)
+     - +0.030 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,202,200 um2 cells, 52.84% of a 6.922 mm2 die
+     - first attempt at the power goal: 55.42 mW on the workload against 81.18 (goal 61); SIGNOFF FAIL on setup at the slow corner, fanout of 7 clock buffers, one SRAM input slew and the die area; fixes in main for the next attempt
+   * - M5
+     - 2026-12-24
+     - mutation check of the gated RTL (runs P16 and P17)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 86.7% and 85.0% caught; survivors 1, 7, 12, 15, 95, 103 and 108 with their reasons

@@ -18,7 +18,8 @@ in the west column, lane state 1 and the loop state on the north edge, the
 accumulators at the east edge, the keep-out in the northeast corner and the
 pad ring around them.
 
-**Release 1.1** is commit 501c669, built as run P15 and **signed off**:
+**Release 1.1** is commit 501c669, built as run P15, and is the signed-off
+release. It was signed off as follows:
 `make -j8 signoff` in a clean clone ended SIGNOFF PASS, and `signoff run
 --release` on the same database ended SIGNOFF PASS (29 passed). The release record is
 `runs/release-1.1.rst`. Release 1.0 (commit ea7fd74, run P14) was not signed
@@ -26,6 +27,46 @@ off: its `--release` run failed the clocks check on 9 sinks
 (`runs/release-1.0.rst`).
 
 ## Status
+
+Main holds the gated design of release 1.2's work, which is **not signed
+off**. Its RTL puts a clock gate (`clock_gate`, with `scan_en` on SCE) on
+every register group of eight bits or more, 113 gates in all, and is proven
+equal to release 1.1's by `make equiv`. Its clock stage sizes the leaves to
+their loads and hangs each gate on the tree by its branch. Run P17, one `make
+-j8 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 637c1a5, ended
+SIGNOFF FAIL (25 passed; failed: slack, electrical, goals). It is the first of
+the attempts at the power goal.
+
+| Figure, run P17 | Goal | Measured |
+|---|---|---|
+| workload power at the typical corner | at most 61 mW | 55.42 mW (run P15: 81.18 mW) |
+| die area (outline) | 7.00 to 7.25 mm2 | **6.922 mm2** (2,631 um square; the core was sized from the smaller gated logic, now held at release 1.1's) |
+| setup at the slow corner, routed | met | **-0.181 ns** in `func`, `capture` and `mbist`, 7 endpoints (`power_shift[0]` to the squarer's `write_data`) |
+| hold, routed | met | met in every mode |
+| fanout of clock buffers | 8 | **16** on 7 root buffers of small gated nets |
+| SRAM input slew | 0.595 ns | **0.610 ns** at one pin (`g_bank[2]` `A_DIN[6]`) |
+| clock slew at typical, sinks | 150 ps | 128 ps worst |
+| utilization of the finished core | 53% +/- 2 | 52.84% |
+| hold buffers | under 8% of cell area | 3.06% (2,257) |
+| static IR drop, MBIST at 1.25x | under 2% per rail | 1.52% VDD, 1.51% VSS |
+| scan, X check, MBIST and IDCODE on the final netlist | pass | pass (8,018 SCE pins on buffers only, 989 shift cycles, IDCODE 0x10E50001) |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0%, survivors in run M5 |
+| line and branch coverage | 90% | 99.14%, 98.62% |
+
+The failing items stand in `signoff/pending` with their figures and causes.
+Main holds the fixes for the next attempt: the outline is held at release
+1.1's, clock nets over eight loads are split after the tree (run through the
+clock stage only), and the ECO repair after routing repeats until the
+extracted database is clean (not run yet). The `core_clk` registers spread 1.245 ns at the slow corner against
+the plan's 0.5 ns, and `smp_clk` 0.537 ns against 0.35 ns, which set up the
+setup miss (`runs/p17/clock_report.txt`). Runs P16 and P17 are recorded in
+`runs/`.
+
+The RTL was frozen at commit bb0603f for release 1.1 and changed after it for
+the clock gates alone, because of the power figures of run P15 (*geneseo-trk
+plan*, section Workload power).
+
+### Release 1.1
 
 Run P15 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone of
 commit 68f4539, from an empty build folder, with the clone left unchanged
@@ -65,12 +106,12 @@ and hand-off checks. Commit 501c669 adds only its sign-off record
 specification's estimate of 31,000 corrected to what two lanes measure, as
 `doc/plan.rst` explains.
 
-**RTL freeze.** The RTL is frozen at commit bb0603f and was not changed. The
-outline is a core of 1,935.36 um and a die of 2,662 um square, derived in the
-plan from the routed cells of run P13 (1.44 times the synthesized logic).
+**Outline.** The outline is a core of 1,935.36 um and a die of 2,662 um
+square, derived in the plan from the routed cells of run P13 (1.44 times the
+synthesized logic), and is the same in main.
 
-**Open items.** `signoff/pending` is empty: nothing that the sign-off judges
-is open. Listed outside it:
+**Open items of release 1.1.** Its sign-off left nothing open. Listed outside
+it:
 - the plan's own skew targets are missed: `core_clk` registers spread 0.516 ns
   at the slow corner against 0.5 ns, and `smp_clk` registers 0.450 ns against
   0.35 ns (run P15, `runs/p15/clock_report.txt`); setup and hold, which they
@@ -78,10 +119,10 @@ is open. Listed outside it:
 - the mutation survivors listed in run M4.
 
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
-lock,design,bench,coverage,mutants`, and the flow through global placement
-with the floorplan check and the IR check's failing case on a legalized copy
-and `signoff run --early`. On a clean clone it took 12 min 37 s (commit
-5e1ef61), while a release run of the sign-off shared the machine.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check and the IR check's failing case on a legalized copy and
+`signoff run --early`, and `make equiv`. On a clean clone it took 13 min 30 s
+(commit 3a7aee2), while run P17 shared the machine.
 
 ## Using it
 
@@ -99,7 +140,7 @@ that is missing, and `make synth` and `make signoff` run it first.
 | `make preflight` | checks the tools, the Python modules, `$PDK_ROOT`, `$FLOW_HOME` and KLayout in `$PYTHON_EXE`, and lists what is missing |
 | `make equiv` | the equivalence of the RTL with release 1.1 (commit 501c669), each clock gate taken as a load enable on its flops, registers matched by name |
 | `make power-estimate` | the workload's power on the clock-tree database (or `POWER_DATABASE=...`) before routing: the locked bench's workload on that netlist, its activity and estimated wires at the typical corner, by group and by unit |
-| `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, and `signoff run --early` |
+| `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, `signoff run --early`, and `make equiv` |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
 | `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
 | `make handoff` | the views for chip integration in `build/flow/handoff/` (GDS, netlists, LEF, Liberty, SPEF, SDC per mode, chain and MBIST descriptions), each read back |
