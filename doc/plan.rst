@@ -532,7 +532,11 @@ so the core side is derived as ``sqrt((1.44 * cells + macros) / 0.53)`` and
 rounded up to a whole number of 30.24 um steps (a step that fits the site, row
 and track grids). For the frozen RTL that is ``sqrt((1.44 * 0.8617 + 0.7157) /
 0.53)`` = 1,921.3 um, rounded up to 1,935.36 um (64 steps), with a die of 2,662
-um (7.086 mm2). Run P13 sized the core with the 1.52 of run P11, whose flow
+um (7.086 mm2). The clock gates took the enable multiplexers out of the
+logic after release 1.1, and the same rule then gave 1,905.12 um and a die of
+6.922 mm2 in run P17, under the specification's 7.00 mm2, so the flow holds the
+core at release 1.1's 1,935.36 um; run P17's cells would fill about 51.2% of
+it. Run P13 sized the core with the 1.52 of run P11, whose flow
 buffered scan enable and the chain heads with thousands of hold buffers: 1,965.60
 um (65 steps) and a die of 2,692 um, on which run P13 finished at 50.58%. Until
 run P11 the factor was 1.35, taken from the placed design
@@ -643,7 +647,8 @@ flow (``flow/pre_cts.tcl`` and ``flow/clock_balance.tcl``):
   seven in series on the free branch in run P15. The gates are now hung on the
   tree by their branches (Clock gating, below), and the buffers at the group
   roots only correct what is left.
-* ``scan_en`` reaches 7,905 scan enable pins and must arrive after the clock in
+* ``scan_en`` reaches 8,018 scan enable pins (7,905 scan flops and 113 clock
+  gates in run P16) and must arrive after the clock in
   shift. It is distributed by a tree built after global placement: the pins
   are split by place into clusters of at most eight, each driven by an
   ``sg13g2_buf_4`` at its centre, and the buffers are clustered in the same way
