@@ -41,6 +41,65 @@ proc extract {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# pins over their slew limit inside the core: the pads at the board's load are the sign-off's
+# [[timing.macro_pin]] case, which no repair can change
+proc eco_slew_pins {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            if {![string match IO_BOND_* $pin] && ![string match *u_pad*/pad $pin] && [llength [get_ports -quiet $pin]] == 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Pins that repair_design leaves over their limit on the extracted wires, which it does not
+# read: after run P18's second repair round a sg13g2_nand2_2 drove a long net at 1.07 ns, an
+# sg13g2_buf_1 eight scan enable buffers at 0.88 ns, an accumulator output register its five
+# loads at 0.81 ns, and an upper clock branch an SRAM's A_BIST_CLK at 0.67 ns against 0.60 ns.
+# A signal net gets an sg13g2_buf_8 beside its driver for all its loads; a clock pin gets a sink
+# buffer beside it, as repair_clock_slew gives a register.
+proc repair_slew_pins {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    set sinks 0
+    foreach name [eco_slew_pins] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            if {[get_property $pin direction] eq "input"} {
+                set box [$iterm getBBox]
+                insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell $::clock_sink_buffer \
+                    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+                    -buffer_name slew_sink_ -net_name slew_sink_net_
+                incr sinks
+            }
+            continue
+        }
+        dict set nets [get_full_name $net] $net
+    }
+    set driven 0
+    dict for {name net} $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $driver] != 1 || [llength $loads] == 0} {
+            continue
+        }
+        set box [[sta::sta_to_db_pin $driver] getBBox]
+        insert_buffer -net $name -load_pins $loads -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+            -buffer_name slew_drive_ -net_name slew_drive_net_
+        incr driven
+    }
+    global_connect
+    puts "eco: $driven nets driven again from a buffer beside their driver, $sinks clock pins buffered"
+    return [expr {$driven + $sinks}]
+}
+
 puts "eco: before"
 extract 5_4_eco_before
 
@@ -107,6 +166,7 @@ remove_fillers
 repair_clock_slew 0.17 0
 buffer_macro_inputs 50
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_slew_pins
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -132,9 +192,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $added cells added, $rerouted nets to route again"
 
+# The router keeps the report's file name by reference and an incremental route takes it up
+# again: given as a word built in the call, it had been freed by the third repair round of run
+# P18, which stopped with ODB-0269 on a line of an earlier report as its file name. One global
+# variable holds it for every call.
+set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 source $::env(HOOKS)/global_route.tcl
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 source $::env(HOOKS)/post_global_route.tcl
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
@@ -170,21 +235,6 @@ extract 5_4_eco
 # diodes and detours that the first repair never saw) and one hold miss of 36 ps at the fast
 # corner. A second repair on the new parasitics then routes again only the nets whose cells
 # were added, resized or moved.
-# pins over their slew limit inside the core: the pads at the board's load are the sign-off's
-# [[timing.macro_pin]] case, which no repair can change
-proc eco_slew_pins {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
-            if {![string match IO_BOND_* $pin] && ![string match *u_pad*/pad $pin] && [llength [get_ports -quiet $pin]] == 0} {
-                lappend pins $pin
-            }
-        }
-    }
-    return [lsort -unique $pins]
-}
-
 proc eco_violations {} {
     set slews [llength [eco_slew_pins]]
     foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
@@ -215,6 +265,7 @@ while {[eco_violations] && $repair_round < 3} {
     global_route -start_incremental
     repair_clock_slew 0.17 0
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_slew_pins
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     detailed_placement
@@ -241,7 +292,7 @@ while {[eco_violations] && $repair_round < 3} {
         }
     }
     puts "eco: repair round $repair_round after routing, $changed cells added, resized or moved, [dict size $nets] nets to route again"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_2.rpt
+    global_route -end_incremental -congestion_report_file $::congestion_report
     detailed_route {*}$route_args
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
