@@ -302,3 +302,23 @@ route), and DRC is the detailed router's count of markers after its last round.
      -
      -
      - 86.7% and 85.0% caught; survivors 1, 7, 12, 15, 95, 103 and 108 with their reasons
+   * - E18
+     - 2026-12-24
+     - ECO of commit b9365cc on run P17's routed database, four threads
+     - -0.337, -0.181, +0.197, +0.374 over the first pass and three rounds (extracted)
+     - 0 after round 2
+     - -0.124, +0.030, +0.050, +0.051
+     - -
+     - 0 (router)
+     - -
+     - the rising setup margin closes setup on run P17's database; 4 pins stay over their slew limit after three rounds (bank 2's A_DIN[6] at 0.61 ns), since repair_design does not read the extracted wires
+   * - P18
+     - 2026-12-24
+     - S to ECO (one make signoff, clean clone of b9365cc); stopped in the ECO's third round
+     - +0.22 G; +0.379 extracted, +0.323 after two ECO rounds
+     - 0 after the ECO's first pass
+     - -0.048 extracted, +0.051 after two ECO rounds
+     - 0
+     - 0 (router)
+     - die held at release 1.1's 7.086 mm2; 51% at G
+     - second attempt at the power goal; ODB-0269 in global routing's congestion report (a freed file name) stopped the ECO, so no sign-off; 19 pins over their slew limit stay after two rounds; no clock net over eight loads from the tree
