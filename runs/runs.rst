@@ -322,3 +322,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router)
      - die held at release 1.1's 7.086 mm2; 51% at G
      - second attempt at the power goal; ODB-0269 in global routing's congestion report (a freed file name) stopped the ECO, so no sign-off; 19 pins over their slew limit stay after two rounds; no clock net over eight loads from the tree
+   * - E19
+     - 2026-12-24
+     - ECO and finish of commit 1cd525f on run P18's routed database (stages before reused, inputs unchanged), sign-off
+     - +0.511, +0.470, +0.467 over the first pass and two rounds; +0.467 sign-off
+     - 0 (sign-off)
+     - +0.051 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
+     - SIGNOFF PASS (28 passed) at 53.86 mW against 81.18 (goal 61); repair of slew pins on extracted wires closes electrical; core_clk spread 1.329 ns against the plan's 0.5 (listed miss), smp_clk 0.343 ns meets 0.35; not a clean-checkout run, so no release

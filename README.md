@@ -28,14 +28,19 @@ off: its `--release` run failed the clocks check on 9 sinks
 
 ## Status
 
-Main holds the gated design of release 1.2's work, which is **not signed
-off**. Its RTL puts a clock gate (`clock_gate`, with `scan_en` on SCE) on
+Main holds the gated design of release 1.2's work, which is **not yet
+released**. Its RTL puts a clock gate (`clock_gate`, with `scan_en` on SCE) on
 every register group of eight bits or more, 113 gates in all, and is proven
-equal to release 1.1's by `make equiv`. Its clock stage sizes the leaves to
-their loads and hangs each gate on the tree by its branch. Run P17, one `make
--j8 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 637c1a5, ended
-SIGNOFF FAIL (25 passed; failed: slack, electrical, goals). It is the first of
-the attempts at the power goal.
+equal to release 1.1's by `make equiv`. Run E19 (`runs/e19.rst`) ended
+**SIGNOFF PASS** (28 passed) at 53.86 mW on the workload against release 1.1's
+81.18 mW (goal 61 mW), setup +0.467 ns, hold +0.051 ns, die 7.086 mm2 and
+utilization 51.26%. Run E19 reran the ECO and finishing stages of commit
+1cd525f on the routed database of run P18 (a clean clone of commit b9365cc,
+which stopped in the ECO on a tool error, ODB-0269), so it is not the
+clean-checkout run that a release needs; `--release`, `make handoff` and the
+release 1.2 record are not done. The `core_clk` registers spread 1.329 ns at
+the slow corner against the plan's 0.5 ns, a listed miss; `smp_clk` spreads
+0.343 ns against 0.35 ns. Run P17, the first attempt, is kept below.
 
 | Figure, run P17 | Goal | Measured |
 |---|---|---|
@@ -53,14 +58,8 @@ the attempts at the power goal.
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0%, survivors in run M5 |
 | line and branch coverage | 90% | 99.14%, 98.62% |
 
-The failing items stand in `signoff/pending` with their figures and causes.
-Main holds the fixes for the next attempt: the outline is held at release
-1.1's, clock nets over eight loads are split after the tree (run through the
-clock stage only), and the ECO repair after routing repeats until the
-extracted database is clean (not run yet). The `core_clk` registers spread 1.245 ns at the slow corner against
-the plan's 0.5 ns, and `smp_clk` 0.537 ns against 0.35 ns, which set up the
-setup miss (`runs/p17/clock_report.txt`). Runs P16 and P17 are recorded in
-`runs/`.
+Run P17's failing items are closed in run E19, and `signoff/pending` is empty.
+Runs P16 to P18, E18 and E19 are recorded in `runs/`.
 
 The RTL was frozen at commit bb0603f for release 1.1 and changed after it for
 the clock gates alone, because of the power figures of run P15 (*geneseo-trk
