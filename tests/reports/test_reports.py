@@ -36,3 +36,33 @@ def test_signoff_excerpt_fails_without_timing_report(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     assert "no timing report at" in result.stderr
     assert not (tmp_path / "excerpt.txt").exists()
+
+
+def write_power_folder(folder, group_line):
+    folder.mkdir()
+    (folder / "clocks.log").write_text(f"{group_line}\nGROUP sequential u_core.u_lane.r_reg\nSCRIPT FINISHED\n")
+    (folder / "instances.tsv").write_text(
+        "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+        "clkbuf_0\tsg13g2_buf_8\t1e-3\t1e-3\t0\t2e-3\n"
+        "u_core.u_lane.r_reg\tsg13g2_sdfrbp_1\t3e-3\t0\t0\t3e-3\n"
+        "_100_\tsg13g2_nand2_1\t0\t1e-3\t0\t1e-3\n"
+        "u_pad_core_clk\tsg13g2_IOPadIn\t1e-3\t0\t0\t1e-3\n")
+
+
+def test_power_units_sums_groups_and_units(tmp_path):
+    write_power_folder(tmp_path / "power", "GROUP clock clkbuf_0")
+    result = run("power_units.py", str(tmp_path / "power"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "total 7.00 mW" in result.stdout
+    assert "clock             2.00" in result.stdout
+    assert "sequential        3.00" in result.stdout
+    assert "combinational     1.00" in result.stdout
+    assert "pad               1.00" in result.stdout
+    assert "u_core.u_lane" in result.stdout
+
+
+def test_power_units_fails_on_unparsed_group_line(tmp_path):
+    write_power_folder(tmp_path / "power", "GROUP register clkbuf_0")
+    result = run("power_units.py", str(tmp_path / "power"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "power_units: FAIL, clocks.log: unparsed line" in result.stdout
