@@ -3,17 +3,16 @@ Integration notes
 
 geneseo-trk is delivered as a finished chip with its pad ring, so the board,
 the tester and the host software are its only neighbours. Figures come from the
-routed database and the sign-off of run P15 unless another run is named. Run
-P15 signed the chip off with SIGNOFF PASS and left nothing open in the
+routed database and the sign-off of run P19 unless another run is named. Run
+P19 signed the chip off with SIGNOFF PASS and left nothing open in the
 sign-off. The plan's own targets that it still misses are listed at the end.
-These notes describe release 1.1. The clock-gated design that follows it is
-not signed off yet, and its figures are in the run records (*Run P17: the
-gated design to sign-off, first attempt*), not here.
+These notes describe release 1.2, the clock-gated design. Release 1.1 (run
+P15) is named where its figures are compared.
 
 Die and pads
 ------------
 
-The die of run P15 is 2,662 um square (7.086 mm2) around a core of
+The die of run P19 is 2,662 um square (7.086 mm2) around a core of
 1,935.36 um, inside the specification's outline of 7.0 to 7.25 mm2. Each side
 carries a row of the kit's I/O cells, 80 um wide along the side and 180 um
 deep, between 140 and 320 um inside the die edge, with corner cells in the four
@@ -24,13 +23,13 @@ The seal ring lies in the outer 70 um.
 The pad script (``flow/pads.tcl``) cuts the row of each side into equal slots
 and centres one pad in each, so that pad k (counted from 0) of the n pads on a
 side has its centre at 320 + (k + 0.5)(D - 640)/n um from the die's west or
-south edge, for a die side D, rounded to 1 um. Every pad of run P15 lies on
+south edge, for a die side D, rounded to 1 um. Every pad of run P19 lies on
 this rule, so on the 2,662 um die the pitch is 118.9 um on the west side,
 202.2 um on the north, 126.4 um on the east and 288.9 um on the south. Pads run
 from south to north on the west and east sides, and from west to east on the
 north and south sides.
 
-The table gives every pad of run P15, read back from its routed database
+The table gives every pad of run P19, read back from its routed database
 (``6_final.def``), where each signal port connects to the pad cell and the bond
 pad named after it. The centre is measured along the side.
 
@@ -109,32 +108,37 @@ IOVDD, IOVSS sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  3.3 V   3.0 V at 125 C to 3.6
 Power was taken on the bench's workload run, with all 16 channels tracked in
 ``func``, at the typical corner (1.20 V, 25 C). The five groups from clock
 network to pad cells add up to the total, and so do internal, switching and
-leakage power. No split into internal and switching power is on record for run
-P11.
+leakage power. Release 1.2 gates the clock of every register group of eight
+bits or more that loads under one condition (Clock structure, below), which
+takes 27.32 mW, a third of release 1.1's figure, off the workload.
 
-=================================== ========== ==========
-Group                               Run P11    Run P15
-=================================== ========== ==========
-total                               90.3 mW    81.18 mW
-clock network                       41.6 mW    33.34 mW
-flip-flops and latches              39.9 mW    39.71 mW
-combinational logic                 7.4 mW     6.71 mW
-memories                            1.2 mW     1.16 mW
-pad cells                           0.3 mW     0.25 mW
-internal power                      not given  61.62 mW
-switching power                     not given  19.53 mW
-leakage                             0.02 mW    0.02 mW
-current from 1.2 V (total / 1.2 V)  75.3 mA    67.6 mA
-=================================== ========== ==========
+=================================== =========== ===========
+Group                               Release 1.1 Release 1.2
+                                    (run P15)   (run P19)
+=================================== =========== ===========
+total                               81.18 mW    53.86 mW
+clock network                       33.34 mW    18.09 mW
+flip-flops and latches              39.71 mW    27.95 mW
+combinational logic                 6.71 mW     6.41 mW
+memories                            1.16 mW     1.16 mW
+pad cells                           0.25 mW     0.24 mW
+internal power                      61.62 mW    38.59 mW
+switching power                     19.53 mW    15.25 mW
+leakage                             0.02 mW     0.02 mW
+current from 1.2 V (total / 1.2 V)  67.6 mA     44.9 mA
+=================================== =========== ===========
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out. The current that IOVDD delivers into the board loads was not
-estimated, and no power figure was taken in MBIST or scan.
+The customer's power goal for release 1.2 is at most 61 mW on this workload,
+and the sign-off's goal check passed on it. The activity comes from a
+simulation without cell delays, so glitch power is left out. The current that
+IOVDD delivers into the board loads was not estimated, and no power figure was
+taken in MBIST or scan. In scan shift every clock gate is open, so the clock
+network then draws at least its ungated share; that case was not measured.
 
-Static IR drop in run P15 is at most 0.29% on the workload (0.285% on VDD and
-0.286% on VSS, 3.43 mV at worst), against 1.6% at unit load. With all nine
-memories in MBIST at 1.25 times their load it is 1.70% (20.40 mV) on VDD and
-1.55% (18.60 mV) on VSS, against 2% (24.0 mV), by ``scripts/ir_mbist.py``. Both
+Static IR drop in run P19 is at most 0.23% on the workload (0.222% on VDD and
+0.212% on VSS, 2.67 mV at worst), against 1.6% at unit load. With all nine
+memories in MBIST at 1.25 times their load it is 1.49% (17.90 mV) on VDD and
+1.50% (18.00 mV) on VSS, against 2% (24.0 mV), by ``scripts/ir_mbist.py``. Both
 analyses take the supplies as ideal at the pads and leave out the pads' own
 current. IOVDD and IOVSS were not analysed.
 
@@ -170,6 +174,60 @@ at least two sample clocks and low for at least two between marks, and marks
 must be at least 4,096 samples apart. A pin already high when ``rst_n`` ends
 gives no mark.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each clock is buffered from its pad to its sinks by a tree of the kit's
+buffers, ``sg13g2_buf_8`` at the root and the branches and leaves sized to
+their loads (``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8``), with at
+most eight sinks on a buffer. Release 1.2 has 113 clock gates, each an
+``sg13g2_slgcp_1`` (a latch-based integrated clock gate with a test enable)
+whose GATE pin takes the load condition of one register group and whose SCE
+pin is driven from ``scan_en``. In shift every gate is therefore open, and in
+capture each follows its functional enable. Gates inside a lane sit behind the
+lane's own gate. Synchronizer stages, the handshake toggles and the TAP
+controller are on the free clocks. *geneseo-trk plan*, section Clock gating,
+gives the groups and the reason for each.
+
+============ ======================================= ====== ==============
+Clock        Units with gates                        Gates  Gated sinks
+============ ======================================= ====== ==============
+``core_clk`` loop engine                             32     1,039
+             lane 0 and lane 1 (each)                15     1,804 / 1,801
+             control registers                       14     432
+             bank control                            9      199
+             squarer                                 7      234
+             MBIST engines with 8-bit addresses      7      56
+             pass scheduler                          4      77
+             register ring                           2      45
+             sample port                             1      70
+``smp_clk``  sample port                             2      84
+``tck``      register ring                           5      151
+============ ======================================= ====== ==============
+
+The gated sinks of a lane include those behind its nested gates. Of the
+registers, 5,757 of 7,545 on ``core_clk``, 84 of 170 on ``smp_clk`` and 151
+of 212 on ``tck`` are gated. The insertion delay from each clock pin to its
+registers in run P19, from ``scripts/clock_report.py`` on the final database
+with the extracted wires (*Run P19: the gated design from a clean checkout*,
+section Clock tree):
+
+============ ======================= ======================= =============
+Clock        slow corner             fast corner             worst slew,
+             (registers, min to max) (registers, min to max) typical corner
+============ ======================= ======================= =============
+``core_clk`` 2.050 to 3.379 ns       0.899 to 1.461 ns       106 ps
+``smp_clk``  1.688 to 2.031 ns       0.719 to 0.923 ns       92 ps
+``tck``      1.464 to 1.717 ns       0.637 to 0.748 ns       79 ps
+============ ======================= ======================= =============
+
+The nine memories' clock pins on ``core_clk`` see 2.416 to 2.668 ns at the
+slow corner. The spread of the ``core_clk`` registers, 1.329 ns at the slow
+corner, lies mostly between the gated groups; the sign-off times every path
+with its own launch and capture arrivals, and setup and hold are met with the
+margins below. The plan's own skew target for ``core_clk`` is missed (Open
+items).
+
 Port timing
 -----------
 
@@ -182,7 +240,7 @@ The board loads come from the specification's limits: 10 pF on each
 ``scan_out`` pad and 8 pF on ``tdo``. TDO must be high-impedance outside its
 shift states, and the kit's tri-state pad is characterized only up to 10 pF
 together with its own bond-pad wiring, which is why its board load is the
-lower one. In run P15 the ``tdo`` pad pin carries 8.25 pF with its bond pad at
+lower one. In run P19 the ``tdo`` pad pin carries 8.25 pF with its bond pad at
 the slow corner, inside that table. Both loads lie beyond the output pads' own
 capacitance limit in the kit (2.1 pF for ``sg13g2_IOPadOut16mA``, 2.2 pF for
 ``sg13g2_IOPadTriOut16mA``) but inside their delay tables (15 pF and 10 pF).
@@ -190,7 +248,7 @@ Sign-off holds these nine pad pins to the range of their tables and does not
 judge their slew.
 
 Each budget is the delay outside the chip, against the named clock edge at its
-pin. The slack is the worst of run P15 over the three corners, which is setup
+pin. The slack is the worst of run P19 over the three corners, which is setup
 at the slow corner and hold at the fast one unless noted.
 
 .. list-table::
@@ -200,98 +258,107 @@ at the slow corner and hold at the fast one unless noted.
      - Modes
      - Reference edge
      - Delay outside, max / min
-     - Slack in run P15, setup / hold
+     - Slack in run P19, setup / hold
    * - ``smp_data``
      - func, capture, mbist
      - ``smp_clk`` rising
      - 5.5 / 0 ns
-     - 0.492 / 0.165 ns
+     - 0.511 / 0.135 ns
    * - ``tdi``, ``tms``
      - func, mbist
      - ``tck`` rising
      - 20 / 0 ns
-     - 25.299 ns / not reported
+     - 25.059 ns / not reported
    * - ``tdo``
      - func, capture, mbist
      - ``tck`` falling
      - 22 / 0 ns
-     - 19.631 / 1.634 ns
+     - 19.299 / 1.755 ns
    * - ``smp_data`` as scan inputs
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - 3.612 (fast corner) / 0.165 ns
+     - 3.469 (fast corner) / 0.135 ns
    * - ``scan_en``
      - shift
      - ``core_clk`` rising
      - 16 / 0 ns
-     - 1.039 / 0.581 ns
+     - 3.104 (fast corner) / 0.610 ns
    * - ``scan_out``
      - shift
      - ``core_clk`` rising
      - 18 / 0 ns
-     - 10.641 / 2.243 ns
+     - 11.349 / 2.400 ns
    * - ``tdo``
      - shift
      - ``tck`` falling
      - 22 / 0 ns
-     - 9.931 / 1.634 ns
+     - 9.599 / 1.755 ns
 
 The sign-off's timing reports list every endpoint with its worst path, and each
 slack above is the worst of the endpoints whose worst path starts or ends at
 that port. In the functional modes the worst setup from ``smp_data`` is at the
-slow corner, +0.492 ns from ``smp_data[6]`` into the scan input (SCD) of
+slow corner, +0.511 ns from ``smp_data[6]`` into the scan input (SCD) of
 ``scan_retime_6``, against the 7.5 ns bound on crossings. The head retiming
-flops ``scan_retime_4`` to ``scan_retime_7`` take the same pads on the falling
-``core_clk`` edge. The sample port's own registers keep 3.346 ns of setup at
-the slow corner, and the worst hold from ``smp_data``, 0.165 ns at the fast
-corner in every mode, is into one of them. In ``shift`` the scan inputs are
+flops ``scan_retime_2`` and ``scan_retime_5`` to ``scan_retime_7`` take the
+same pads on the falling ``core_clk`` edge. The sample port's own registers
+keep 3.372 ns of setup at the slow corner. The worst hold from ``smp_data``,
+0.135 ns at the fast corner in every mode, is into the scan input of the
+sample port's register that heads chain 1. In ``shift`` the scan inputs are
 worst at the fast corner, where the falling edge reaches the retiming flops
-earliest (3.612 ns into ``scan_retime_4``). The worst ``scan_en`` setup is also
-at ``scan_retime_4``, whose scan enable takes the pad's own net ahead of the
-delay cells. No endpoint's worst hold path starts at ``tdi`` or ``tms``, so
-their hold slack is not reported. The registers that their setup paths reach
-keep at least 0.135 ns of hold at the fast corner, on paths from other TAP
-registers. ``scan_out`` is driven low and untimed outside test mode, and it is
-not strobed in ``capture``. In test mode the TAP stays in Test-Logic-Reset, the
-tester holds ``tdi`` and ``tms`` low, and ``tdo`` floats. ``rst_n`` and
-``epoch`` are synchronized on entry, so they have no budget at the pin.
+earliest (3.469 ns into ``scan_retime_7``). The worst ``scan_en`` setup is also
+at ``scan_retime_7`` and at the fast corner, since its scan enable takes the
+pad's own net ahead of the delay cells. No endpoint's worst hold path starts
+at ``tdi`` or ``tms``, so their hold slack is not reported. The registers that
+their setup paths reach keep at least 0.156 ns of hold at the fast corner, on
+paths from other TAP registers. ``scan_out`` is driven low and untimed outside
+test mode, and it is not strobed in ``capture``. In test mode the TAP stays in
+Test-Logic-Reset, the tester holds ``tdi`` and ``tms`` low, and ``tdo``
+floats. ``rst_n`` and ``epoch`` are synchronized on entry, so they have no
+budget at the pin.
 
 TDO launches on the falling edge of TCK. Its 22 ns output delay is taken
 against the falling edge one period later, where a tester strobes it, so at
-20 MHz TDO must be valid 28 ns after the edge that launches it. In run P15 it
-settled 6.87 ns after that edge at the slow corner with 8 pF, and its hold
-slack at the fast corner is 1.634 ns. A host that samples TDO on the next
+20 MHz TDO must be valid 28 ns after the edge that launches it. In run P19 it
+settled 7.20 ns after that edge at the slow corner with 8 pF, and its hold
+slack at the fast corner is 1.755 ns. A host that samples TDO on the next
 rising edge instead has 25 ns at 20 MHz, which this budget does not cover.
 
 Test
 ----
 
 Scan uses eight chains with ``test_mode`` high. Chain k runs from
-``smp_data[k]`` to ``scan_out[k]``, and ``scan_en`` high shifts it. In run P15
-the chains hold 988 to 989 scan cells: 987 to 988 flip-flops each (7,903 in
-all), and on chains 4 to 7 a head retiming flop that takes the scan input on
-the falling edge of its head's clock. Seven lockup latches sit where a chain
+``smp_data[k]`` to ``scan_out[k]``, and ``scan_en`` high shifts it. In run P19
+the chains hold 987 to 989 scan cells: 987 to 988 flip-flops each (7,902 in
+all), and on chains 2, 5, 6 and 7 a head retiming flop that takes the scan
+input on the falling edge of its head's clock. Seven lockup latches sit where a chain
 passes between clock domains. A load takes 989 shift cycles, 39.56 us at
 25 MHz. Every flip-flop is on a chain except the 14 in the TAP (its state,
 instruction registers and output stage). ``scripts/scan_description.py`` writes
 the chain description from the final netlist, with every cell in shift order
 and its clock. In test mode the TAP is held in Test-Logic-Reset, internal
 resets come straight from ``rst_n``, which must stay high through shift and
-capture, and the clock gates are opened by ``scan_en``. No pattern set is
-generated here.
+capture, and all 113 clock gates are opened by ``scan_en``, which drives
+their SCE pins. Of the chain cells 5,992 are behind a gate, 1,292 of them
+behind a gate inside a lane, which is at most two gates deep. The chain
+description names each cell's gates. No pattern set is generated here.
 
 *geneseo-trk plan*, section Test protocol, gives the pin states of each step.
 A stuck-at capture lowers ``scan_en`` and pulses exactly one of the three
 clocks once, so that no pulse launches in one domain and captures in another.
 A launch-on-capture transition test pulses ``core_clk`` twice, 7.518 ns apart,
 with the other two clocks low, so transition faults are tested at speed in the
-``core_clk`` domain only.
+``core_clk`` domain only. With ``scan_en`` low in capture every clock gate
+follows its functional enable, so a capture pulse reaches a gated register only
+where the loaded state opens its gate, as in function. A pattern generator
+must therefore model the gates' latches and enables, and launch-on-capture
+patterns test the enable logic too.
 
-In run P15 setup and hold in ``shift`` are met at every corner. The worst setup
-is 1.039 ns, from ``scan_en`` at the slow corner, and the worst hold is
-0.052 ns at the fast corner, inside the core. The gate-level shift through all
-eight chains passed on run P15's netlist, with two patterns loaded and unloaded
+In run P19 setup and hold in ``shift`` are met at every corner. The worst
+setup is 2.314 ns, the recovery of a sample port register from ``rst_n`` at
+the slow corner, and the worst hold is 0.051 ns at the fast corner, inside the
+core. The gate-level shift through all eight chains passed on run P19's
+netlist, with two patterns loaded and unloaded
 in 989 shift cycles each, one capture on ``tck`` and one without a pulse. It
 runs with a fixed 0.1 ns delay on every flip-flop output and no routed delays,
 so it checks the order and connection of the chains, and their timing rests on
@@ -302,7 +369,7 @@ The host loads the MBIST instruction (``0011``) and updates its data register
 with bit 0 set. March C- then runs on all nine memories at once and takes 2,569
 core cycles from ``halted`` to ``done``, and bits 12 to 3 name the failing
 memories. The core stays halted until ``rst_n``. IDCODE reads ``0x10E50001``
-after reset. In run P15 the gate-level test of the final netlist passed on all
+after reset. In run P19 the gate-level test of the final netlist passed on all
 nine memories and read this IDCODE. *geneseo-trk memory self-test* gives the
 sequence and the registers for the test floor.
 
@@ -383,7 +450,7 @@ the two descriptions back. The chain description's writer fails on a broken
 chain, and the MBIST description is checked only for being present and not
 empty.
 
-The views of run P15 were built by ``make handoff`` from its final database,
+The views of run P19 were built by ``make handoff`` from its final database,
 after the ECO stage, and all 17 were written and read back. The GDS holds one
 top cell of 2,662 x 2,662 um with the seal ring and 19 fill cells, and every
 instance of the netlist with supplies is on VDD and VSS.
@@ -394,16 +461,20 @@ at nominal capacitance. The sign-off extracts afresh and takes 1.12 times the
 nominal capacitance at the slow corner and 0.88 times at the fast corner. The
 views are timed with each mode's flat SDC, written from the same constraints
 that the sign-off reads. Timing on the views therefore differs from the
-sign-off's, in run P15 by at most 0.062 ns:
+sign-off's, in run P19 by at most 0.053 ns:
 
 =============================== ============== ===========
-Worst slack, run P15            Hand-off views Sign-off
+Worst slack, run P19            Hand-off views Sign-off
 =============================== ============== ===========
-setup, ``func``, slow corner    0.502 ns       0.492 ns
-setup, ``shift``, slow corner   0.977 ns       1.039 ns
-hold, ``func``, fast corner     0.058 ns       0.052 ns
-hold, ``shift``, slow corner    0.169 ns       0.202 ns
+setup, ``func``, slow corner    0.520 ns       0.467 ns
+setup, ``shift``, slow corner   2.541 ns       2.548 ns
+hold, ``func``, fast corner     0.043 ns       0.051 ns
+hold, ``shift``, slow corner    0.109 ns       0.102 ns
 =============================== ============== ===========
+
+The read-back reports setup and hold only. The sign-off's worst check in
+``shift`` is the recovery of a sample port register from ``rst_n``, 2.314 ns
+at the slow corner, and the table gives its worst setup check beside it.
 
 ``capture`` and ``mbist`` read back as ``func`` does at both corners.
 
@@ -414,7 +485,7 @@ the constraints of ``func``, so the ``func`` model stands for both. The fast
 models take the fast cells with the nominal parasitics above. No model is
 given for the typical corner.
 
-The abstract is a block of 2,662 x 2,662 um (run P15) with 30 pins: the 26
+The abstract is a block of 2,662 x 2,662 um (run P19) with 30 pins: the 26
 signal ports and VDD, VSS, IOVDD and IOVSS. Every pin is a 70 um bond pad on
 TopMetal2, and each supply pin has six such ports. Every layer from Metal1 to
 TopMetal2 is obstructed over the die inside the seal ring, bond pads
@@ -425,7 +496,7 @@ The netlists leave out the cells without devices (core fill, pad fillers,
 corner cells and bond pads), which the GDS does contain. Antenna diodes stay in
 both, because the SPEF names their pins. The supply check covers VDD and VSS
 only, so the pad cells' IOVDD and IOVSS connections are not checked. In run
-P15 the netlist held 78,446 instances and 30 ports. The flat SDC of each mode
+P19 the netlist held 73,264 instances and 30 ports. The flat SDC of each mode
 names the pins of this netlist, and the ``shift`` file lists each scan-flop D
 pin of its hold exception, so a netlist with other instance names needs the
 constraints in ``constraints/`` instead. The ``6_final.sdc`` beside the
@@ -435,19 +506,30 @@ sign-off constraint.
 Open items
 ----------
 
-The sign-off of run P15 ended with SIGNOFF PASS and an empty pending list, so
+The sign-off of run P19 ended with SIGNOFF PASS and an empty pending list, so
 nothing that it judges is open. Setup and hold are met in every mode at every
-corner (worst setup +0.492 ns, worst hold +0.052 ns), and clock slew at the
-typical corner is 105.64 ps at worst against 150 ps.
+corner (worst setup +0.467 ns, worst hold +0.051 ns), clock slew at the
+typical corner is 105.57 ps at worst against 150 ps, and the workload power of
+53.86 mW meets the goal of 61 mW.
 
-Outside the sign-off, two of the plan's own clock skew targets are missed in
-run P15 (*Run P15: closing run with the clock slew repair*, section Clock
-tree). The ``core_clk`` registers spread 0.516 ns at the slow corner against
-0.5 ns, and the ``smp_clk`` registers 0.450 ns against 0.35 ns. *geneseo-trk
-plan*, section Clock trees, derives these targets from the budgets. Setup and
-hold, which they protect, are met with the margins above, and the sign-off's
-skew limits on the registers at the pad ports are met (``smp_clk`` 0.189 ns,
-``tck`` 0.675 ns at the slow corner).
+Outside the sign-off, one of the plan's own clock skew targets is missed in
+run P19 (*Run P19: the gated design from a clean checkout*, section Clock
+tree). The ``core_clk`` registers spread 1.329 ns at the slow corner against
+0.5 ns, from the spread between the gated groups (``core_clk`` registers on
+the free clock alone spread 0.490 ns). Release 1.1 missed the same target by
+less, at 0.516 ns. The ``smp_clk`` registers spread 0.343 ns and the ``tck``
+registers 0.254 ns, within their 0.35 ns. *geneseo-trk plan*, section Clock
+trees, derives these targets from the budgets and gives the attempts to
+balance the gated groups. Setup and hold, which they protect, are met with the
+margins above, path by path with each path's own arrivals, and the sign-off's
+skew limits on the registers at the pad ports are met (at the slow corner
+``smp_clk`` 0.137 ns, ``tck`` 0.709 ns, and ``core_clk`` in shift 0.805 ns).
+
+The mutation check passes its bars (86.7% of all mutants and 85.0% of
+control mutants caught, against 85% and 70%). The survivors of the gated RTL,
+four of the draw over all modules and three of the control draw, stay listed
+with their reasons (*Run M5: mutation check on the gated
+RTL*).
 
 Gaps stated above remain. IOVDD and IOVSS were not analysed for IR drop, no
 power figure was taken in MBIST or scan, and no pattern set is generated here.

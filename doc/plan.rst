@@ -781,6 +781,19 @@ buffers ahead of every group but the lanes, each left the spread at 1.19 and
 listed as a miss of the plan's target, which the sign-off's setup and hold
 checks take path by path.
 
+The routed runs of the gated design bear this out. On run P18's placement in
+release 1.1's core, 54 gates were hung and the balancing used 150, 8 and 2
+buffers on ``core_clk``, ``smp_clk`` and ``tck``. On the final database of
+run P19, which repeats that flow from a clean checkout, the ``core_clk``
+registers spread 1.329 ns at the slow corner (2.050 to 3.379 ns), the free
+ones among them 0.490 ns, the ``smp_clk`` registers 0.343 ns and the ``tck``
+registers 0.254 ns, with setup met by +0.467 ns and hold by +0.051 ns at
+sign-off. ``smp_clk`` and ``tck`` meet their 0.35 ns; ``core_clk`` stays a
+listed miss. The spread lies between gate groups, whose registers share no
+path with most of the others, so it is not re-derived: a group that launches
+late into an early one is timed with both arrivals, and the setup margin above
+is what is left after it.
+
 The skew target follows from the budgets. A core stage leaves about 6.2 ns for
 logic with no allowance for skew, so skew between a late launch and an early
 capture comes straight off the slack, and run P11's worst path lost 1.15 ns

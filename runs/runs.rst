@@ -332,3 +332,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 0 (sign-off routing and DRC)
      - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
      - SIGNOFF PASS (28 passed) at 53.86 mW against 81.18 (goal 61); repair of slew pins on extracted wires closes electrical; core_clk spread 1.329 ns against the plan's 0.5 (listed miss), smp_clk 0.343 ns meets 0.35; not a clean-checkout run, so no release
+   * - P19
+     - 2026-12-24
+     - S to sign-off (one make signoff, clean clone of 773653b, empty build and HOME), then signoff run --release and make handoff
+     - +0.511, +0.470, +0.467 over the ECO's first pass and two rounds; +0.467 sign-off
+     - 0 (sign-off)
+     - +0.051 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
+     - SIGNOFF PASS (28 passed) and --release SIGNOFF PASS (29 passed) at 53.86 mW against 81.18 (goal 61); every figure equals run E19's; 17 hand-off views read back; released as 1.2
