@@ -11,59 +11,105 @@ loop engine closes a half-wavelength carrier loop and an early-minus-late power
 code loop once per epoch. The host configures, seeds and reads the channels
 through the TAP, which also runs memory self-test.
 
-![routed layout, run P15](runs/p15/layout.png)
+![routed layout, run P19](runs/p19/layout.png)
 
-The picture is the routed design of run P15: the bank macros and lane state 0
+The picture is the routed design of run P19: the bank macros and lane state 0
 in the west column, lane state 1 and the loop state on the north edge, the
 accumulators at the east edge, the keep-out in the northeast corner and the
 pad ring around them.
 
-**Release 1.1** is commit 501c669, built as run P15, and is the signed-off
-release. It was signed off as follows:
-`make -j8 signoff` in a clean clone ended SIGNOFF PASS, and `signoff run
---release` on the same database ended SIGNOFF PASS (29 passed). The release record is
-`runs/release-1.1.rst`. Release 1.0 (commit ea7fd74, run P14) was not signed
-off: its `--release` run failed the clocks check on 9 sinks
-(`runs/release-1.0.rst`).
+**Release 1.2** is commit 78f97be, built as run P19, and is the signed-off
+release. It was signed off as follows: `make -j8 signoff` in a clean clone
+(commit 773653b, whose flow and sign-off inputs are those of 78f97be) ended
+SIGNOFF PASS (28 passed), and `signoff run --release` on the same database
+ended SIGNOFF PASS (29 passed) at commit 773653b and again at commit
+78f97be. The release record is `runs/release-1.2.rst`. Release 1.1 (commit
+501c669, run P15, `runs/release-1.1.rst`) was signed off before it; release
+1.0 (commit ea7fd74, run P14) was not: its `--release` run failed the clocks
+check on 9 sinks (`runs/release-1.0.rst`).
 
 ## Status
 
-Main holds the gated design of release 1.2's work, which is **not yet
-released**. Its RTL puts a clock gate (`clock_gate`, with `scan_en` on SCE) on
-every register group of eight bits or more, 113 gates in all, and is proven
-equal to release 1.1's by `make equiv`. Run E19 (`runs/e19.rst`) ended
-**SIGNOFF PASS** (28 passed) at 53.86 mW on the workload against release 1.1's
-81.18 mW (goal 61 mW), setup +0.467 ns, hold +0.051 ns, die 7.086 mm2 and
-utilization 51.26%. Run E19 reran the ECO and finishing stages of commit
-1cd525f on the routed database of run P18 (a clean clone of commit b9365cc,
-which stopped in the ECO on a tool error, ODB-0269), so it is not the
-clean-checkout run that a release needs; `--release`, `make handoff` and the
-release 1.2 record are not done. The `core_clk` registers spread 1.329 ns at
-the slow corner against the plan's 0.5 ns, a listed miss; `smp_clk` spreads
-0.343 ns against 0.35 ns. Run P17, the first attempt, is kept below.
+Main holds release 1.2. Against release 1.1 it puts a clock gate
+(`clock_gate`, an `sg13g2_slgcp_1` with `scan_en` on SCE) on every register
+group of eight bits or more, 113 gates in all, proven equal to release 1.1's
+RTL by `make equiv`, and its clock stage hangs the gates on the tree and sizes
+the leaves to their loads. Workload power fell from 81.18 mW to **53.86 mW**
+at the typical corner, against the goal of 61 mW, with every target of the
+specification kept.
 
-| Figure, run P17 | Goal | Measured |
-|---|---|---|
-| workload power at the typical corner | at most 61 mW | 55.42 mW (run P15: 81.18 mW) |
-| die area (outline) | 7.00 to 7.25 mm2 | **6.922 mm2** (2,631 um square; the core was sized from the smaller gated logic, now held at release 1.1's) |
-| setup at the slow corner, routed | met | **-0.181 ns** in `func`, `capture` and `mbist`, 7 endpoints (`power_shift[0]` to the squarer's `write_data`) |
-| hold, routed | met | met in every mode |
-| fanout of clock buffers | 8 | **16** on 7 root buffers of small gated nets |
-| SRAM input slew | 0.595 ns | **0.610 ns** at one pin (`g_bank[2]` `A_DIN[6]`) |
-| clock slew at typical, sinks | 150 ps | 128 ps worst |
-| utilization of the finished core | 53% +/- 2 | 52.84% |
-| hold buffers | under 8% of cell area | 3.06% (2,257) |
-| static IR drop, MBIST at 1.25x | under 2% per rail | 1.52% VDD, 1.51% VSS |
-| scan, X check, MBIST and IDCODE on the final netlist | pass | pass (8,018 SCE pins on buffers only, 989 shift cycles, IDCODE 0x10E50001) |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0%, survivors in run M5 |
-| line and branch coverage | 90% | 99.14%, 98.62% |
+### Release 1.2
 
-Run P17's failing items are closed in run E19, and `signoff/pending` is empty.
-Runs P16 to P18, E18 and E19 are recorded in `runs/`.
+Run P19 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 773653b, from an empty build folder and an empty `HOME`, 222 minutes
+at eight threads. Its verdict is SIGNOFF PASS: setup and hold are met in all
+four modes at every corner, and the clock slew, slew, load, fanout, routing,
+DRC (density included), LVS, antenna, grid, IR drop, power and its goal,
+crossings, constraint, exception, equivalence, RTL comparison, bench,
+coverage, mutation and gate simulation checks pass, as do the project's own
+scan, X, MBIST, IR, floorplan and hand-off checks. Its figures equal those of
+run E19, which first closed the gated design (`runs/e19.rst`).
 
-The RTL was frozen at commit bb0603f for release 1.1 and changed after it for
-the clock gates alone, because of the power figures of run P15 (*geneseo-trk
-plan*, section Workload power).
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| workload power at the typical corner | at most 61 mW | 53.86 mW (clock 18.09, flops 27.95, logic 6.41, memories 1.16, pads 0.24), 44.9 mA at 1.2 V | run P19 sign-off |
+| channel throughput | at least 1,309.44 Msps | 1,952.8 Msps | bench run `workload`, run P19 sign-off |
+| bench, every run | pass | 15 of 15 items pass | run P19 sign-off |
+| line and branch coverage | 90% | 99.14% lines, 98.62% branches | run P19 sign-off |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0%, survivors in run M5 | run P19 sign-off |
+| die area (outline) | 7.00 to 7.25 mm2 | 7.086 mm2 (2,662 um square) | run P19 |
+| setup at the slow corner, routed | met | +0.467 ns in `func`, `capture` and `mbist`; +2.314 ns in `shift` | run P19 sign-off |
+| hold, routed | met | +0.051 ns, every mode | run P19 sign-off |
+| clock slew at typical, sinks | 150 ps | 105.57 ps worst, none of 7,927 sinks over | run P19 sign-off |
+| detailed routing, antennas, routing rules, DRC | clean | clean | run P19 sign-off |
+| LVS | clean | clean | run P19 sign-off |
+| SRAM pins: output load, input slew | 64 fF, 0.595 ns | within both | run P19 sign-off |
+| utilization of the finished core | 53% +/- 2 | 51.26% (1.204 mm2 cells, 0.716 mm2 macros, 3.746 mm2 core) | run P19, `scripts/check_floorplan.py` |
+| chain lengths | within 2% | 987 to 989 scan cells (0.20% apart), 7 lockup latches, 4 head retiming flops | run P19 |
+| hold buffers | under 8% of cell area | 3.46% (2,554 buffers) | run P19 |
+| accumulator write after a dump | at most 8 cycles | 8 cycles, asserted on every dump | squarer assertion, bench, run P19 sign-off |
+| static IR drop on the workload | 1.6% at unit load | 0.222% at 53.86 mW | run P19 sign-off |
+| static IR drop, nine macros in MBIST at 1.25x | under 2% per rail | 1.49% VDD, 1.50% VSS | run P19, `scripts/ir_mbist.py` |
+| scan load, capture and unload, X check, MBIST and IDCODE on the final netlist | pass | pass (989 shift cycles a load; IDCODE 0x10E50001, status 0x2002) | run P19 |
+| scan enable network (proof of the shift-mode exception) | buffers only | 8,019 SCE pins (7,906 scan cells and 113 clock gates), buffers only | run P19, `scripts/check_scan_enable.py` |
+| hand-off views | built and read back | 17 views, each read back | run P19, `scripts/handoff.py` |
+| cell count | 62,000 planned | 54,446 logic cells at LANES = 2 (59,659 in release 1.1, before the gates replaced the enable multiplexers) | run P19 sign-off |
+
+The finished core's utilization, 51.26%, lies inside 53% +/- 2 but under the
+53% that the core was sized for: the gates took the enable multiplexers out
+of the logic, and the core is held at release 1.1's size so that the die
+stays inside the outline (*geneseo-trk plan*, section Floorplan).
+
+`LANES` is 2, the smallest setting; the planned size of 62,000 cells is the
+specification's estimate of 31,000 corrected to what two lanes measure, as
+`doc/plan.rst` explains.
+
+**Outline.** The outline is a core of 1,935.36 um and a die of 2,662 um
+square, derived in the plan from the routed cells of run P13 (1.44 times the
+synthesized logic), and is the same in releases 1.1 and 1.2.
+
+**Open items of release 1.2.** Its sign-off left nothing open. Listed outside
+it:
+- the plan's `core_clk` skew target is missed: the registers spread 1.329 ns
+  at the slow corner against 0.5 ns, from the spread between gate groups
+  (run P19, `runs/p19/clock_report.txt`); `smp_clk` (0.343 ns) and `tck`
+  (0.254 ns) meet their 0.35 ns, and setup and hold, which the target
+  protects, are met path by path;
+- the mutation survivors listed in run M5.
+
+**CI** runs `make -j3 test`: the model and check tests, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check and the IR check's failing case on a legalized copy and
+`signoff run --early`, and `make equiv`. On a clean clone it took 13 min 30 s
+(commit 3a7aee2), while run P17 shared the machine.
+
+The first attempt at the power goal, run P17, ended SIGNOFF FAIL on setup,
+clock fanout and one SRAM input slew, and a die of 6.922 mm2 under the
+outline (`runs/p17.rst`); run P18 stopped in the ECO on a tool error
+(ODB-0269, `runs/p18.rst`); runs E18 and E19 closed the ECO. The RTL was
+frozen at commit bb0603f for release 1.1 and changed after it for the clock
+gates alone, because of the power figures of run P15 (*geneseo-trk plan*,
+section Workload power).
 
 ### Release 1.1
 
@@ -101,14 +147,6 @@ and hand-off checks. Commit 501c669 adds only its sign-off record
 | hand-off views | built and read back | 17 views, each read back | run P15, `scripts/handoff.py` |
 | cell count | 62,000 planned | 59,659 logic cells at LANES = 2 | run P15 sign-off |
 
-`LANES` is 2, the smallest setting; the planned size of 62,000 cells is the
-specification's estimate of 31,000 corrected to what two lanes measure, as
-`doc/plan.rst` explains.
-
-**Outline.** The outline is a core of 1,935.36 um and a die of 2,662 um
-square, derived in the plan from the routed cells of run P13 (1.44 times the
-synthesized logic), and is the same in main.
-
 **Open items of release 1.1.** Its sign-off left nothing open. Listed outside
 it:
 - the plan's own skew targets are missed: `core_clk` registers spread 0.516 ns
@@ -116,12 +154,6 @@ it:
   0.35 ns (run P15, `runs/p15/clock_report.txt`); setup and hold, which they
   protect, are met, as are the sign-off's skew limits on the port registers;
 - the mutation survivors listed in run M4.
-
-**CI** runs `make -j3 test`: the model and check tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
-the floorplan check and the IR check's failing case on a legalized copy and
-`signoff run --early`, and `make equiv`. On a clean clone it took 13 min 30 s
-(commit 3a7aee2), while run P17 shared the machine.
 
 ## Using it
 
