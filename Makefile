@@ -143,10 +143,11 @@ SIGNOFF_CONFIG := signoff/geneseo_trk.toml
 
 .PHONY: test test-model test-function test-flow signoff
 
-test: test-model test-function test-flow equiv
+test: test-model test-function test-flow equiv test-rev2
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv
+	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv \
+		tests/eco tests/eco_chains
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -178,8 +179,9 @@ signoff-excerpt: $(SIGNOFF_STEPS)
 		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests,\
 		build/signoff/$(step).log) || touch build/signoff/excerpt.failed
 
-signoff: signoff-excerpt
-	@failed=$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
+# release 1.2 and revision 2, the revision's ECO running beside release 1.2's sign-off
+signoff: signoff-excerpt rev2-signoff-excerpt
+	@failed=$$(cd build/signoff && ls *.failed rev2/*.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; else echo "signoff: every step passed"; fi
 
 signoff-start: preflight finish
@@ -257,3 +259,159 @@ KIT_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $
 .PHONY: picture
 picture: finish
 	$(PYTHON_EXE) flow/picture.py --size=640 $(BUILD)/6_final.png $(RESULTS)/6_final.def $(KIT_LEFS) 2> $(BUILD)/picture.log
+
+# Revision 2: a functional ECO on the routed database of release 1.2. The frozen
+# sources stay as they are, and the revision's RTL, model and bench are copies under
+# build/ with the patches of eco/ applied.
+REV2 := build/rev2
+REV2_PATCHES := $(wildcard eco/*.patch)
+
+.PHONY: rev2-sources
+# Files whose content is unchanged are left alone, since runs may be reading them.
+rev2-sources:
+	rm -rf $(REV2)/next
+	mkdir -p $(REV2)/next/doc
+	cp -r rtl tb model $(REV2)/next/
+	cp doc/mbist.rst $(REV2)/next/doc/
+	for patch in $(REV2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(REV2)/next < $$patch || exit 1; done
+	for folder in rtl tb model doc; do mkdir -p $(REV2)/$$folder; rsync -rc --delete --exclude __pycache__ \
+		$(REV2)/next/$$folder/ $(REV2)/$$folder/ || exit 1; done
+	rm -rf $(REV2)/next
+
+REV2_RESULTS := $(BUILD)/results/ihp-sg13g2/geneseo_trk/rev2
+ORFS_REV2 := $(ORFS) FLOW_VARIANT=rev2
+REV2_ECO_INPUTS := flow/config.mk flow/rev2_eco.tcl flow/rev2_scan.tcl flow/clock_balance.tcl flow/global_route.tcl \
+	flow/post_global_route.tcl scripts/rev2_chains.py $(wildcard constraints/*.sdc)
+
+.PHONY: rev2-synth rev2-patch rev2-eco rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco run-rev2_finish
+
+# the frozen synthesis on the patched copy
+rev2-synth: synth rev2-sources
+	$(call stage,rev2_synth,synth,eco/rtl.patch)
+
+run-rev2_synth:
+	$(ORFS_REV2) VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(REV2)/rtl/*.sv))" do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E '^ +[0-9]+ +[0-9.E+-]* +cells$$|Chip area' $(BUILD)/reports/ihp-sg13g2/geneseo_trk/rev2/synth_stat.txt | head -2
+
+# the functional patch between the two synthesized netlists, served from release 1.2's
+# routed database
+rev2-patch: rev2-synth finish
+	$(call stage,rev2_patch,rev2_synth,scripts/eco_patch.py $(BUILD)/finish.hash)
+
+run-rev2_patch:
+	rm -rf $(REV2)/patch
+	python3 scripts/eco_patch.py --old $(RESULTS)/1_2_yosys.v --new $(REV2_RESULTS)/1_2_yosys.v \
+		--start $(RESULTS)/6_final.v --out $(REV2)/patch
+
+# The committed [frozen] table lists the start cells that the patch removes. The sign-off
+# checks that it matches the patch of its run, and make rev2-frozen writes it again.
+REV2_FROZEN := signoff/geneseo_trk_rev2.frozen.toml
+REV2_START := $$work/results/ihp-sg13g2/geneseo_trk/base/6_final.odb
+
+.PHONY: rev2-frozen
+rev2-frozen:
+	python3 scripts/rev2_frozen.py $(REV2)/patch/eco_patch.tcl --start '$(REV2_START)' --out $(REV2_FROZEN)
+
+rev2-eco: rev2-patch
+	$(call stage,rev2_eco,rev2_patch,$(REV2_ECO_INPUTS))
+
+run-rev2_eco:
+	mkdir -p $(REV2_RESULTS)
+	cp $(RESULTS)/6_final.odb $(REV2_RESULTS)/5_4_start.odb
+	rm -f $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/scan_insertions.txt
+	ECO_PATCH=$(CURDIR)/$(REV2)/patch/eco_patch.tcl $(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run \
+		RUN_SCRIPT=$(CURDIR)/flow/rev2_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(REV2_RESULTS)/5_route.odb
+	python3 scripts/rev2_chains.py $(RESULTS)/scan_chains.json $(REV2_RESULTS)/scan_insertions.txt \
+		--out $(REV2_RESULTS)/scan_chains.json
+
+rev2-finish: rev2-eco
+	$(call stage,rev2_finish,rev2_eco,$(FINISH_INPUTS))
+
+REV2_SEAL_RING := $(BUILD)/rev2_sealring.gds
+
+run-rev2_finish:
+	$(ORFS_REV2) $(BACKEND) do-finish POST_DENSITY_FILL_TCL=$(CURDIR)/flow/keepout_fill.tcl
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0, ($$8 - $$4) / 1000.0; exit}' $(REV2_RESULTS)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$${die% *} -rd height=$${die#* } -rd output=$(CURDIR)/$(REV2_SEAL_RING)
+	$(ORFS_REV2) $(BACKEND) do-gds SEAL_GDS=$(CURDIR)/$(REV2_SEAL_RING)
+	klayout -b -r scripts/fill_front_end.py -rd input=$(REV2_RESULTS)/6_final.gds -rd output=$(BUILD)/rev2_6_final_fill.gds \
+		-rd def=$(REV2_RESULTS)/6_final.def -rd threads=4
+	mv $(BUILD)/rev2_6_final_fill.gds $(REV2_RESULTS)/6_final.gds
+	python3 scripts/clock_report.py $(REV2_RESULTS)/6_final.odb --spef $(REV2_RESULTS)/6_final.spef \
+		--out $(BUILD)/clock_report/rev2
+	$(PYTHON_EXE) scripts/unit_picture.py $(REV2_RESULTS)/6_final.odb $(BUILD)/rev2_6_final_units.png
+
+# sign-off of revision 2, with the own checks on its final netlist, beside release 1.2's
+REV2_CONFIG := signoff/geneseo_trk_rev2.toml
+REV2_NETLIST := $(REV2_RESULTS)/6_final.v
+REV2_SIGNOFF := build/signoff/rev2
+REV2_STEPS := rev2-signoff-run rev2-signoff-floorplan rev2-signoff-ir rev2-signoff-scan-description \
+	rev2-signoff-scan-enable rev2-signoff-gate-scan rev2-signoff-gate-xcheck rev2-signoff-gate-mbist \
+	rev2-signoff-gate-tests rev2-signoff-clock rev2-signoff-frozen-list
+# release 1.2's core_clk register spread at the slow corner, run P19, which the new sinks must not widen
+REV2_MAX_SKEW := 1.3292
+
+.PHONY: rev2-signoff rev2-signoff-start rev2-signoff-excerpt $(REV2_STEPS)
+
+rev2-own = { $(2) || touch $(REV2_SIGNOFF)/$(1).failed; } 2>&1 | tee $(REV2_SIGNOFF)/$(1).log
+
+rev2-signoff-start: preflight rev2-finish
+	@mkdir -p $(REV2_SIGNOFF); rm -f $(REV2_SIGNOFF)/*.failed
+
+rev2-signoff-run: rev2-signoff-start
+	signoff run $(REV2_CONFIG) -D work=$(BUILD) -j 4 --out $(REV2_SIGNOFF)/full $(SIGNOFF_ARGS) \
+		|| touch $(REV2_SIGNOFF)/signoff.failed
+
+rev2-signoff-floorplan: rev2-signoff-start
+	$(call rev2-own,floorplan,python3 scripts/check_floorplan.py $(REV2_RESULTS)/6_final.odb)
+
+rev2-signoff-ir: rev2-signoff-start
+	$(call rev2-own,ir_mbist,python3 scripts/ir_mbist.py $(REV2_RESULTS)/6_final.odb --work $(REV2_SIGNOFF)/ir_mbist)
+
+rev2-signoff-scan-description: rev2-signoff-start
+	$(call rev2-own,scan_description,python3 scripts/scan_description.py $(REV2_NETLIST) \
+		--output $(REV2_RESULTS)/scan_description.json --table $(REV2_SIGNOFF)/scan_description.txt)
+
+rev2-signoff-scan-enable: rev2-signoff-scan-description
+	$(call rev2-own,scan_enable,python3 scripts/check_scan_enable.py $(REV2_NETLIST) \
+		--description $(REV2_RESULTS)/scan_description.json --list $(REV2_SIGNOFF)/cross_domain_d_pins.txt)
+
+rev2-signoff-gate-scan: rev2-signoff-scan-description
+	$(call rev2-own,gate_scan,python3 scripts/gate_scan.py $(REV2_NETLIST) --description $(REV2_RESULTS)/scan_description.json \
+		--chains $(REV2_RESULTS)/scan_chains.json --work $(REV2_SIGNOFF)/gate_scan)
+
+rev2-signoff-gate-xcheck: rev2-signoff-start
+	$(call rev2-own,gate_xcheck,python3 scripts/gate_xcheck.py $(REV2_NETLIST) --work $(REV2_SIGNOFF)/gate_xcheck)
+
+rev2-signoff-gate-mbist: rev2-signoff-start
+	$(call rev2-own,gate_mbist,python3 scripts/gate_mbist.py $(REV2_NETLIST) --manual $(REV2)/doc/mbist.rst \
+		--work $(REV2_SIGNOFF)/gate_mbist)
+
+rev2-signoff-gate-tests: rev2-signoff-start
+	$(call rev2-own,gate_tests,GATE_NETLIST=$(CURDIR)/$(REV2_NETLIST) GATE_CHAINS=$(CURDIR)/$(REV2_RESULTS)/scan_chains.json \
+		GATE_MANUAL=$(CURDIR)/$(REV2)/doc/mbist.rst python3 -m pytest -q -p no:cacheprovider -m gate tests/gate)
+
+rev2-signoff-clock: rev2-signoff-start
+	$(call rev2-own,clock_limit,python3 scripts/clock_limit.py $(BUILD)/clock_report/rev2/clock_report.csv \
+		--clock core_clk --group registers --corner slow --max-skew $(REV2_MAX_SKEW))
+
+rev2-signoff-frozen-list: rev2-signoff-start
+	$(call rev2-own,frozen_list,python3 scripts/rev2_frozen.py $(REV2)/patch/eco_patch.tcl --start '$(REV2_START)' \
+		--out $(REV2_SIGNOFF)/frozen.toml && diff $(REV2_FROZEN) $(REV2_SIGNOFF)/frozen.toml)
+
+rev2-signoff-excerpt: $(REV2_STEPS)
+	python3 scripts/signoff_excerpt.py $(REV2_SIGNOFF)/full --out $(REV2_SIGNOFF)/excerpt.txt \
+		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests \
+		clock_limit frozen_list,$(REV2_SIGNOFF)/$(step).log) || touch $(REV2_SIGNOFF)/excerpt.failed
+
+rev2-signoff: rev2-signoff-excerpt
+	@failed=$$(cd $(REV2_SIGNOFF) && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "rev2-signoff: failed: $$failed"; exit 1; else echo "rev2-signoff: every step passed"; fi
+
+# revision 2's model tests and bench on the patched copy
+.PHONY: test-rev2
+test-rev2: rev2-sources
+	cd $(REV2) && python3 -m pytest -q -p no:cacheprovider model
+	signoff run $(REV2_CONFIG) --only lock,design,bench -j 4 --out build/signoff/rev2-function

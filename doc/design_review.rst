@@ -398,3 +398,84 @@ routed database.
      - moderate
      - Not fixed. Hanging the gates by their branches leaves the lane gates' registers 0.6 ns late with the gates on the root net, and splitting the lane gates or a trunk ahead of the other groups did not narrow it (run P16).
      - open: ``runs/p17/clock_report.txt``
+
+Review of revision 2
+--------------------
+
+The change of revision 2 was reviewed before its ECO ran, by a reader who had
+no part in it and got the requirements, the plan, the interface manual and the
+patched RTL. The reader worked each case on the RTL with a bench of two lanes,
+the squarer and the control registers. That review saw the table loaded from
+the lane's mark flag one cycle after the crossing. The load was then moved to
+the snapshot, three cycles after the crossing, so that no lane flop takes the
+name of a new output in synthesis, and rows R2-1 and R2-8 are answered for
+that design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A CONTROL write that lands in the crossing cycle is latched with the old enable but loaded into the table with the new ``power_shift``, so enable and shift of one write apply at different crossings.
+     - low
+     - Kept, and stated: the shift is taken with the snapshot, three cycles after the enable. A write that updates CONTROL in the snapshot's cycle is not seen by that opening; one in the crossing cycle or the two after it gives its shift to the epoch that opens and its enables to the next (*geneseo-trk interface*, Epoch scale).
+     - revision 2 bench run ``rescale``: a write on the load edge of channels 8 and 9, and one a cycle before the load of channels 0 and 1
+   * - R2-2
+     - Lanes and arms: a mark word holding dumps of both parities, a prompt on both ports, early and late of different epochs issued together.
+     - none
+     - No fault: each port selects its entry at the product stage from the dump's own parity and channel.
+     - run ``rescale``: channel 3's mark word holds dumps of both parities; model test of the split word
+   * - R2-3
+     - ``rst_n`` in mid-epoch and the first ring access after it.
+     - none
+     - No fault: the table clears, the enables are zero, and the first crossing writes the entry before any dump. Requests are dropped until the initialization ends.
+     - run ``rescale``: reset with all channels tracking, an update on the last edge before the ring accepts (dropped) and on the first (completed)
+   * - R2-4
+     - A disabled channel, a channel enabled at a mark, a re-seeded channel.
+     - none
+     - No fault: a disabled channel writes its entry at every crossing and never dumps; a seed keeps the parity and writes no entry.
+     - run ``rescale``; model test of a write between the passes of the mark bank
+   * - R2-5
+     - The ECO must map the new flops to scan flops and spread them over the chains, or the chains end more than 2% apart and 136 flops stay off them.
+     - moderate
+     - The ECO stage swaps them to ``sg13g2_sdfrbp_1`` and stitches them in shares of 17 or 18 per chain, each on the nearest scan enable branch.
+     - ECO run E20: scan insertions; the revision's own checks ``scan_description``, ``scan_enable`` and ``gate_scan``
+   * - R2-6
+     - Hold from ``power_shift`` into the table and from the lane's flops into the new gate enables.
+     - none
+     - No fault on the RTL; hold repair of the ECO takes any shortfall.
+     - revision 2 sign-off: hold in all four modes at the fast corner
+   * - R2-7
+     - The plan gave the 40 new clock sinks no hang point; a gate hung on a queue gate's net would put its flops ahead of the earliest register and widen the spread.
+     - moderate
+     - New flops hang on the nearest register leaf of the core clock tree with room, new gates on the nearest leaf where release 1.2 hung its gates, and the revision's own clock check bounds the ``core_clk`` spread by release 1.2's 1.3292 ns.
+     - own check ``clock_limit`` on the revision's clock report
+   * - R2-8
+     - The plan's stage count for the load margin was wrong.
+     - low
+     - Counted again for the snapshot: the table is written at least four cycles before the new epoch's first dump reaches the product stage.
+     - run ``rescale`` fails with a load one cycle late (a scratch change of the RTL)
+   * - R2-9
+     - The revision 2 bench, model and self-test manual were release 1.2's, so the bench failed on the IDCODE and no test reached the table.
+     - serious
+     - Patches of the bench, the model and the manual in ``eco/``, and the new case ``rescale``.
+     - revision 2 bench (eleven runs), model tests, ``gate_mbist`` with the revision's manual
+   * - R2-10
+     - Release 1.2's worst path ran from ``power_shift`` through a select tree shared by both ports; re-driving it from one ``term_shift`` would give port 1 the shift of port 0.
+     - low
+     - Each port's shifter takes its select from its own ``term_shift``; the patch copies or rewires the shared tree per port, and equivalence proves the result.
+     - revision 2 sign-off: equiv against the resynthesized RTL
+   * - R2-11
+     - The statement that both revisions agree when ``power_shift`` is written while no channel is active was loose about "active".
+     - none
+     - Reworded in the interface manual: no channel's epoch in progress active.
+     - the six cases of revision 1 pass unchanged on revision 2
+   * - R2-12
+     - The 4-bit table entries break the plan's rule of gating only groups of at least eight bits.
+     - low
+     - Stated in Clock gating: an entry is idle for a whole epoch and one gate costs less than four multiplexers.
+     - the revision's gate table

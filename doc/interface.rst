@@ -7,6 +7,10 @@ register map, the loop-state words of each channel, the channel seed and the
 outcome wherever two requests can meet on one address or resource. Sizes are
 given for ``LANES = 2``.
 
+It covers two revisions of the chip, which differ only where this manual says
+so. Revision 1 is release 1.2. Revision 2 is made from it by a functional ECO,
+and holds each channel's ``power_shift`` for a whole epoch (see Epoch scale).
+
 Pins
 ----
 
@@ -102,8 +106,8 @@ RING         0010   48       register ring request and result
 MBIST        0011   16       memory self-test start and result
 ============ ====== ======== ================================================
 
-The IDCODE is ``0x10E50001``: version 1, part number ``0x0E50`` and no
-manufacturer code.
+The IDCODE is ``0x10E50001`` on revision 1 and ``0x20E50001`` on revision 2:
+version 1 or 2, part number ``0x0E50`` and no manufacturer code.
 
 Data registers shift from ``tdi`` towards ``tdo``, least significant bit first.
 While ``test_mode`` is high the TAP is held in Test-Logic-Reset.
@@ -170,7 +174,8 @@ Address         Name         Access Contents
 =============== ============ ====== ============================================
 0x000 to 0x0FF  LOOP         RW     loop-state words, channel in [7:4], word in
                                     [3:0] (see below)
-0x100           ID           RO     ``0x10E50001``
+0x100           ID           RO     ``0x10E50001`` (revision 1),
+                                    ``0x20E50001`` (revision 2)
 0x101           CONTROL      RW     [15:0] channel enable, [16] ``packer_reset``,
                                     [23:20] ``power_shift`` (reset 8); others 0
 0x102           STATUS       RO/W1C [0] ``overrun``, [1] ``epoch_too_soon``,
@@ -217,9 +222,70 @@ keeps to these rules, stated in stream samples:
 * Base rates, aiding and gains are read by the loop update for a mark in bank
   ``b``, which runs while bank ``b + 1`` is processed. A write completed before
   bank ``b`` is full is used by that update.
-* ``power_shift`` applies to every dump squared after the write, so it is
-  changed while no channel is active, or the epoch in which it changes mixes
-  two scales.
+* Revision 1: ``power_shift`` applies to every dump squared after the write,
+  so it is changed while no channel is active, or the epoch in which it changes
+  mixes two scales.
+* Revision 2: a change of ``power_shift`` applies to each channel from the
+  first mark that the channel's pass crosses after the write, as for the
+  channel enables, and may be written at any time (see Epoch scale).
+
+Epoch scale
+~~~~~~~~~~~
+
+Every dump is squared, shifted right arithmetically by ``power_shift`` and
+added to its accumulator word. On revision 1 the shift is the value of
+``power_shift`` in the cycle in which the dump's term is shifted, two cycles
+after its squares are formed.
+
+On revision 2 every dump of one channel's epoch, in all three arms, is shifted
+by one value: the ``power_shift`` that was in force when that epoch opened. For
+the shift, a channel's epoch opens with the snapshot of its pass crossing an
+accepted mark, the snapshot that writes words 7 to 9. The snapshot is taken
+three core cycles after the crossing itself, at which the epoch parity changes
+and the channel's enable is latched. The value is kept for each channel and
+each parity, so the closing epoch's last dumps, which can lie in the mark word
+beside the new epoch's first dumps or still wait in the lane and the squarer,
+keep their own shift.
+
+=================================== ===============================================
+Case                                Outcome on revision 2
+=================================== ===============================================
+write while the channel tracks      The epoch in progress keeps its shift. The new
+                                    value applies from the channel's next crossing;
+                                    a write completed before the bank that holds
+                                    the mark is full is certain to apply there.
+write that updates CONTROL in the   The snapshot takes the value from before the
+core cycle of the snapshot          write, and the written value applies from the
+                                    channel's next epoch. CONTROL reads back the
+                                    written value at once.
+write that updates CONTROL in the   Its ``power_shift`` applies to the epoch that
+crossing cycle or in one of the two opens, while its channel enables apply from
+cycles after it                     the next crossing.
+the two lanes, the three arms       The shift belongs to the channel and parity,
+                                    not to the lane. All three arms, and the
+                                    prompt pair of Re and Im, use it whichever lane
+                                    carries the channel.
+disabled channel                    Its shift is still taken at every crossing.
+                                    It makes no dumps, and a channel enabled at a
+                                    mark opens its first epoch there with the value
+                                    in force at that crossing's snapshot.
+re-seed                             Opens no epoch. The dumps after the seed, which
+                                    start the accumulator words again from zero,
+                                    keep the epoch's shift.
+``rst_n`` in mid-epoch              Clears every channel's shift to zero with the
+                                    rest of the core, and ``power_shift`` returns
+                                    to 8. No channel dumps again before its first
+                                    crossing after the reset, since the enables are
+                                    zero and apply from a mark, so the cleared value
+                                    is never used. Ring requests are dropped until
+                                    the initialization has ended, as on revision 1.
+=================================== ===============================================
+
+A host that changes ``power_shift`` only while no channel's epoch in progress
+is active sees the same accumulators and loop-state words on both revisions.
+Such a window opens once every channel's STATUS word shows the first mark after
+all enables were cleared, and it closes with the CONTROL write that sets an
+enable again, which may itself carry the new ``power_shift``.
 
 Loop-state words
 ~~~~~~~~~~~~~~~~

@@ -63,6 +63,10 @@ Bits  Field        Value
 0     fixed        ``1``
 ===== ============ ==========
 
+Revision 2 has version ``0x2`` and the IDCODE ``0x20E50001``, and its copy of
+this manual, which the build patches from this one, gives those values to the
+self-test.
+
 MBIST data register
 ~~~~~~~~~~~~~~~~~~~
 

@@ -163,7 +163,9 @@ At the crossing the lane also:
 Squarer and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a dump ``(I, Q)`` with ``power_shift = S``:
+For a dump ``(I, Q)`` with shift ``S``, the value of ``power_shift`` as the dump's
+term is shifted on revision 1, and the value kept for the dump's channel and
+parity on revision 2:
 
 * prompt: ``Re += (I*I - Q*Q) >> S`` and ``Im += (2*I*Q) >> S``
 * early: ``E += (I*I + Q*Q) >> S``; late: ``L += (I*I + Q*Q) >> S``
@@ -181,6 +183,101 @@ step of ``power_shift`` doubles it. A full-scale input saturates within
 milliseconds at any useful shift, so the host chooses ``power_shift`` for its
 epoch and signal level, and a saturated sum is reported as ``saturated``, with
 the epoch's measurement not valid.
+
+Epoch scale of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 takes ``S`` from CONTROL as each dump is squared. Revision 2 takes
+it from a table in the squarer with one 4-bit entry for each channel and parity,
+32 entries in all, written with ``power_shift`` when the channel's pass crosses
+the mark (see *geneseo-trk interface*, Epoch scale).
+
+* Each lane signals the opening with the snapshot that it sends to the loop
+  engine three cycles after its crossing, which gives the channel, and a new
+  flop beside the snapshot flags gives the parity of the epoch that opens.
+  Both lanes can open an entry in the same cycle, always of different
+  channels. The enable is latched at the crossing itself, so the shift is
+  taken three cycles after the enable (see *geneseo-trk interface*, Epoch
+  scale, for a write between the two).
+* Each entry has its own clock gate, enabled by the opening, so that its four
+  flops take ``power_shift`` on that edge and hold it for the rest of the
+  epoch without a hold multiplexer. A CONTROL write that lands on the same edge
+  is therefore not seen by that opening.
+* The entry is selected by the dump's ``{parity, channel}`` at the product
+  stage and registered beside the term, so each port's shifter takes its
+  select from its own ``term_shift`` flop and not from CONTROL. The path from
+  that flop through the shifter and adder to ``write_data`` replaces release
+  1.2's worst setup path, which started at CONTROL's ``power_shift``. The table is written at the end of
+  the snapshot's cycle, at least four cycles before the new epoch's first dump
+  can reach the product stage (lane stages 3 to 5 and output, queue, issue,
+  product).
+* The lane's opening signal is the snapshot and not its own mark flag: a new
+  output that only repeated an existing flop would give that flop the output's
+  name in synthesis, and the register names must match for the ECO.
+* Keeping one entry per channel would not serve: the mark word can hold dumps
+  of both parities, issued to the two squarer ports in the same cycle, and the
+  closing epoch's last dumps are still in the lane pipeline and the squarer
+  queue when the next epoch opens.
+
+The change adds 138 flops (128 in the table, 8 beside the terms and one in each
+lane), 32 clock gates, the decoder of the two openings and two 32-to-1
+selections of four bits.
+The table resets to zero. No dump reads an entry before the snapshot that
+writes it, since every channel opens an epoch before its first dump after a
+reset. The new flops are scan flops, stitched into the eight chains in equal
+shares, and the new gates and flops hang on the leaves of the core clock's
+register tree next to them (see ECO of revision 2).
+
+ECO of revision 2
+~~~~~~~~~~~~~~~~~
+
+Revision 2 is made on release 1.2's routed and filled database, whose RTL,
+constraints and flow stay as they are. The build copies the RTL, the model,
+the bench and the self-test manual and applies the patches of ``eco/`` to the
+copies. The patched RTL goes through release 1.2's synthesis unchanged.
+``scripts/eco_patch.py`` then compares the two synthesized netlists endpoint by
+endpoint. An endpoint whose cone differs only in structure is proven equal by
+a SAT check and keeps its start logic, since the two syntheses map the flat
+design differently in places that the change never touched (3,776 of the
+3,844 endpoints that differ in structure). A start gate whose new function
+differs only in its inputs is kept and rewired. What remains is the patch:
+879 gates, 138 flops and 32 clock gates added, 421 start pins moved and 436
+start cells left without a load.
+
+``flow/rev2_eco.tcl`` applies it to the start database:
+
+* The metal fill and the filler cells come out. Every start cell keeps its
+  place, and the new cells start at the mean of the pins they connect and are
+  legalized into free sites with every start cell locked.
+* A new load on a start net joins the branch of that net's buffer tree whose
+  driver is nearest, while the branch has fewer than eight loads.
+* A new flop hangs on the nearest leaf of the core clock's register tree that
+  drives only flops and has room, and a new clock gate on the nearest leaf
+  where release 1.2 hung its gates. The tree gains no cell.
+* The new scan flops join the eight chains in shares that keep them equal
+  (17 or 18 each), each share between two neighbouring core clock flops of its
+  chain, and take the nearest branch of the scan enable tree.
+* Repair of slew, setup and hold works only on new and touched nets. A start
+  cell that it resizes takes its own master back, and no start buffer is
+  removed.
+* The nets whose pins changed are routed again by an incremental global and
+  detailed route, with antenna repair, and the finishing steps of release 1.2
+  fill and stream the result with its seal ring. The stage runs eight threads.
+
+Its own sign-off configuration holds the same limits, a ``[frozen]`` table that
+keeps ports, pin shapes and order, the outline, the placement of every start
+cell and the clock tree, and these goals, set from the patch before the ECO's
+first complete run:
+
+=============== ======= ===================================================
+Figure          Bound   Reason
+=============== ======= ===================================================
+cells_added     1,500   1,049 cells of the patch, up to 450 repair buffers
+cells_removed   436     the start cells that the patch leaves without a load
+cells_moved     0       no start cell moves
+nets_rerouted   3,000   about 1,050 new nets, 421 moved pins and the nets of
+                        the new clock, scan and repair connections
+=============== ======= ===================================================
 
 Loop engine
 ~~~~~~~~~~~
@@ -678,7 +775,9 @@ flops' clock pins, and each gated flop loses an 18.1 um2 multiplexer, so a gate
 pays for itself in area from two bits and in clock power at a little over two
 bits that are idle most of the time. Eight bits, one full leaf of the tree, is
 the smallest group that takes a leaf buffer off the free clock as well, and
-groups below it hold 496 bits in all.
+groups below it hold 496 bits in all. Revision 2 adds one exception: each
+4-bit entry of the epoch scale table has a gate of its own, because an entry is
+idle for a whole epoch and one gate costs less area than four multiplexers.
 
 The groups are taken in order of their power in run P15's instance report.
 

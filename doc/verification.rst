@@ -230,6 +230,66 @@ The ten runs take about 6 s together on the RTL, well inside the 40 s that
 sign-off allows, because they are repeated for every mutant and on the
 synthesized and final netlists, from three random starts and from all ones.
 
+Revision 2
+----------
+
+Revision 2's bench, model and cases are patched copies (``eco/tb.patch``,
+``eco/model.patch``), built under ``build/rev2`` by ``make rev2-sources`` and
+run by ``signoff run signoff/geneseo_trk_rev2.toml --only design,bench``. Its
+runs expect the ID word ``0x20E50001`` wherever revision 1's expect
+``0x10E50001``. The six cases of revision 1 pass on it unchanged, since each
+writes CONTROL once, before the first mark, and the directed runs change
+``power_shift`` only while no channel is active. The patched bench adds two
+operations and one run:
+
+== =========== ===============================================================
+op Name        Action
+== =========== ===============================================================
+6  RESET       takes ``rst_n`` low in the middle of the case and releases it;
+               the stream and its marks start again from sample 0. A ring read
+               of address ``a`` is held in Pause-DR so that its update lands on
+               TCK edge ``c[15:0]`` after the release, where it must be dropped
+               (``c[31]`` set) or return ``b``
+7  EXPECT_NEXT ring read of address ``a``, checked as EXPECT at the next
+               capture, so that a read costs one scan
+== =========== ===============================================================
+
+=========== ================================================ ========================================================
+Run         Plusargs                                         Checks
+=========== ================================================ ========================================================
+rescale     ``+test=case +case=rescale``                     all 16 channels track while ``power_shift`` changes in
+                                                             every epoch; the accumulator words of four epochs of
+                                                             every channel, and loop words 3 to 6, 10 and 11 of
+                                                             channels 4 and 9, against the model; a mark word that
+                                                             holds dumps of both parities (channel 3); a CONTROL
+                                                             write that lands on the edge where the table loads
+                                                             channels 8 and 9, which keep the old value while
+                                                             channels 10 to 15 take the new one; a write one cycle
+                                                             before the load of channels 0 and 1; ``rst_n`` in
+                                                             mid-epoch with every channel tracking, an update on the
+                                                             last TCK edge before the ring accepts requests (dropped)
+                                                             and on the first (completed, ID ``0x20E50001``), and
+                                                             CONTROL back at ``power_shift`` 8
+=========== ================================================ ========================================================
+
+The two writes of ``rescale`` are aligned to the table's load edge at the
+signed-off core period of 7.518 ns. The alignment was found once with a probe
+inside the design that is not part of the bench, and the mark words and write
+samples are constants of the case generator. A change of the load cycle makes
+the run fail at channel 8 or channel 0. The eleven runs took 25.8 s together on
+an idle machine and 38.0 s beside another job, close to the 40 s that sign-off
+allows.
+
+Scratch changes of the RTL that the run was seen to catch: the revision 1
+shift taken at squaring, a wrong parity or channel bit in the selected entry, a
+wrong parity or channel at the load, a load enable stuck off or on, a stuck
+table bit, one entry per channel in place of one per parity, a load one cycle
+late, and a load from a ``power_shift`` delayed by one cycle. Channel bit 0 of
+the read-side selection inverted is not caught: the two lanes' partner
+channels always load the same value on the same edge. The table's and
+``term_shift``'s reset values cannot be seen at the pins, since every entry is
+loaded before any dump reads it.
+
 Gate-level checks of the final netlist
 --------------------------------------
 

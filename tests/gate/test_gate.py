@@ -10,6 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
 sys.path.insert(0, SCRIPTS)
 
+import gate_mbist  # noqa: E402
 import gate_scan  # noqa: E402
 import gatesim  # noqa: E402
 
@@ -283,7 +284,7 @@ def test_stuck_bank_bit_fails(tmp_path):
     bit = netlist.instances["u_core.g_bank[2].u_sram.u_macro"][1]["A_DOUT"][-6]
     load, pin = netlist.buffered_loads(bit)[0]
     path = broken_copy(tmp_path, lambda text: [(load, pin, tie_low(text))])
-    code, output = run_script("gate_mbist.py", path, "--work", tmp_path / "work")
+    code, output = run_script("gate_mbist.py", path, "--work", tmp_path / "work", "--manual", MANUAL)
     assert code == 1
     assert "gate_mbist: bank 2        fail  status bit  5" in output
     assert "gate_mbist: FAIL, 8 of 9 macros passed MBIST" in output
@@ -291,7 +292,8 @@ def test_stuck_bank_bit_fails(tmp_path):
 
 # copies of the self-test manual with one edit each
 
-MANUAL = os.path.join(HERE, "..", "..", "doc", "mbist.rst")
+# GATE_MANUAL names the manual of another revision, with its own IDCODE
+MANUAL = os.environ.get("GATE_MANUAL") or os.path.join(HERE, "..", "..", "doc", "mbist.rst")
 
 
 def edited_manual(folder, *edits):
@@ -330,11 +332,13 @@ def test_manual_early_capture_fails(tmp_path):
 @pytest.mark.usefixtures("needs_netlist")
 def test_wrong_idcode_fails(tmp_path):
     # part number 0x0E51 in the fields and in both reads
+    idcode = gate_mbist.Manual(MANUAL).idcode
+    wrong = idcode | 0x1000
     manual = edited_manual(tmp_path, ("27:12 part number  ``0x0E50``", "27:12 part number  ``0x0E51``"),
-                           ("0x10E50001  IDCODE", "0x10E51001  IDCODE"))
+                           (f"0x{idcode:08X}  IDCODE", f"0x{wrong:08X}  IDCODE"))
     code, output = run_script("gate_mbist.py", NETLIST, "--work", tmp_path / "work", "--manual", manual)
     assert code == 1
-    assert "gate_mbist: step 4 captured 0x10E50001 from IDCODE, the manual gives 0x10E51001" in output
+    assert f"gate_mbist: step 4 captured 0x{idcode:08X} from IDCODE, the manual gives 0x{wrong:08X}" in output
 
 
 @pytest.mark.gate

@@ -1,0 +1,533 @@
+# Functional ECO of revision 2 on release 1.2's routed database. The patch comes from
+# scripts/eco_patch.py, which compares the synthesized netlists of both revisions: cells
+# to add with their nets, start pins that move to a new net, and start cells left dead.
+# Every start cell stays where it is; the new cells go into free sites near their loads.
+source $::env(SCRIPTS_DIR)/load.tcl
+set constraints [open $::env(RESULTS_DIR)/5_4_eco_input.sdc w]
+puts $constraints "set ::clock_tree_built 1\nsource $::env(FLOW_SDC)"
+close $constraints
+load_design 5_4_start.odb 5_4_eco_input.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_PATCH)
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
+# start state
+set ::start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set ::start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set ::start_nets [dict create]
+foreach net [$block getNets] {
+    dict set ::start_nets [$net getName] 1
+}
+
+# extracted wires of the start, as the sign-off takes them
+set ::kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::corner_scales {slow 1.12 fast 0.88}
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_rules
+    set nominal $::env(RESULTS_DIR)/$name.spef
+    write_spef $nominal
+    dict for {corner scale} $::corner_scales {
+        set source [open $nominal r]
+        set target [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+                fcopy $source $target
+                break
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+puts "eco: start"
+extract 5_4_eco_start
+
+# The flow's metal fill and the filler cells come out, and go in again once the new
+# cells are placed and routed.
+set fills 0
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+    incr fills
+}
+remove_fillers
+puts "eco: $fills fill shapes removed"
+source $::env(HOOKS)/global_route.tcl
+global_route -start_incremental
+
+# patch
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+proc eco_connect {inst_name pin net_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 941 "eco: no cell $inst_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 942 "eco: no pin $pin on $inst_name"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect [eco_net $net_name]
+    dict set ::touched_nets $net_name 1
+}
+
+# the synthesized flop and its scan twin, which has the same pins and the scan pair
+set eco_scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbp_1}
+set ::touched_nets [dict create]
+set new_cells {}
+foreach name $eco_nets {
+    eco_net $name
+}
+foreach cell [concat $eco_cells $eco_flops] {
+    lassign $cell name master
+    if {[dict exists $eco_scan_masters $master]} {
+        set master [dict get $eco_scan_masters $master]
+    }
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} {
+        utl::error FLW 943 "eco: no master $master"
+    }
+    odb::dbInst_create $block $lib_master $name
+    lappend new_cells $name
+}
+foreach move $eco_moves {
+    lassign $move inst pin net
+    set old [[[$block findInst $inst] findITerm $pin] getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched_nets [$old getName] 1
+    }
+    eco_connect $inst $pin $net
+}
+if {[llength $eco_port_moves] > 0 || [llength $eco_constants] > 0 || [llength $eco_scan_bypass] > 0} {
+    utl::error FLW 947 "eco: port moves, constants and scan bypasses are not handled here"
+}
+foreach connection $eco_pins {
+    eco_connect {*}$connection
+}
+
+# Clock, reset and scan enable pins go first on their logical net; the clock pins on a
+# start net and the others are placed on branches below, once the cells stand.
+set marked_clocks {}
+foreach mark $eco_marked {
+    lassign $mark inst pin role net
+    eco_connect $inst $pin $net
+    if {$role eq "clock" && [dict exists $::start_nets $net]} {
+        lappend marked_clocks [list $inst $pin]
+    }
+}
+
+# removed registers and the start cells that no load reads any more
+set removed {}
+foreach name [concat $eco_removed $eco_dead $eco_idle_ties] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 944 "eco: no start cell $name to remove"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::touched_nets [$net getName] 1
+        }
+    }
+    odb::dbInst_destroy $inst
+    lappend removed $name
+}
+set dropped 0
+foreach name [dict keys $::touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset ::touched_nets $name
+        incr dropped
+    }
+}
+global_connect
+puts "eco: [llength $new_cells] cells added, [llength $removed] start cells removed, $dropped empty nets dropped"
+
+# Placement: every new cell starts at the mean of the pins it connects, new cells taken
+# where they stand so far, and the legalizer then moves only the new cells.
+proc pin_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set placed [dict create]
+foreach name $new_cells {
+    dict set placed $name 0
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set other_name [$other_inst getName]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $placed $other_name] && ![dict get $placed $other_name]} {
+                    continue
+                }
+                lassign [pin_center $other] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] > 0} {
+            set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+            set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set placed $name 1
+        }
+    }
+}
+set unplaced 0
+dict for {name done} $placed {
+    if {!$done} {
+        incr unplaced
+    }
+}
+if {$unplaced > 0} {
+    utl::error FLW 945 "eco: $unplaced new cells have no placed neighbour"
+}
+
+proc hold_start_cells {status} {
+    set block [ord::get_db_block]
+    dict for {name state} $::start_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus [expr {$status eq "start" ? [lindex $state 2] : $status}]
+        }
+    }
+}
+
+proc legalize_new_cells {} {
+    hold_start_cells LOCKED
+    detailed_placement
+    hold_start_cells start
+    check_placement -verbose
+}
+
+legalize_new_cells
+
+# New loads on a start net join the branch of its buffer tree whose driver stands nearest,
+# while that branch has room under the fanout limit.
+proc tree_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc rehome {iterm limit} {
+    set root [$iterm getNet]
+    lassign [pin_center $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach net [tree_nets $root] {
+        set driver [driver_of $net]
+        if {$driver eq "" || [load_count $net] >= $limit} {
+            continue
+        }
+        lassign [pin_center $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne "" && $best ne $root} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set ::touched_nets [$best getName] 1
+        return 1
+    }
+    return 0
+}
+
+set rehomed 0
+foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $::start_nets [$net getName]]
+            && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            incr rehomed [rehome $iterm 8]
+        }
+    }
+}
+puts "eco: $rehomed new loads moved to a nearer branch of their start net's buffer tree"
+
+# Clocks: every new sink that the patch puts on a start clock net hangs on the nearest leaf
+# of that net's tree that still drives fewer than eight sinks, a new flop on a leaf of
+# flops and a new clock gate on a leaf where release 1.2 hung its gates, so that each takes
+# the latency of its own kind. The clock tree itself gains no cell.
+proc leaf_kind {net} {
+    set kind ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            return macro
+        }
+        if {[string match sg13g2_*lgcp_* [$master getName]]} {
+            set kind gate
+        } elseif {$kind eq ""} {
+            set kind register
+        }
+    }
+    return $kind
+}
+
+proc clock_leaves {root} {
+    set leaves {}
+    foreach net [tree_nets $root] {
+        set has_buffer 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set has_buffer 1
+            }
+        }
+        if {!$has_buffer} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+set hung 0
+foreach sink $marked_clocks {
+    lassign $sink inst pin
+    set iterm [[$block findInst $inst] findITerm $pin]
+    set root [$iterm getNet]
+    set want [expr {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+    lassign [pin_center $iterm] x y
+    set best ""
+    foreach leaf [clock_leaves $root] {
+        if {[load_count $leaf] >= 8 || [leaf_kind $leaf] ne $want} {
+            continue
+        }
+        lassign [pin_center [driver_of $leaf]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 946 "eco: no leaf of [$root getName] has room for $inst/$pin"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set ::touched_nets [$best getName] 1
+    puts [format "eco: %s/%s on %s leaf %s, %.1f um from its driver" $inst $pin $want [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr hung
+}
+puts "eco: $hung new clock sinks hung on the tree"
+
+# Scan: each new flop takes the nearest scan enable branch, and the new flops join the
+# chains in groups, each group between two neighbouring flops of one chain on the same
+# clock, so that every chain grows by about as many.
+source $::env(PROJECT_DIR)/flow/rev2_scan.tcl
+
+write_db $::env(RESULTS_DIR)/5_4_eco_patched.odb
+estimate_parasitics -placement
+puts "eco: patched, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+
+# Repair works on the new and touched nets. Start cells away from them are held, and a
+# start cell on them that repair resizes takes its own master back, so that no start cell
+# moves; start buffers are never removed.
+proc on_touched_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([dict exists $::touched_nets [$net getName]] || ![dict exists $::start_nets [$net getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set ::start_masters [dict create]
+set held_cells 0
+dict for {name state} $::start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    dict set ::start_masters $name [[$inst getMaster] getName]
+    if {![on_touched_net $inst]} {
+        $inst setDoNotTouch 1
+        incr held_cells
+    }
+}
+set held_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $::start_nets $name] && ![dict exists $::touched_nets $name] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+puts "eco: $held_cells start cells and $held_nets untouched start nets held"
+
+proc restore_start_masters {} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master} $::start_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 948 "eco: repair removed the start cell $name"
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    puts "eco: $restored start cells resized by repair took their own masters back"
+}
+
+set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+restore_start_masters
+legalize_new_cells
+repair_timing -setup -setup_margin 0.05 {*}$repair_args
+restore_start_masters
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
+restore_start_masters
+legalize_new_cells
+global_connect
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+
+# Wires that the detailed router cannot read back: repair that buffers a routed net leaves
+# its old wire with bends in it, which stopped the first route of this stage with DRT-1010
+# on 56 nets. Those nets are routed again as well.
+proc bent_nets {} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set last ""
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set last ""
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [$decoder getPoint]
+                if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+                    lappend found $net
+                    break
+                }
+                set last $point
+            }
+        }
+    }
+    return $found
+}
+
+set bent [bent_nets]
+foreach net $bent {
+    dict set ::touched_nets [$net getName] 1
+}
+puts "eco: [llength $bent] nets with wires that bend: [lmap net [lrange $bent 0 9] {$net getName}]"
+
+# routing of the nets whose pins changed
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {([dict exists $::touched_nets $name] || ![dict exists $::start_nets $name]) && [$net getSigType] ni {POWER GROUND}} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route"
+set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::congestion_report
+source $::env(HOOKS)/post_global_route.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: after"
+extract 5_4_eco
