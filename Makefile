@@ -283,7 +283,8 @@ ORFS_REV2 := $(ORFS) FLOW_VARIANT=rev2
 REV2_ECO_INPUTS := flow/config.mk flow/rev2_eco.tcl flow/rev2_scan.tcl flow/clock_balance.tcl flow/global_route.tcl \
 	flow/post_global_route.tcl scripts/rev2_chains.py $(wildcard constraints/*.sdc)
 
-.PHONY: rev2-synth rev2-patch rev2-eco rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco run-rev2_finish
+.PHONY: rev2-synth rev2-patch rev2-eco rev2-route rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco run-rev2_route \
+	run-rev2_finish
 
 # the frozen synthesis on the patched copy
 rev2-synth: synth rev2-sources
@@ -315,18 +316,28 @@ rev2-frozen:
 rev2-eco: rev2-patch
 	$(call stage,rev2_eco,rev2_patch,$(REV2_ECO_INPUTS))
 
+# the patch, placement, scan, clocks, repair and global route, up to the new guides
 run-rev2_eco:
 	mkdir -p $(REV2_RESULTS)
 	cp $(RESULTS)/6_final.odb $(REV2_RESULTS)/5_4_start.odb
-	rm -f $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/scan_insertions.txt
-	ECO_PATCH=$(CURDIR)/$(REV2)/patch/eco_patch.tcl $(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run \
+	rm -f $(REV2_RESULTS)/5_4_eco_groute.odb $(REV2_RESULTS)/scan_insertions.txt
+	ECO_PATCH=$(CURDIR)/$(REV2)/patch/eco_patch.tcl $(ORFS_REV2) $(BACKEND) run \
 		RUN_SCRIPT=$(CURDIR)/flow/rev2_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(REV2_RESULTS)/5_route.odb
+	test -f $(REV2_RESULTS)/5_4_eco_groute.odb
 	python3 scripts/rev2_chains.py $(RESULTS)/scan_chains.json $(REV2_RESULTS)/scan_insertions.txt \
 		--out $(REV2_RESULTS)/scan_chains.json
 
-rev2-finish: rev2-eco
-	$(call stage,rev2_finish,rev2_eco,$(FINISH_INPUTS))
+rev2-route: rev2-eco
+	$(call stage,rev2_route,rev2_eco,flow/config.mk flow/rev2_route.tcl)
+
+# detailed routing, antenna repair and the filler cells, in a session of their own
+run-rev2_route:
+	rm -f $(REV2_RESULTS)/5_route.odb
+	$(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/rev2_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	test -f $(REV2_RESULTS)/5_route.odb
+
+rev2-finish: rev2-route
+	$(call stage,rev2_finish,rev2_route,$(FINISH_INPUTS))
 
 REV2_SEAL_RING := $(BUILD)/rev2_sealring.gds
 

@@ -22,38 +22,10 @@ foreach net [$block getNets] {
     dict set ::start_nets [$net getName] 1
 }
 
-# extracted wires of the start, as the sign-off takes them
-set ::kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set ::corner_scales {slow 1.12 fast 0.88}
-
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_rules
-    set nominal $::env(RESULTS_DIR)/$name.spef
-    write_spef $nominal
-    dict for {corner scale} $::corner_scales {
-        set source [open $nominal r]
-        set target [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> value unit]} {
-                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
-                fcopy $source $target
-                break
-            }
-            puts $target $line
-        }
-        close $source
-        close $target
-        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-    }
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-puts "eco: start"
-extract 5_4_eco_start
+# No extraction before the route: OpenRCX orders the start's wires into paths that the
+# detailed router then rejects (DRT-1010 on 55 nets in the stage's second attempt). The
+# start's slacks are release 1.2's sign-off figures. flow/rev2_route.tcl extracts the
+# routed result.
 
 # The flow's metal fill and the filler cells come out, and go in again once the new
 # cells are placed and routed.
@@ -230,11 +202,58 @@ proc hold_start_cells {status} {
     }
 }
 
+# Every cell that is not a start cell, the patch's and repair's, keeps one free site on
+# each side while it is legalized, so that its pins never stand beside a start cell's pins
+# and their access vias. The second run of the stage placed them abutting start cells, and
+# the first pass of detailed routing then found 1,470 Metal1 spacing and 2,241 Metal2 short
+# markers around them.
+proc new_insts {} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+proc abutting_new_cells {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $::start_cells [$inst getName]]]
+    }
+    set count 0
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set index 1} {$index < [llength $cells]} {incr index} {
+            lassign [lindex $cells [expr {$index - 1}]] -> left_end left_start
+            lassign [lindex $cells $index] right_begin -> right_start
+            if {$right_begin <= $left_end && $left_start != $right_start} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 proc legalize_new_cells {} {
+    set insts [new_insts]
+    foreach inst $insts {
+        dpl::set_padding_inst $inst 1 1
+    }
     hold_start_cells LOCKED
     detailed_placement
     hold_start_cells start
+    foreach inst $insts {
+        dpl::set_padding_inst $inst 0 0
+    }
     check_placement -verbose
+    puts "eco: [llength $insts] new cells legalized, [abutting_new_cells] of them abut a start cell"
 }
 
 legalize_new_cells
@@ -458,42 +477,108 @@ foreach net [$block getNets] {
 
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
-# Wires that the detailed router cannot read back: repair that buffers a routed net leaves
-# its old wire with bends in it, which stopped the first route of this stage with DRT-1010
-# on 56 nets. Those nets are routed again as well.
-proc bent_nets {} {
+# Start nets whose wires on Metal1 or Metal2 pass within half a micron of a new cell's
+# signal pin: the access vias of the new pins land there, and in the second run of the stage
+# the detailed router found 2,241 Metal2 shorts on its first pass and took 5,943 markers
+# into its fourth. Their wires come out with the changed nets' and are routed again along
+# new guides. Clock nets keep their wires.
+proc crowding_nets {insts bloat} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bloat [expr {int($bloat * $dbu)}]
+    set size [expr {10 * $dbu}]
+    set grid [dict create]
+    set boxes 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set rect [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+                [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+            lassign $rect x1 y1 x2 y2
+            for {set gx [expr {$x1 / $size}]} {$gx <= $x2 / $size} {incr gx} {
+                for {set gy [expr {$y1 / $size}]} {$gy <= $y2 / $size} {incr gy} {
+                    dict lappend grid $gx,$gy $rect
+                }
+            }
+            incr boxes
+        }
+    }
     set found {}
     set decoder [odb::dbWireDecoder]
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG} || [$net getWire] eq "NULL"
+            || [dict exists $::touched_nets $name] || ![dict exists $::start_nets $name]} {
             continue
         }
-        $decoder begin $wire
+        # pins of the net, two microns round, hold nearly all of its wire
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getBBox]
+        }
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set x1 [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+        set y1 [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
+        set x2 [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+        set y2 [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+        set near {}
+        for {set gx [expr {($x1 - 2 * $dbu) / $size}]} {$gx <= ($x2 + 2 * $dbu) / $size} {incr gx} {
+            for {set gy [expr {($y1 - 2 * $dbu) / $size}]} {$gy <= ($y2 + 2 * $dbu) / $size} {incr gy} {
+                if {[dict exists $grid $gx,$gy]} {
+                    lappend near {*}[dict get $grid $gx,$gy]
+                }
+            }
+        }
+        if {[llength $near] == 0} {
+            continue
+        }
+        $decoder begin [$net getWire]
         set last ""
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set hit 0
+        while {!$hit && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
                 set last ""
             } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-                set point [$decoder getPoint]
-                if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-                    lappend found $net
-                    break
+                set point [lrange [$decoder getPoint] 0 1]
+                set layer [$decoder getLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] in {1 2}} {
+                    set from [expr {$last eq "" ? $point : $last}]
+                    set sx1 [expr {min([lindex $from 0], [lindex $point 0])}]
+                    set sy1 [expr {min([lindex $from 1], [lindex $point 1])}]
+                    set sx2 [expr {max([lindex $from 0], [lindex $point 0])}]
+                    set sy2 [expr {max([lindex $from 1], [lindex $point 1])}]
+                    foreach rect $near {
+                        lassign $rect rx1 ry1 rx2 ry2
+                        if {$sx1 <= $rx2 && $sx2 >= $rx1 && $sy1 <= $ry2 && $sy2 >= $ry1} {
+                            set hit 1
+                            break
+                        }
+                    }
                 }
                 set last $point
             }
         }
+        if {$hit} {
+            lappend found $net
+        }
     }
+    puts "eco: [llength $found] start nets with Metal1 or Metal2 wires within [expr {double($bloat) / $dbu}] um of $boxes new signal pins"
     return $found
 }
 
-set bent [bent_nets]
-foreach net $bent {
+foreach net [crowding_nets [new_insts] 0.5] {
     dict set ::touched_nets [$net getName] 1
 }
-puts "eco: [llength $bent] nets with wires that bend: [lmap net [lrange $bent 0 9] {$net getName}]"
 
-# routing of the nets whose pins changed
+# routing of the nets whose pins changed, and of the nets beside the new pins
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -508,26 +593,7 @@ puts "eco: $rerouted nets to route"
 set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $::congestion_report
 source $::env(HOOKS)/post_global_route.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "eco: after"
-extract 5_4_eco
+
+# Detailed routing runs in a session of its own (flow/rev2_route.tcl), which starts from
+# here with the new guides.
+write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
