@@ -280,7 +280,7 @@ rev2-sources:
 
 REV2_RESULTS := $(BUILD)/results/ihp-sg13g2/geneseo_trk/rev2
 ORFS_REV2 := $(ORFS) FLOW_VARIANT=rev2
-REV2_ECO_INPUTS := flow/config.mk flow/rev2_eco.tcl flow/rev2_scan.tcl flow/clock_balance.tcl flow/global_route.tcl \
+REV2_ECO_INPUTS := flow/config.mk flow/rev2_eco.tcl flow/rev2_procs.tcl flow/rev2_scan.tcl flow/clock_balance.tcl flow/global_route.tcl \
 	flow/post_global_route.tcl scripts/rev2_chains.py $(wildcard constraints/*.sdc)
 
 .PHONY: rev2-synth rev2-patch rev2-eco rev2-route rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco run-rev2_route \
@@ -328,13 +328,22 @@ run-rev2_eco:
 		--out $(REV2_RESULTS)/scan_chains.json
 
 rev2-route: rev2-eco
-	$(call stage,rev2_route,rev2_eco,flow/config.mk flow/rev2_route.tcl)
+	$(call stage,rev2_route,rev2_eco,flow/config.mk flow/rev2_route.tcl flow/rev2_repair.tcl flow/rev2_procs.tcl)
 
-# detailed routing, antenna repair and the filler cells, in a session of their own
+# Detailed routing, antenna repair and the filler cells, in a session of their own; then up
+# to three rounds of repair on the extracted wires, each routed again in a session of its own.
+REV2_ROUTE = $(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/rev2_route.tcl
 run-rev2_route:
-	rm -f $(REV2_RESULTS)/5_route.odb
-	$(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/rev2_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/5_4_eco_repair.txt
+	ECO_ROUTE_INPUT=5_4_eco_groute.odb $(REV2_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $(REV2_RESULTS)/5_route.odb
+	for round in 1 2 3; do \
+		$(ORFS_REV2) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/rev2_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$round \
+			|| exit 1; \
+		if grep -q clean $(REV2_RESULTS)/5_4_eco_repair.txt; then break; fi; \
+		ECO_ROUTE_INPUT=5_4_eco_repair_groute.odb $(REV2_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
+	done
+	cat $(REV2_RESULTS)/5_4_eco_repair.txt
 
 rev2-finish: rev2-route
 	$(call stage,rev2_finish,rev2_route,$(FINISH_INPUTS))

@@ -248,7 +248,9 @@ start cells left without a load.
 
 * The metal fill and the filler cells come out. Every start cell keeps its
   place, and the new cells start at the mean of the pins they connect and are
-  legalized into free sites with every start cell locked.
+  legalized into free sites with every start cell locked, each new cell
+  keeping one free site on either side so that its pins never stand beside a
+  start cell's pins and their access vias.
 * A new load on a start net joins the branch of that net's buffer tree whose
   driver is nearest, while the branch has fewer than eight loads.
 * A new flop hangs on the nearest leaf of the core clock's register tree that
@@ -260,9 +262,19 @@ start cells left without a load.
 * Repair of slew, setup and hold works only on new and touched nets. A start
   cell that it resizes takes its own master back, and no start buffer is
   removed.
-* The nets whose pins changed are routed again by an incremental global and
-  detailed route, with antenna repair, and the finishing steps of release 1.2
-  fill and stream the result with its seal ring. The stage runs eight threads.
+* The nets whose pins changed, and the start nets whose Metal1 or Metal2
+  wires pass within 0.5 um of a new signal pin (clock nets excepted), are
+  routed again by an incremental global route and, in a session of its own
+  (``flow/rev2_route.tcl``), a detailed route with antenna repair; the
+  finishing steps of release 1.2 fill and stream the result with its seal
+  ring. The stage runs eight threads.
+* As in release 1.2's ECO stage, the routed result is extracted and repaired
+  on its extracted wires: up to three rounds (``flow/rev2_repair.tcl``), each
+  in a session of its own that reads the extracted parasitics, adds buffers
+  for slew, setup and hold misses (every standing cell keeps its place and
+  takes its own master back), and routes the changed nets again in a further
+  session. No detailed route follows an extraction within one session, since
+  the stage's third run stopped on DRT-1010 where one did.
 
 Its own sign-off configuration holds the same limits, a ``[frozen]`` table that
 keeps ports, pin shapes and order, the outline, the placement of every start

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+source $::env(PROJECT_DIR)/flow/rev2_procs.tcl
 
 # start state
 set ::start_cells [dict create]
@@ -23,7 +24,7 @@ foreach net [$block getNets] {
 }
 
 # No extraction before the route: OpenRCX orders the start's wires into paths that the
-# detailed router then rejects (DRT-1010 on 55 nets in the stage's second attempt). The
+# detailed router then rejects (DRT-1010 on 55 nets in the stage's third run). The
 # start's slacks are release 1.2's sign-off figures. flow/rev2_route.tcl extracts the
 # routed result.
 
@@ -190,70 +191,6 @@ dict for {name done} $placed {
 }
 if {$unplaced > 0} {
     utl::error FLW 945 "eco: $unplaced new cells have no placed neighbour"
-}
-
-proc hold_start_cells {status} {
-    set block [ord::get_db_block]
-    dict for {name state} $::start_cells {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setPlacementStatus [expr {$status eq "start" ? [lindex $state 2] : $status}]
-        }
-    }
-}
-
-# Every cell that is not a start cell, the patch's and repair's, keeps one free site on
-# each side while it is legalized, so that its pins never stand beside a start cell's pins
-# and their access vias. The second run of the stage placed them abutting start cells, and
-# the first pass of detailed routing then found 1,470 Metal1 spacing and 2,241 Metal2 short
-# markers around them.
-proc new_insts {} {
-    set insts {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
-            lappend insts $inst
-        }
-    }
-    return $insts
-}
-
-proc abutting_new_cells {} {
-    set block [ord::get_db_block]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || [[$inst getMaster] isFiller]} {
-            continue
-        }
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $::start_cells [$inst getName]]]
-    }
-    set count 0
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        for {set index 1} {$index < [llength $cells]} {incr index} {
-            lassign [lindex $cells [expr {$index - 1}]] -> left_end left_start
-            lassign [lindex $cells $index] right_begin -> right_start
-            if {$right_begin <= $left_end && $left_start != $right_start} {
-                incr count
-            }
-        }
-    }
-    return $count
-}
-
-proc legalize_new_cells {} {
-    set insts [new_insts]
-    foreach inst $insts {
-        dpl::set_padding_inst $inst 1 1
-    }
-    hold_start_cells LOCKED
-    detailed_placement
-    hold_start_cells start
-    foreach inst $insts {
-        dpl::set_padding_inst $inst 0 0
-    }
-    check_placement -verbose
-    puts "eco: [llength $insts] new cells legalized, [abutting_new_cells] of them abut a start cell"
 }
 
 legalize_new_cells
@@ -442,22 +379,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $held_cells start cells and $held_nets untouched start nets held"
 
-proc restore_start_masters {} {
-    set block [ord::get_db_block]
-    set restored 0
-    dict for {name master} $::start_masters {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            utl::error FLW 948 "eco: repair removed the start cell $name"
-        }
-        if {[[$inst getMaster] getName] ne $master} {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            incr restored
-        }
-    }
-    puts "eco: $restored start cells resized by repair took their own masters back"
-}
-
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_start_masters
@@ -476,103 +397,6 @@ foreach net [$block getNets] {
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-
-# Start nets whose wires on Metal1 or Metal2 pass within half a micron of a new cell's
-# signal pin: the access vias of the new pins land there, and in the second run of the stage
-# the detailed router found 2,241 Metal2 shorts on its first pass and took 5,943 markers
-# into its fourth. Their wires come out with the changed nets' and are routed again along
-# new guides. Clock nets keep their wires.
-proc crowding_nets {insts bloat} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set bloat [expr {int($bloat * $dbu)}]
-    set size [expr {10 * $dbu}]
-    set grid [dict create]
-    set boxes 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set rect [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-                [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
-            lassign $rect x1 y1 x2 y2
-            for {set gx [expr {$x1 / $size}]} {$gx <= $x2 / $size} {incr gx} {
-                for {set gy [expr {$y1 / $size}]} {$gy <= $y2 / $size} {incr gy} {
-                    dict lappend grid $gx,$gy $rect
-                }
-            }
-            incr boxes
-        }
-    }
-    set found {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG} || [$net getWire] eq "NULL"
-            || [dict exists $::touched_nets $name] || ![dict exists $::start_nets $name]} {
-            continue
-        }
-        # pins of the net, two microns round, hold nearly all of its wire
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [$iterm getBBox]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getBBox]
-        }
-        if {[llength $pins] == 0} {
-            continue
-        }
-        set x1 [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
-        set y1 [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
-        set x2 [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
-        set y2 [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
-        set near {}
-        for {set gx [expr {($x1 - 2 * $dbu) / $size}]} {$gx <= ($x2 + 2 * $dbu) / $size} {incr gx} {
-            for {set gy [expr {($y1 - 2 * $dbu) / $size}]} {$gy <= ($y2 + 2 * $dbu) / $size} {incr gy} {
-                if {[dict exists $grid $gx,$gy]} {
-                    lappend near {*}[dict get $grid $gx,$gy]
-                }
-            }
-        }
-        if {[llength $near] == 0} {
-            continue
-        }
-        $decoder begin [$net getWire]
-        set last ""
-        set hit 0
-        while {!$hit && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-                set last ""
-            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-                set point [lrange [$decoder getPoint] 0 1]
-                set layer [$decoder getLayer]
-                if {$layer ne "NULL" && [$layer getRoutingLevel] in {1 2}} {
-                    set from [expr {$last eq "" ? $point : $last}]
-                    set sx1 [expr {min([lindex $from 0], [lindex $point 0])}]
-                    set sy1 [expr {min([lindex $from 1], [lindex $point 1])}]
-                    set sx2 [expr {max([lindex $from 0], [lindex $point 0])}]
-                    set sy2 [expr {max([lindex $from 1], [lindex $point 1])}]
-                    foreach rect $near {
-                        lassign $rect rx1 ry1 rx2 ry2
-                        if {$sx1 <= $rx2 && $sx2 >= $rx1 && $sy1 <= $ry2 && $sy2 >= $ry1} {
-                            set hit 1
-                            break
-                        }
-                    }
-                }
-                set last $point
-            }
-        }
-        if {$hit} {
-            lappend found $net
-        }
-    }
-    puts "eco: [llength $found] start nets with Metal1 or Metal2 wires within [expr {double($bloat) / $dbu}] um of $boxes new signal pins"
-    return $found
-}
 
 foreach net [crowding_nets [new_insts] 0.5] {
     dict set ::touched_nets [$net getName] 1

@@ -1,39 +1,11 @@
 # Detailed routing of revision 2's functional ECO, in a session of its own after
-# flow/rev2_eco.tcl: its database holds the new guides of every net whose wires came out.
+# flow/rev2_eco.tcl or a repair round of flow/rev2_repair.tcl (ECO_ROUTE_INPUT): its database
+# holds the new guides of every net whose wires came out.
 # Antenna repair, the filler cells and the extraction of the result follow.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_groute.odb 5_4_eco_input.sdc
+load_design $::env(ECO_ROUTE_INPUT) 5_4_eco_input.sdc
 set block [ord::get_db_block]
-
-# extracted wires, as the sign-off takes them
-set ::kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set ::corner_scales {slow 1.12 fast 0.88}
-
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_rules
-    set nominal $::env(RESULTS_DIR)/$name.spef
-    write_spef $nominal
-    dict for {corner scale} $::corner_scales {
-        set source [open $nominal r]
-        set target [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> value unit]} {
-                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
-                fcopy $source $target
-                break
-            }
-            puts $target $line
-        }
-        close $source
-        close $target
-        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-    }
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(PROJECT_DIR)/flow/rev2_procs.tcl
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
