@@ -340,7 +340,7 @@ run-rev2_route:
 	for round in 1 2 3; do \
 		$(ORFS_REV2) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/rev2_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$round \
 			|| exit 1; \
-		if grep -q clean $(REV2_RESULTS)/5_4_eco_repair.txt; then break; fi; \
+		grep -q '^repaired' $(REV2_RESULTS)/5_4_eco_repair.txt || break; \
 		ECO_ROUTE_INPUT=5_4_eco_repair_groute.odb $(REV2_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
 	done
 	cat $(REV2_RESULTS)/5_4_eco_repair.txt

@@ -4,8 +4,9 @@
 # (the stage's third run stopped on DRT-1010 where one had). Every cell that stands keeps
 # its place and takes its own master back after each repair step, so that repair adds only
 # buffers, which are legalized into free sites.
-# With nothing to repair it writes "clean" to 5_4_eco_repair.txt; otherwise it writes new
-# guides for flow/rev2_route.tcl to 5_4_eco_repair_groute.odb.
+# It writes its verdict to 5_4_eco_repair.txt: "clean" with nothing to repair, "unrepaired"
+# when repair added no buffer, and otherwise "repaired" with the new guides for
+# flow/rev2_route.tcl in 5_4_eco_repair_groute.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_4_eco_input.sdc
 set block [ord::get_db_block]
@@ -47,6 +48,12 @@ legalize_new_cells
 global_connect
 
 set added [new_insts]
+if {[llength $added] == 0} {
+    puts "eco: repair added no buffer: what is left stays for the sign-off to judge"
+    puts $verdict unrepaired
+    close $verdict
+    exit
+}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
