@@ -246,8 +246,10 @@ test-power:
 
 # views for chip integration, each read back once by the tool that would use it
 .PHONY: handoff
-handoff: finish
+handoff: finish rev2-finish rev2-sources
 	python3 scripts/handoff.py $(BUILD)/handoff --results $(RESULTS) --threads 4
+	python3 scripts/handoff.py $(BUILD)/handoff_rev2 --results $(REV2_RESULTS) --threads 4 --name geneseo_trk_rev2 \
+		--manual $(REV2)/doc/mbist.rst
 
 # picture of the routed layout for the run records
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -12,6 +12,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW = os.path.join(ROOT, "flow")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 DESIGN = "geneseo_trk"
+# The views' file and library names. Revision 2's views take the name geneseo_trk_rev2, so
+# that no view of one revision can be taken for the other's; the top cell keeps its name.
+VIEW_NAME = DESIGN
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "fast")
 
@@ -44,15 +47,16 @@ for top in layout.top_cells():
 
 
 def views():
-    found = {"gds": f"{DESIGN}.gds", "netlist": f"{DESIGN}.v", "netlist with supplies": f"{DESIGN}.pg.v",
-             "lef": f"{DESIGN}.lef", "scan chains": "scan_description.json",
-             "scan chain table": "scan_description.txt", "mbist": "mbist.rst"}
+    prefix = "" if VIEW_NAME == DESIGN else f"{VIEW_NAME}_"
+    found = {"gds": f"{VIEW_NAME}.gds", "netlist": f"{VIEW_NAME}.v", "netlist with supplies": f"{VIEW_NAME}.pg.v",
+             "lef": f"{VIEW_NAME}.lef", "scan chains": f"{prefix}scan_description.json",
+             "scan chain table": f"{prefix}scan_description.txt", "mbist": f"{prefix}mbist.rst"}
     for corner in CORNERS:
-        found[f"spef {corner}"] = f"{DESIGN}_{corner}.spef"
+        found[f"spef {corner}"] = f"{VIEW_NAME}_{corner}.spef"
         for mode in MODEL_MODES:
-            found[f"liberty {mode} {corner}"] = f"{DESIGN}_{mode}_{corner}.lib"
+            found[f"liberty {mode} {corner}"] = f"{VIEW_NAME}_{mode}_{corner}.lib"
     for mode in MODES:
-        found[f"sdc {mode}"] = f"{DESIGN}_{mode}.sdc"
+        found[f"sdc {mode}"] = f"{VIEW_NAME}_{mode}.sdc"
     return found
 
 
@@ -264,7 +268,7 @@ def copy(source, target):
     return ""
 
 
-def writers(out, results, settings):
+def writers(out, results, settings, manual):
     view = {name: os.path.join(out, file) for name, file in views().items()}
     libraries = {"slow": settings["SLOW_LIB_FILES"], "fast": settings["FAST_LIB_FILES"]}
     database = os.path.join(results, "6_final.odb")
@@ -306,14 +310,14 @@ def writers(out, results, settings):
                             environment={"HANDOFF_LIBERTY": libraries[corner], "HANDOFF_DATABASE": database,
                                          "HANDOFF_SPEF": view[f"spef {corner}"],
                                          "HANDOFF_SDC": os.path.join(ROOT, "constraints", f"{mode}.sdc"),
-                                         "HANDOFF_LIBRARY": f"{DESIGN}_{mode}_{corner}", "HANDOFF_MODEL": view[name]}))
+                                         "HANDOFF_LIBRARY": f"{VIEW_NAME}_{mode}_{corner}", "HANDOFF_MODEL": view[name]}))
 
     # descriptions of the test structures
     scan_script = os.path.join(ROOT, SCAN_DESCRIPTION)
     jobs.append(Job("write scan chains", "scan chains", needs=["write netlists and lef"],
                     command=[sys.executable, scan_script, view["netlist"], "--output", view["scan chains"]],
                     inputs=[scan_script], outputs=[view["scan chains"], view["scan chain table"]]))
-    mbist_document = os.path.join(ROOT, MBIST_DESCRIPTION)
+    mbist_document = os.path.abspath(manual)
     jobs.append(Job("write mbist", "mbist", inputs=[mbist_document], outputs=[view["mbist"]],
                     action=lambda: copy(mbist_document, view["mbist"])))
     return jobs
@@ -380,7 +384,12 @@ def main():
     parser.add_argument("--results", help="the flow's results folder with 6_final.odb and 6_final.gds")
     parser.add_argument("--check-only", action="store_true", help="read back the views already in the folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--name", default=DESIGN, help="name of the views' files and libraries")
+    parser.add_argument("--manual", default=os.path.join(ROOT, MBIST_DESCRIPTION),
+                        help="the self-test manual that goes with the views")
     arguments = parser.parse_args()
+    global VIEW_NAME
+    VIEW_NAME = arguments.name
     if not arguments.check_only and not arguments.results:
         parser.error("--results is needed to build the views")
 
@@ -392,7 +401,7 @@ def main():
         print(f"handoff: FAIL flow settings: {error}")
         return 1
 
-    jobs = [] if arguments.check_only else writers(out, os.path.abspath(arguments.results), settings)
+    jobs = [] if arguments.check_only else writers(out, os.path.abspath(arguments.results), settings, arguments.manual)
     jobs += readers(out, settings, arguments.check_only)
     done = run_all(jobs, arguments.threads, out)
 

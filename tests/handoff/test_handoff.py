@@ -76,3 +76,12 @@ def test_net_without_parasitics_fails(tmp_path):
         assert re.search(rf"^handoff: FAIL spef slow with sdc {mode}: unannotated net of \S+$", output, re.M)
         assert f"handoff: FAIL spef slow with sdc {mode}: 1 nets unannotated, 0 partially" in output
     assert "handoff: FAIL spef fast" not in output
+
+
+def test_revision_views_take_their_own_names(monkeypatch):
+    base = set(handoff.views().values())
+    monkeypatch.setattr(handoff, "VIEW_NAME", "geneseo_trk_rev2")
+    revision = set(handoff.views().values())
+    assert len(revision) == len(base)
+    assert not base & revision
+    assert all(name.startswith("geneseo_trk_rev2") for name in revision)
