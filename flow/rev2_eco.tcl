@@ -38,6 +38,7 @@ foreach fill [$block getFills] {
 remove_fillers
 puts "eco: $fills fill shapes removed"
 source $::env(HOOKS)/global_route.tcl
+block_macro_edges 10
 global_route -start_incremental
 
 # patch

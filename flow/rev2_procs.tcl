@@ -242,3 +242,32 @@ proc eco_violations {} {
         $slews $clocks $hold $setup]
     return [expr {$slews > 0 || $clocks > 0 || $hold < 0.0 || $setup < 0.0}]
 }
+
+# Metal4 and Metal5 blocked over each memory and a margin round it while the guides are
+# built, beside release 1.2's blockages (inset 2 um, flow/global_route.tcl). In run E20 the
+# incremental global route took 36 nets across the accumulator memories on TopMetal1 and put
+# their via stacks in the gcells on the memories' edges, among the memories' VDD! and VSS!
+# pins on Metal4, which start at the edge, and the grid's Metal5 stripes over them; the
+# detailed router left 118 Metal4 and 13 Metal5 shorts with VDD and VSS there after 21
+# passes. With the margin the stacks drop at least one gcell away. The memories' signal
+# pins are on Metal2, which stays open. The post-route hook removes these blockages with
+# release 1.2's.
+proc block_macro_edges {margin} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach layer {Metal4 Metal5} {
+            lappend ::macro_route_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            incr count
+        }
+    }
+    puts "eco: $count blockages on Metal4 and Metal5 over the memories and [expr {double($margin) / [$block getDbUnitsPerMicron]}] um round them"
+}

@@ -36,6 +36,7 @@ foreach net [$block getNets] {
 set ::touched_nets [dict create]
 
 source $::env(HOOKS)/global_route.tcl
+block_macro_edges 10
 global_route -start_incremental
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
