@@ -503,6 +503,39 @@ constraints in ``constraints/`` instead. The ``6_final.sdc`` beside the
 database is the flow's own view, with the test controls untimed, and is not a
 sign-off constraint.
 
+Revision 2
+----------
+
+Revision 2 is release 1.2 with one functional change, made as an ECO on
+release 1.2's routed database (*geneseo-trk plan*, sections Epoch scale of
+revision 2 and ECO of revision 2). For the board, the tester and the host it
+differs from revision 1 only as follows (*geneseo-trk interface*, sections
+Host timing rules and Epoch scale):
+
+* IDCODE and the ID register read ``0x20E50001`` (version 2, same part number
+  and manufacturer); revision 1 reads ``0x10E50001``. Host software tells the
+  revisions apart by this word.
+* ``power_shift`` may be written while channels track. Each channel's epoch
+  keeps the ``power_shift`` in force at the snapshot of its opening crossing,
+  in all three arms and on both lanes, and a write applies to each channel
+  from its next epoch. On revision 1 the host had to stop every channel to
+  change it.
+* A reset of the core domain clears each channel's held shift with the rest of
+  the core; no channel dumps before its first crossing after the reset.
+
+Pads, ports, the register map, every other host rule, the memories, the clocks
+and the modes are those of revision 1, and a host that changes
+``power_shift`` only while no channel tracks reads the same accumulators and
+loop-state words from both revisions. The scan chains each take 17 or 18 of the
+138 new flops, so a load takes more shift cycles than on revision 1; the
+chain description delivered with revision 2's views gives the lengths.
+Revision 2's views are named ``geneseo_trk_rev2`` (``make handoff``), beside
+revision 1's ``geneseo_trk``.
+
+Revision 2 is not signed off: its ECO run E20 is recorded in *Run E20: the
+functional ECO of revision 2*, with what it left open. Until a sign-off of
+revision 2 passes, every figure in these notes is revision 1's.
+
 Open items
 ----------
 

@@ -342,3 +342,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 0 (sign-off routing and DRC)
      - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
      - SIGNOFF PASS (28 passed) and --release SIGNOFF PASS (29 passed) at 53.86 mW against 81.18 (goal 61); every figure equals run E19's; 17 hand-off views read back; released as 1.2
+   * - E20
+     - 2026-12-25
+     - release 1.2 rebuilt (S to finish, empty build folder) and signed off; revision 2's ECO (commit 70ef2d0) on its routed database through detailed route
+     - -4.150 before repair and at the margin after it (placement estimates)
+     - -
+     - -0.865 before repair, -0.032 after it (placement estimates)
+     - -
+     - 153 after 21 passes (131 shorts with VDD and VSS on Metal4 and Metal5 inside the accumulator memories); 60 antenna nets
+     - 1,560 cells added (goal 1,500), 436 removed, none moved
+     - release 1.2 rebuilt: SIGNOFF PASS (30 passed, lock compared, record unchanged); revision 2 not signed off, stopped in the antenna round; via stacks at the memories' edges, fixed by Metal4 and Metal5 blockages round the memories (commit d795dc4)

@@ -111,6 +111,40 @@ frozen at commit bb0603f for release 1.1 and changed after it for the clock
 gates alone, because of the power figures of run P15 (*geneseo-trk plan*,
 section Workload power).
 
+### Revision 2 (in progress, not signed off)
+
+Revision 2 holds each channel's `power_shift` for a whole epoch, so that the
+host may change it while channels track, and reads IDCODE `0x20E50001`
+(*geneseo-trk interface*, sections Host timing rules and Epoch scale). It is
+made as a functional ECO on release 1.2's routed database: release 1.2's RTL,
+bench, cases, constraints, flow scripts and sign-off configuration are
+unchanged, the RTL, model, bench and self-test manual changes are patches in
+`eco/` that `make rev2-sources` applies to copies under `build/rev2`, and the
+ECO stage (`make rev2-finish`: `scripts/eco_patch.py`, `flow/rev2_eco.tcl`,
+`flow/rev2_route.tcl`, `flow/rev2_repair.tcl`) works on release 1.2's
+`6_final.odb`. Its sign-off configuration is `signoff/geneseo_trk_rev2.toml`
+with the locked limits, a `[frozen]` table and its own goals; `make signoff`
+runs both sign-offs and `make handoff` writes both revisions' views
+(revision 2's named `geneseo_trk_rev2`).
+
+Run E20 (`runs/e20.rst`) rebuilt release 1.2 from an empty build folder, whose
+sign-off ended SIGNOFF PASS (30 passed, lock compared, record unchanged), and
+ran revision 2's ECO to detailed routing, where the router did not converge.
+Revision 2 is therefore not signed off, and release 1.3 is not made.
+
+| Target (revision 2) | Goal | Measured | Run |
+|---|---|---|---|
+| bench with the new runs (rescale, reset in mid-epoch, IDCODE) | pass | 16 of 16 items pass | revision 2 function run (`signoff run signoff/geneseo_trk_rev2.toml --only lock,design,bench,coverage,mutants`) |
+| line and branch coverage | 90% | 99.14% / 98.62% | same |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% (no mutant of the draw fell on the new lines) | same |
+| cells added by the ECO | at most 1,500 | 1,560 before routing (1,049 of the patch, 511 repair buffers): **missed**, first attempt | run E20, ECO log |
+| cells removed | at most 436 | 436 | run E20, ECO log |
+| cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E20, ECO log; not yet judged by the sign-off |
+| nets rerouted | at most 3,000 | 2,737 routed again by the stage | run E20, ECO log; not yet judged by the sign-off |
+| detailed routing | clean | **not met**: markers left after the router's passes (`runs/e20.rst`) | run E20 |
+| chains within 2% | within 2% | 8 chains of 1,005 flops each | run E20, `scripts/rev2_chains.py` |
+| timing, power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
+
 ### Release 1.1
 
 Run P15 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone of
