@@ -208,7 +208,11 @@ that is missing, and `make synth` and `make signoff` run it first.
 | `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, `signoff run --early`, and `make equiv` |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
 | `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
-| `make handoff` | the views for chip integration in `build/flow/handoff/` (GDS, netlists, LEF, Liberty, SPEF, SDC per mode, chain and MBIST descriptions), each read back |
+| `make rev2-sources` | revision 2's RTL, model, bench and self-test manual: copies under `build/rev2/` with the patches of `eco/` applied |
+| `make rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-route`, `rev2-finish` | revision 2's ECO on release 1.2's `6_final.odb`: the frozen synthesis of the patched RTL, the functional patch (`build/rev2/patch/`), the patch placed, stitched, clocked, repaired and globally routed, then detailed routing with up to three repair rounds on extracted wires, and the finishing steps, into `build/flow/results/ihp-sg13g2/geneseo_trk/rev2/` |
+| `make rev2-signoff` | `signoff run signoff/geneseo_trk_rev2.toml` with the own checks on revision 2's final netlist and its `core_clk` spread; `make signoff` runs it after release 1.2's |
+| `make rev2-frozen` | writes the `[frozen]` exceptions of `signoff/geneseo_trk_rev2.frozen.toml` again from the patch |
+| `make handoff` | the views for chip integration in `build/flow/handoff/` (GDS, netlists, LEF, Liberty, SPEF, SDC per mode, chain and MBIST descriptions), each read back, and revision 2's, named `geneseo_trk_rev2`, in `build/flow/handoff_rev2/` |
 | `make picture` | the routed layout as a small PNG for the run records |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
