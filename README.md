@@ -100,8 +100,10 @@ it:
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 the floorplan check and the IR check's failing case on a legalized copy and
-`signoff run --early`, and `make equiv`. On a clean clone with an empty `HOME`
-it took 13 min 41 s (commit 11f77fc).
+`signoff run --early`, `make equiv`, and revision 2's model tests and bench on
+the patched copies (`make test-rev2`: `signoff run
+signoff/geneseo_trk_rev2.toml --only lock,design,bench`). On a clean clone with
+an empty `HOME` it took 15 min 0 s (commit 5df7ef0).
 
 The first attempt at the power goal, run P17, ended SIGNOFF FAIL on setup,
 clock fanout and one SRAM input slew, and a die of 6.922 mm2 under the
