@@ -122,10 +122,22 @@ pass lies below Metal4. Whether the placement margin and the rerouted
 neighbours sped the first passes cannot be told, since the fourth run was
 stopped before its fourth pass.
 
-Fix for the next run (commit d795dc4): while the ECO's guides are built,
+Fix (commit d795dc4): while the ECO's guides are built,
 Metal4 and Metal5 are blocked over each memory and 10 um round it, beside
 release 1.2's blockages, so that the stacks drop at least a gcell outside the
 memory; the memories' signal pins are on Metal2, which stays open.
+
+A run with that fix, run E21, was started from the same database late in the
+session. Its ECO stage gave the same figures as run E20 up to the global
+route (1,560 cells, 2,737 nets) and printed its 18 blockages, but the
+incremental global route had not ended after 27 minutes, against about 6 in
+run E20, and printed nothing in that time; it was stopped there, so run E21
+has no routing result. A reading of the floorplan, not a measurement: the
+west column's memories stand 21 um apart (banks 2 and 3, bank 3 and lane
+state 0), so two 10 um margins close those channels on Metal4 and Metal5, and
+the global router may be searching for capacity that is not there. The next
+attempt keeps the margin out of the channels between memories, or narrows it
+to the gcell on each edge, and is judged at global route first.
 
 Goals
 -----
@@ -161,8 +173,9 @@ Decided
 -------
 
 * The detailed route clears every marker below Metal4; the shorts left are
-  with the memories' supply pins, from via stacks at the memories' edges. Next run: the same
-  stage with the blockages of commit d795dc4.
+  with the memories' supply pins, from via stacks at the memories' edges. The
+  blockages of commit d795dc4 address them, but run E21 with them stalled in
+  global routing (above); the margin needs a narrower form.
 * ``cells_added`` misses its goal of 1,500 with 1,560 before routing. This is
   the target's first attempt; the goal stays, and a later attempt can join new
   scan enable pins to branches that have room before they reach the root.

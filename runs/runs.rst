@@ -351,4 +351,14 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - 153 after 21 passes (131 shorts with VDD and VSS on Metal4 and Metal5 inside the accumulator memories); 60 antenna nets
      - 1,560 cells added (goal 1,500), 436 removed, none moved
-     - release 1.2 rebuilt: SIGNOFF PASS (30 passed, lock compared, record unchanged); revision 2 not signed off, stopped in the antenna round; via stacks at the memories' edges, fixed by Metal4 and Metal5 blockages round the memories (commit d795dc4)
+     - release 1.2 rebuilt: SIGNOFF PASS (30 passed, lock compared, record unchanged); revision 2 not signed off, stopped in the antenna round; via stacks at the memories' edges; Metal4 and Metal5 blockages round the memories (commit d795dc4) tried in run E21
+   * - E21
+     - 2026-12-25
+     - revision 2's ECO of commit d795dc4 on the same database, to global route
+     - as run E20
+     - -
+     - as run E20
+     - -
+     - -
+     - 1,560 cells added, as run E20
+     - stopped after 27 minutes in the incremental global route (about 6 in run E20), with no output; the 10 um margins likely close the 21 um channels between the west memories on Metal4 and Metal5 (not measured); the margin needs a narrower form

@@ -131,8 +131,11 @@ runs both sign-offs and `make handoff` writes both revisions' views
 
 Run E20 (`runs/e20.rst`) rebuilt release 1.2 from an empty build folder, whose
 sign-off ended SIGNOFF PASS (30 passed, lock compared, record unchanged), and
-ran revision 2's ECO to detailed routing, where the router did not converge.
-Revision 2 is therefore not signed off, and release 1.3 is not made.
+ran revision 2's ECO to detailed routing, where the router did not converge
+(153 markers, shorts with the memories' supply pins). Run E21, with Metal4 and
+Metal5 blocked round the memories, stalled in global routing and was stopped.
+Revision 2 is therefore not signed off, and release 1.3 is not made; the open
+rows are listed in `runs/e20.rst` (section Decided).
 
 | Target (revision 2) | Goal | Measured | Run |
 |---|---|---|---|
