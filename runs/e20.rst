@@ -34,9 +34,9 @@ Earlier runs of the stage
 The stage reached detailed routing in its fourth run; each stop named a cause
 that the next run removed.
 
-=== ===================================================== ====================================================
+=== ===================================================== ============================================================================
 Run Stop                                                  Change for the next run
-=== ===================================================== ====================================================
+=== ===================================================== ============================================================================
 1   RSZ-3006 in ``repair_design``: a held start cell      only start cells away from the touched nets are held,
     drove a net that repair had to buffer                 and a start cell that repair resizes takes its own
                                                           master back
@@ -50,17 +50,17 @@ Run Stop                                                  Change for the next ru
     and 5,943 after the next two (1,470 Metal1 spacing,   pin are routed again; detailed routing in a session
     2,241 Metal2 shorts after the first)                  of its own from a saved global route; repair on the
                                                           extracted wires in rounds of their own
-=== ===================================================== ====================================================
+=== ===================================================== ============================================================================
 
 ECO stage of run E20
 --------------------
 
 Figures from the stage's log (``e20/eco.txt``):
 
-=================================================== ==================
+=================================================== ==========================================
 Figure                                              Run E20
-=================================================== ==================
-cells of the patch added (gates, flops, clock gates) 1,049
+=================================================== ==========================================
+cells of the patch (gates, flops, clock gates)      1,049
 start cells removed (no load left)                  436
 start pins moved to a new net                       421
 new loads moved to a nearer branch of their tree    274
@@ -71,7 +71,7 @@ new cells that abut a start cell after legalizing   0
 start cells that repair resized, masters restored   12
 start nets routed again as neighbours of new pins   783
 nets routed again in all                            2,737
-=================================================== ==================
+=================================================== ==========================================
 
 Before repair, on placement estimates, the patched database read -4.150 ns of
 setup (the recovery path from the core reset synchronizer to the new
@@ -127,8 +127,8 @@ Metal4 and Metal5 are blocked over each memory and 10 um round it, beside
 release 1.2's blockages, so that the stacks drop at least a gcell outside the
 memory; the memories' signal pins are on Metal2, which stays open.
 
-A run with that fix, run E21, was started from the same database late in the
-session. Its ECO stage gave the same figures as run E20 up to the global
+A run with that fix, run E21, was started from the same database after run
+E20. Its ECO stage gave the same figures as run E20 up to the global
 route (1,560 cells, 2,737 nets) and printed its 18 blockages, but the
 incremental global route had not ended after 27 minutes, against about 6 in
 run E20, and printed nothing in that time; it was stopped there, so run E21
