@@ -10,8 +10,8 @@ eight threads. Release 1.2's sign-off ran beside it as ``make -j4
 signoff-excerpt``. Revision 2 was not signed off: the detailed route did not
 converge (below), and the run was stopped in its first antenna round, before
 the repair rounds on extracted wires, the finishing steps and the revision's
-sign-off. The commit of the ECO scripts is 70ef2d0 (with the hand-off change of
-d486d84, which no stage reads).
+sign-off. The ECO scripts are those of commit d486d84 (the ECO stage's last
+change is 614b78f; d486d84 changes the hand-off only).
 
 .. image:: e20/units.png
 
@@ -179,6 +179,10 @@ Decided
 * ``cells_added`` misses its goal of 1,500 with 1,560 before routing. This is
   the target's first attempt; the goal stays, and a later attempt can join new
   scan enable pins to branches that have room before they reach the root.
+* A weakness found in the log: lane 0's new ``snap_parity`` flop hangs on a
+  register leaf 403.7 um from the leaf's driver, the nearest leaf of its gated
+  clock with room; its clock slew was not measured, since the run ended
+  before extraction.
 * Not reached: the repair rounds on extracted wires, timing, power, IR, DRC,
   LVS, antennas, the ``[frozen]`` figures from the sign-off, the final
   netlist's gate checks and the ``core_clk`` spread of revision 2.

@@ -344,7 +344,7 @@ route), and DRC is the detailed router's count of markers after its last round.
      - SIGNOFF PASS (28 passed) and --release SIGNOFF PASS (29 passed) at 53.86 mW against 81.18 (goal 61); every figure equals run E19's; 17 hand-off views read back; released as 1.2
    * - E20
      - 2026-12-25
-     - release 1.2 rebuilt (S to finish, empty build folder) and signed off; revision 2's ECO (commit 70ef2d0) on its routed database through detailed route
+     - release 1.2 rebuilt (S to finish, empty build folder) and signed off; revision 2's ECO (commit d486d84) on its routed database through detailed route
      - -4.150 before repair and at the margin after it (placement estimates)
      - -
      - -0.865 before repair, -0.032 after it (placement estimates)
