@@ -38,8 +38,10 @@ foreach fill [$block getFills] {
 remove_fillers
 puts "eco: $fills fill shapes removed"
 source $::env(HOOKS)/global_route.tcl
-block_macro_edges 10
-global_route -start_incremental
+block_macro_top_layers
+puts "eco: global route of the start begins [clock format [clock seconds] -format %T]"
+global_route -start_incremental -verbose
+puts "eco: global route of the start ends [clock format [clock seconds] -format %T]"
 
 # patch
 proc eco_net {name} {
@@ -141,7 +143,11 @@ global_connect
 puts "eco: [llength $new_cells] cells added, [llength $removed] start cells removed, $dropped empty nets dropped"
 
 # Placement: every new cell starts at the mean of the pins it connects, new cells taken
-# where they stand so far, and the legalizer then moves only the new cells.
+# where they stand so far, each net weighing as one whatever its number of pins, and the
+# legalizer then moves only the new cells. With every pin weighing as one (run E20), a cell
+# on a net of many loads stood at that net's middle, away from its own logic. Weighted by
+# net (run E22b), repair before the route added 420 buffers, 10 setup and 7 hold buffers,
+# where run E22, with every pin weighing as one, had added 427, 18 and 40.
 proc pin_center {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -154,13 +160,15 @@ foreach name $new_cells {
 for {set round 0} {$round < 20} {incr round} {
     foreach name $new_cells {
         set inst [$block findInst $name]
-        set xs {}
-        set ys {}
+        set sum_w 0.0
+        set sum_x 0.0
+        set sum_y 0.0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
+            set others {}
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 set other_name [$other_inst getName]
@@ -170,14 +178,22 @@ for {set round 0} {$round < 20} {incr round} {
                 if {[dict exists $placed $other_name] && ![dict get $placed $other_name]} {
                     continue
                 }
+                lappend others $other
+            }
+            if {[llength $others] == 0} {
+                continue
+            }
+            set weight [expr {1.0 / [llength $others]}]
+            foreach other $others {
                 lassign [pin_center $other] x y
-                lappend xs $x
-                lappend ys $y
+                set sum_w [expr {$sum_w + $weight}]
+                set sum_x [expr {$sum_x + $weight * $x}]
+                set sum_y [expr {$sum_y + $weight * $y}]
             }
         }
-        if {[llength $xs] > 0} {
-            set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-            set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        if {$sum_w > 0.0} {
+            set x [expr {int($sum_x / $sum_w)}]
+            set y [expr {int($sum_y / $sum_w)}]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             dict set placed $name 1
@@ -404,19 +420,22 @@ foreach net [crowding_nets [new_insts] 0.5] {
 }
 
 # routing of the nets whose pins changed, and of the nets beside the new pins
-set rerouted 0
+set routed_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {([dict exists $::touched_nets $name] || ![dict exists $::start_nets $name]) && [$net getSigType] ni {POWER GROUND}} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr rerouted
+        lappend routed_nets $net
     }
 }
-puts "eco: $rerouted nets to route"
+puts "eco: [llength $routed_nets] nets to route"
 set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $::congestion_report
+global_route -end_incremental -congestion_report_file $::congestion_report -verbose
+puts "eco: incremental global route ends [clock format [clock seconds] -format %T]"
+guides_over_macros $routed_nets
+puts "eco: [llength [nets_over_macros $routed_nets]] routed nets cross a memory"
 source $::env(HOOKS)/post_global_route.tcl
 
 # Detailed routing runs in a session of its own (flow/rev2_route.tcl), which starts from

@@ -243,31 +243,108 @@ proc eco_violations {} {
     return [expr {$slews > 0 || $clocks > 0 || $hold < 0.0 || $setup < 0.0}]
 }
 
-# Metal4 and Metal5 blocked over each memory and a margin round it while the guides are
-# built, beside release 1.2's blockages (inset 2 um, flow/global_route.tcl). In run E20 the
-# incremental global route took 36 nets across the accumulator memories on TopMetal1 and put
-# their via stacks in the gcells on the memories' edges, among the memories' VDD! and VSS!
-# pins on Metal4, which start at the edge, and the grid's Metal5 stripes over them; the
-# detailed router left 118 Metal4 and 13 Metal5 shorts with VDD and VSS there after 21
-# passes. With the margin the stacks drop at least one gcell away. The memories' signal
-# pins are on Metal2, which stays open. The post-route hook removes these blockages with
-# release 1.2's.
-proc block_macro_edges {margin} {
+# TopMetal1 and TopMetal2 blocked over every memory, 2 um inside its edges as release 1.2's
+# blockages on Metal2 to Metal5 (flow/global_route.tcl), while the ECO's guides are built,
+# so that the nets that the ECO routes pass round the memories. In run E20 the incremental
+# global route took 36 of them across the accumulator memories on TopMetal1 and put their
+# via stacks in the gcells on the memories' edges, which lie partly over a memory; between
+# release 1.2's fixed wires the detailed router left 118 Metal4 and 13 Metal5 shorts with
+# the memories' VDD! and VSS! pins there after 21 passes (run E23d: 158 of 2,141 routed
+# nets had guides over a memory, 123 of them on Metal2 to Metal5). Release 1.2's own
+# global route, with every net at once, took such nets round the memories. Blocking
+# Metal4 and Metal5 round the memories' edges instead (10 um in run E21, the gcells that a
+# memory touches in run E22) took the pin access of the memories' own pins, and the
+# incremental route then found overflow and went on adding the nets that cross it, five
+# rounds of about five minutes in run E22 before it was stopped. Keeping the ECO's nets on
+# Metal2 to Metal5 everywhere (run E23) overflowed too, and the router stopped on an
+# assertion (removeWireUsage) over release 1.2's wires on the top metals. Release 1.2's
+# wires over the memories stay as they are; the post-route hook removes these blockages
+# with release 1.2's.
+proc block_macro_top_layers {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set inset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
     set count 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
-        foreach layer {Metal4 Metal5} {
+        foreach layer {TopMetal1 TopMetal2} {
             lappend ::macro_route_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+                [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
             incr count
         }
     }
-    puts "eco: $count blockages on Metal4 and Metal5 over the memories and [expr {double($margin) / [$block getDbUnitsPerMicron]}] um round them"
+    puts "eco: $count blockages on TopMetal1 and TopMetal2 over the memories"
+}
+
+# Guides of the given nets on Metal2 to Metal5 that reach more than the inset of release
+# 1.2's blockages into a memory: where the detailed router would put wires and vias among
+# the memory's supply pins. Printed after the global route, for the run record.
+proc guides_over_macros {nets} {
+    set block [ord::get_db_block]
+    set inset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+        }
+    }
+    set count 0
+    set on_nets 0
+    foreach net $nets {
+        set hit 0
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] ni {2 3 4 5}} {
+                continue
+            }
+            set box [$guide getBox]
+            foreach macro $macros {
+                lassign $macro mx1 my1 mx2 my2
+                if {[$box xMin] < $mx2 && [$box xMax] > $mx1 && [$box yMin] < $my2 && [$box yMax] > $my1} {
+                    incr count
+                    set hit 1
+                    break
+                }
+            }
+        }
+        incr on_nets $hit
+    }
+    puts "eco: $count guides on Metal2 to Metal5 of $on_nets routed nets reach into a memory"
+    return $count
+}
+
+# Routed nets with a guide on any layer over a memory, more than the inset inside it.
+proc nets_over_macros {nets} {
+    set block [ord::get_db_block]
+    set inset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+        }
+    }
+    set found {}
+    foreach net $nets {
+        set hit 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach macro $macros {
+                lassign $macro mx1 my1 mx2 my2
+                if {[$box xMin] < $mx2 && [$box xMax] > $mx1 && [$box yMin] < $my2 && [$box yMax] > $my1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
 }

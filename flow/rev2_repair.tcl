@@ -36,8 +36,8 @@ foreach net [$block getNets] {
 set ::touched_nets [dict create]
 
 source $::env(HOOKS)/global_route.tcl
-block_macro_edges 10
-global_route -start_incremental
+block_macro_top_layers
+global_route -start_incremental -verbose
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_start_masters
@@ -66,17 +66,22 @@ foreach inst $added {
 foreach net [crowding_nets $added 0.5] {
     dict set ::touched_nets [$net getName] 1
 }
-set rerouted 0
+set routed_nets {}
 foreach name [dict keys $::touched_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    lappend routed_nets $net
 }
-puts "eco: repair on the extracted wires added [llength $added] buffers, $rerouted nets to route again"
+puts "eco: repair on the extracted wires added [llength $added] buffers, [llength $routed_nets] nets to route again"
 set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_repair_congestion.rpt
-global_route -end_incremental -congestion_report_file $::congestion_report
+global_route -end_incremental -congestion_report_file $::congestion_report -verbose
+guides_over_macros $routed_nets
+puts "eco: [llength [nets_over_macros $routed_nets]] routed nets cross a memory"
 source $::env(HOOKS)/post_global_route.tcl
 write_db $::env(RESULTS_DIR)/5_4_eco_repair_groute.odb
 puts $verdict "repaired [llength $added]"

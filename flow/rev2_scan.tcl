@@ -180,6 +180,7 @@ proc tree_root {net} {
 set scan_enable [tree_root [[[lindex $links 0 0] findITerm SCE] getNet]]
 puts "scan: scan enable tree from [$scan_enable getName]"
 set insertions [open $::env(RESULTS_DIR)/scan_insertions.txt w]
+set sce_left {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $links $chain] from to
     set left [lindex $members $chain]
@@ -214,7 +215,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict set ::touched_nets [$previous_net getName] 1
         set sce [$inst findITerm SCE]
         $sce connect $scan_enable
-        rehome $sce 8
+        if {![rehome $sce 8]} {
+            lappend sce_left $sce
+        }
     }
     $to_scd disconnect
     $to_scd connect $previous_net
@@ -225,3 +228,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan: chain $chain takes [llength $path] new flops after [$from getName]"
 }
 close $insertions
+
+# New flops whose scan enable found no branch of the tree with room under the fanout limit
+# share new branch buffers, eight to a buffer, each group a flop and its seven nearest, and
+# each buffer hangs on the tree where rehome finds room, else on its root. In run E20 they
+# stayed on the root, and repair then buffered the root with 48 cells.
+set sce_buffers 0
+while {[llength $sce_left] > 0} {
+    set left {}
+    foreach iterm $sce_left {
+        lappend left [list {*}[pin_center $iterm] $iterm]
+    }
+    set left [lsort -integer -index 0 $left]
+    lassign [lindex $left 0] seed_x seed_y
+    set ranked {}
+    foreach entry $left {
+        lassign $entry x y iterm
+        lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set group [lmap entry [lrange $ranked 0 7] {lindex $entry 1}]
+    set sce_left [lmap entry [lrange $ranked 8 end] {lindex $entry 1}]
+    set name "eco2_scan_enable_buffer_$sce_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block "eco2_scan_enable_net_$sce_buffers"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $scan_enable
+    rehome [$buffer findITerm A] 8
+    dict set ::touched_nets [$net getName] 1
+    dict set ::touched_nets [[[$buffer findITerm A] getNet] getName] 1
+    incr sce_buffers
+}
+puts "scan: $sce_buffers new scan enable branch buffers"
