@@ -200,6 +200,29 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
+foreach name $new_cells {
+    set inst [$block findInst $name]
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set group [list $inst]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $placed [[$iterm getInst] getName]]} {
+            lappend group [$iterm getInst]
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+        lassign [$member getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    foreach member $group {
+        $member setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    }
+}
+
 set unplaced 0
 dict for {name done} $placed {
     if {!$done} {
@@ -211,6 +234,10 @@ if {$unplaced > 0} {
 }
 
 legalize_new_cells
+report_new_clock_spread $new_cells
+puts "eco: [center_new_gates $new_cells] new clock gates moved to the mean of their flops"
+legalize_new_cells
+report_new_clock_spread $new_cells
 
 # New loads on a start net join the branch of its buffer tree whose driver stands nearest,
 # while that branch has room under the fanout limit.
@@ -352,6 +379,9 @@ puts "eco: $hung new clock sinks hung on the tree"
 # chains in groups, each group between two neighbouring flops of one chain on the same
 # clock, so that every chain grows by about as many.
 source $::env(PROJECT_DIR)/flow/rev2_scan.tcl
+
+repair_new_clock_slew 0.17 1
+report_new_clock_spread $new_cells
 
 write_db $::env(RESULTS_DIR)/5_4_eco_patched.odb
 estimate_parasitics -placement

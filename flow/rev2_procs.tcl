@@ -348,3 +348,99 @@ proc nets_over_macros {nets} {
     }
     return $found
 }
+
+# The widest of the patch's own gated clock nets, by the half perimeter of its pins' box.
+proc report_new_clock_spread {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set seen [dict create]
+    set widest 0
+    set widest_name ""
+    foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $::start_nets [$net getName]] || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set xs {}
+            set ys {}
+            foreach other [$net getITerms] {
+                set box [$other getBBox]
+                lappend xs [$box xCenter]
+                lappend ys [$box yCenter]
+            }
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$span > $widest} {
+                set widest $span
+                set widest_name [$net getName]
+            }
+        }
+    }
+    puts [format "eco: %d new clock nets, the widest %s spans %.1f um (half perimeter)" [dict size $seen] $widest_name \
+        [expr {double($widest) / $dbu}]]
+}
+
+# Clock pins of new flops whose slew is over the target, on the patch's own gated clock
+# nets (named eco2_*): each takes a buffer at the pin, as release 1.2's ECO stage buffers
+# its slow sinks (flow/eco.tcl), and the buffers are legalized as new cells. Release 1.2's
+# clock nets are not touched, so that its clock tree stays as it was. The patch's flops
+# stand where legalization found room in a full region, up to about 300 um from the mean
+# of their pins (run E25), so a gate's flops lie apart.
+proc repair_new_clock_slew {target estimated} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set round 0} {$round < 3} {incr round} {
+        if {$estimated} {
+            estimate_parasitics -placement
+        }
+        set slow {}
+        foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+            set slew [get_property $pin slew_max]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$slew ne "" && $slew > $target && [llength $net] == 1 && [string match eco2_* [get_full_name $net]]} {
+                lappend slow $pin
+            }
+        }
+        puts "eco: [llength $slow] clock pins of new flops over $target ns"
+        if {[llength $slow] == 0} {
+            return
+        }
+        foreach pin $slow {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+                -buffer_cell $::clock_sink_buffer -location [list [expr {double([$box xCenter]) / $dbu}] \
+                [expr {double([$box yCenter]) / $dbu}]] -buffer_name eco2_clock_sink_ -net_name eco2_clock_sink_net_
+        }
+        global_connect
+        legalize_new_cells
+    }
+}
+
+# Each new clock gate moves to the mean of its flops once they are legalized.
+proc center_new_gates {names} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend xs [lindex [[$iterm getInst] getLocation] 0]
+                lappend ys [lindex [[$iterm getInst] getLocation] 1]
+            }
+        }
+        if {[llength $xs] > 0} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            incr moved
+        }
+    }
+    return $moved
+}

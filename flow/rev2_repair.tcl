@@ -38,6 +38,8 @@ set ::touched_nets [dict create]
 source $::env(HOOKS)/global_route.tcl
 block_macro_top_layers
 global_route -start_incremental -verbose
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+repair_new_clock_slew 0.17 0
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_start_masters
