@@ -247,7 +247,8 @@ start cells left without a load.
 ``flow/rev2_eco.tcl`` applies it to the start database:
 
 * The metal fill and the filler cells come out. Every start cell keeps its
-  place, and the new cells start at the mean of the pins they connect and are
+  place, and the new cells start at the mean of the pins they connect, each
+  net weighing as one whatever its number of pins (runs E22 to E24), and are
   legalized into free sites with every start cell locked, each new cell
   keeping one free site on either side so that its pins never stand beside a
   start cell's pins and their access vias.
@@ -258,13 +259,26 @@ start cells left without a load.
   where release 1.2 hung its gates. The tree gains no cell.
 * The new scan flops join the eight chains in shares that keep them equal
   (17 or 18 each), each share between two neighbouring core clock flops of its
-  chain, and take the nearest branch of the scan enable tree.
+  chain, and take the nearest branch of the scan enable tree with room; those
+  that find none share new branch buffers, eight to one (18 buffers in run
+  E24).
+* Each new clock gate and its flops start at their common mean, and the gate
+  moves to the mean of its flops once they are legalized; every clock pin of
+  a new flop over 0.17 ns on the estimates takes a buffer at the pin, on the
+  patch's own clock nets only (run E25).
 * Repair of slew, setup and hold works only on new and touched nets. A start
   cell that it resizes takes its own master back, and no start buffer is
-  removed.
+  removed. It runs on the placement estimates, and again on the guides'
+  parasitics after the incremental global route, each step's changes routed
+  again incrementally (run E26), since the ECO's routes pass round the
+  memories where the estimates take a straight wire.
 * The nets whose pins changed, and the start nets whose Metal1 or Metal2
   wires pass within 0.5 um of a new signal pin (clock nets excepted), are
-  routed again by an incremental global route and, in a session of its own
+  routed again by an incremental global route, with TopMetal1 and TopMetal2
+  blocked over the memories so that those nets pass round them (run E20's
+  routes across them left shorts with the memories' supply pins; blockages of
+  Metal4 and Metal5 round the memories' edges, runs E21 and E22, left the
+  router adding nets in round after round; ``runs/e22.rst``), and, in a session of its own
   (``flow/rev2_route.tcl``), a detailed route with antenna repair; the
   finishing steps of release 1.2 fill and stream the result with its seal
   ring. The stage runs eight threads.

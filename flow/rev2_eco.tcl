@@ -404,28 +404,45 @@ proc on_touched_net {inst} {
 }
 
 set ::start_masters [dict create]
-set held_cells 0
 dict for {name state} $::start_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    dict set ::start_masters $name [[$inst getMaster] getName]
-    if {![on_touched_net $inst]} {
-        $inst setDoNotTouch 1
-        incr held_cells
+    if {$inst ne "NULL"} {
+        dict set ::start_masters $name [[$inst getMaster] getName]
     }
 }
-set held_nets 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $::start_nets $name] && ![dict exists $::touched_nets $name] && [$net getSigType] ni {POWER GROUND}} {
-        $net setDoNotTouch 1
-        incr held_nets
-    }
-}
-puts "eco: $held_cells start cells and $held_nets untouched start nets held"
 
+proc hold_untouched {} {
+    set block [ord::get_db_block]
+    set held_cells 0
+    dict for {name state} $::start_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![on_touched_net $inst]} {
+            $inst setDoNotTouch 1
+            incr held_cells
+        }
+    }
+    set held_nets 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $::start_nets $name] && ![dict exists $::touched_nets $name] && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch 1
+            incr held_nets
+        }
+    }
+    puts "eco: $held_cells start cells and $held_nets untouched start nets held"
+}
+
+proc release_holds {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+hold_untouched
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_start_masters
@@ -436,16 +453,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
 restore_start_masters
 legalize_new_cells
 global_connect
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
+release_holds
 
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
+set ::crowding [dict create]
 foreach net [crowding_nets [new_insts] 0.5] {
+    if {![dict exists $::touched_nets [$net getName]]} {
+        dict set ::crowding [$net getName] 1
+    }
     dict set ::touched_nets [$net getName] 1
 }
 
@@ -466,6 +482,126 @@ global_route -end_incremental -congestion_report_file $::congestion_report -verb
 puts "eco: incremental global route ends [clock format [clock seconds] -format %T]"
 guides_over_macros $routed_nets
 puts "eco: [llength [nets_over_macros $routed_nets]] routed nets cross a memory"
+
+# Repair again on the guides' parasitics, as release 1.2's global route stage repairs on
+# its own, before any detailed route. Placement estimates take a straight wire, and the
+# routes of the ECO's nets pass round the memories and through a full region: in run E25
+# the extracted wires after the detailed route left 970 core pins over their slew limit
+# (new gates up to 5.18 ns), setup at -13.588 ns and hold at -1.176 ns, where the placement
+# estimates had been repaired to their margins. Each step's new cells and their neighbours'
+# nets are routed again in an incremental route of their own.
+# The resizer builds each net's tree from its guides, and stops (RSZ-0074) on a net whose
+# guides reach only some of its pins: in run E26, 37 nets such as net24273 (8 pins, all in
+# the gcell at 759.6, 1,299.6 um), whose pins share one gcell so that the global route has
+# no segment. Nets with every pin in one gcell are held before each step; any other such
+# net is held and the step runs again, and each is printed.
+proc hold_local_nets {} {
+    set block [ord::get_db_block]
+    # the neighbours whose wires alone came out: the resizer found no route of theirs
+    # from this session (run E26 stopped on them; its incremental route took up 1,916 of
+    # the 2,970 nets to route)
+    set crowding 0
+    dict for {name flag} $::crowding {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 1
+            incr crowding
+        }
+    }
+    puts "eco: $crowding neighbouring start nets held"
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer [$grid getGridX]]
+    set ys [lsort -integer [$grid getGridY]]
+    set size_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set size_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend cells "[expr {[$box xCenter] / $size_x}],[expr {[$box yCenter] / $size_y}]"
+        }
+        if {[llength [lsort -unique $cells]] == 1} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "eco: $held nets with every pin in one gcell held"
+}
+
+proc guarded_repair {command} {
+    for {set tries 0} {$tries < 100} {incr tries} {
+        utl::teeStringBegin
+        set failed [catch {uplevel #0 $command} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $text -> name]} {
+            error $message
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error $message
+        }
+        $net setDoNotTouch 1
+        puts "eco: $name held: its guides reach only some of its pins"
+    }
+    utl::error FLW 963 "eco: more than 100 nets without whole guides"
+}
+
+proc repair_on_guides {step} {
+    global repair_args
+    set before [new_insts]
+    estimate_parasitics -global_routing
+    puts "eco: on the guides, before the $step repair"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    puts "eco: [llength [eco_slew_pins]] core pins over their slew limit"
+    global_route -start_incremental
+    hold_untouched
+    hold_local_nets
+    if {$step eq "design"} {
+        guarded_repair {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)}
+        restore_start_masters
+    } else {
+        guarded_repair [list repair_timing -setup -setup_margin 0.05 {*}$repair_args]
+        restore_start_masters
+        guarded_repair [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args]
+        restore_start_masters
+    }
+    legalize_new_cells
+    global_connect
+    release_holds
+    set added {}
+    foreach inst [new_insts] {
+        if {[lsearch -exact $before $inst] < 0} {
+            lappend added $inst
+        }
+    }
+    set nets 0
+    foreach net [crowding_nets $added 0.5] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set ::touched_nets [$net getName] 1
+        incr nets
+    }
+    # Overflow left here goes to the detailed router: run E26's route after the timing
+    # repair ended with 2 units on Metal2 (GRT-0116), where the first route had none.
+    global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_report -verbose
+    puts "eco: the $step repair on the guides added [llength $added] cells; $nets neighbouring start nets routed again"
+}
+repair_on_guides design
+repair_on_guides timing
+estimate_parasitics -global_routing
+puts "eco: on the guides, after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "eco: [llength [eco_slew_pins]] core pins over their slew limit"
 source $::env(HOOKS)/post_global_route.tcl
 
 # Detailed routing runs in a session of its own (flow/rev2_route.tcl), which starts from

@@ -362,3 +362,43 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - 1,560 cells added, as run E20
      - stopped after 27 minutes in the incremental global route (about 6 in run E20), with no output; the 10 um margins likely close the 21 um channels between the west memories on Metal4 and Metal5 (not measured); the margin needs a narrower form
+   * - E22
+     - 2026-12-25
+     - revision 2's ECO (Metal4 and Metal5 blocked over the memories' gcells, scan enable branch buffers) to global route
+     - -4.150 before repair (placement estimates)
+     - -
+     - -1.219 before repair (placement estimates)
+     - not reported (stopped)
+     - -
+     - 1,552 cells added before routing
+     - the incremental global route went on in rounds (five in 24 minutes) and was stopped; blockages that take capacity next to release 1.2's wires do not serve; E22b and E22c (placement by net weight, buffers by net) measured one step each (``runs/e22.rst``)
+   * - E23
+     - 2026-12-25
+     - revision 2's ECO with the routed nets on Metal2 to Metal5, to global route
+     - -4.126 before repair (placement estimates)
+     - -
+     - -0.679 before repair (placement estimates)
+     - not reported (crashed)
+     - -
+     - 1,535 cells added before routing
+     - the global router stopped on an assertion (``removeWireUsage``); E23d measured 158 routed nets over a memory with every layer open
+   * - E24
+     - 2026-12-25
+     - revision 2's ECO of commit 28b8e60 (TopMetal1 and TopMetal2 blocked over the memories) through detailed route, extraction and one repair round
+     - -5.546 (extracted, after route)
+     - -83.782
+     - -2.307 (extracted, after route)
+     - 0 (G)
+     - 0 after 5 passes, 0 after each of two antenna rounds
+     - 1,535 cells added before routing, 274 diodes
+     - the route converges with the top metals blocked over the memories; new gated clock nets up to 5.21 ns of slew and 970 core pins over their slew limit on the extracted wires; stopped in the first repair round for a change to the new clock nets (run E25)
+   * - E25
+     - 2026-12-25
+     - revision 2's ECO of commit 24dfd05 (new clock gates among their flops, buffers at slow new clock pins) through detailed route, extraction and one repair round
+     - -13.588 (extracted, after route)
+     - -121.357
+     - -1.176 (extracted, after route)
+     - 0 (G)
+     - 1 after 15 passes (a TopMetal1 spacing with VDD), the same after each antenna round
+     - 1,664 cells added before routing, 59 diodes
+     - the new clock pins closed (4 over 0.19 ns against 136); 970 core pins over their slew limit, led by the patch's gates, since repair before the route works on straight-wire estimates; stopped in the first repair round; run E26 repairs on the guides' parasitics

@@ -132,23 +132,29 @@ runs both sign-offs and `make handoff` writes both revisions' views
 Run E20 (`runs/e20.rst`) rebuilt release 1.2 from an empty build folder, whose
 sign-off ended SIGNOFF PASS (30 passed, lock compared, record unchanged), and
 ran revision 2's ECO to detailed routing, where the router did not converge
-(153 markers, shorts with the memories' supply pins). Run E21, with Metal4 and
-Metal5 blocked round the memories, stalled in global routing and was stopped.
-Revision 2 is therefore not signed off, and release 1.3 is not made; the open
-rows are listed in `runs/e20.rst` (section Decided).
+(153 markers, shorts with the memories' supply pins). Runs E21 to E26
+(`runs/e22.rst`) changed the ECO stage: with TopMetal1 and TopMetal2 blocked
+over the memories while its guides are built, the detailed route converges
+(0 markers in run E24, 1 in run E25), the new gated clocks are buffered at
+their flops, and run E26 repairs on the guides' parasitics before the
+detailed route. The routed ECO does not yet meet timing or slew on its
+extracted wires (run E25: setup -13.588 ns, hold -1.176 ns, 970 core pins
+over their slew limit). Revision 2 is therefore not signed off, and release
+1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
 |---|---|---|---|
 | bench with the new runs (rescale, reset in mid-epoch, IDCODE) | pass | 16 of 16 items pass | revision 2 function run (`signoff run signoff/geneseo_trk_rev2.toml --only lock,design,bench,coverage,mutants`) |
 | line and branch coverage | 90% | 99.14% / 98.62% | same |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% (no mutant of the draw fell on the new lines) | same |
-| cells added by the ECO | at most 1,500 | 1,560 before routing (1,049 of the patch, 511 repair buffers): **missed**, first attempt | run E20, ECO log |
-| cells removed | at most 436 | 436 | run E20, ECO log |
-| cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E20, ECO log; not yet judged by the sign-off |
-| nets rerouted | at most 3,000 | 2,737 routed again by the stage | run E20, ECO log; not yet judged by the sign-off |
-| detailed routing | clean | **not met**: markers left after the router's passes (`runs/e20.rst`) | run E20 |
-| chains within 2% | within 2% | 8 chains of 1,005 flops each | run E20, `scripts/rev2_chains.py` |
-| timing, power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
+| cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
+| cells removed | at most 436 | 436 | run E25, ECO log |
+| cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E25, ECO log; not yet judged by the sign-off |
+| nets rerouted | at most 3,000 | 2,970 routed again by the stage before the repair rounds | run E25, ECO log; not yet judged by the sign-off |
+| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25) | runs E24, E25 |
+| chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
+| timing and slew on extracted wires | met | **not met**: setup -13.588 ns, hold -1.176 ns, 970 core pins over their slew limit after the route, before the repair rounds | run E25 |
+| power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
 
 ### Release 1.1
 
