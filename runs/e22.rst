@@ -162,6 +162,45 @@ estimates that repair works on before the route take a straight wire, while
 the ECO's routes pass round the memories and through a full region. Run E26
 repairs again on the guides' parasitics, before the detailed route.
 
+Run E26
+-------
+
+Run E26 (commits 321641a and after) repairs twice more after the incremental
+global route, on the guides' parasitics (``estimate_parasitics
+-global_routing``), as release 1.2's own global route stage does: first slew
+and load, then setup and hold, each step's new cells and the start nets beside
+their pins routed again in an incremental route of its own. Nets whose route
+the resizer cannot read are held: the 911 neighbouring start nets whose wires
+alone came out, nets with every pin in one gcell, and any other net on which
+the resizer stops (RSZ-0074), each printed.
+
+Its first starts stopped on RSZ-0074 (one net, then 40 held one by one
+before the neighbouring nets were held as a group) and on the incremental route
+after the timing repair, which ended with 2 units of overflow on Metal2
+(GRT-0116); the routes after the repairs now leave overflow to the detailed
+router. With the neighbouring nets held, three more nets were held one by one.
+Figures on the guides' parasitics (``e22/e26_eco.txt``):
+
+========================================= ========== ============ ============
+On the guides' parasitics                 before     after slew   after setup
+                                          repair     and load     and hold
+                                                     repair       repair
+========================================= ========== ============ ============
+worst setup (ns)                          -6.976     -2.156       -0.280
+worst hold (ns)                           -0.705     -0.543       -0.543
+core pins over their slew limit           560        28           23
+cells added by the step                   -          255          37
+========================================= ========== ============ ============
+
+The slew and load step found 125 slew and 4 load violations and inserted 145
+buffers in 113 nets; the stage's own count of new cells after the step is 255,
+and the difference from the resizer's 145 was not traced. The hold
+repair found 268 endpoints and added no buffer: its worst,
+``u_core.u_loop_engine.prompt_im[4]`` (D) at -0.543 ns, is a release 1.2 path
+whose cells and nets the stage holds. The new cells before the detailed route
+number 1,956; the final incremental route ended with 2 units of overflow on
+Metal2.
+
 E26_RESULTS_PENDING
 
 Goals

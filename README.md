@@ -137,9 +137,11 @@ ran revision 2's ECO to detailed routing, where the router did not converge
 over the memories while its guides are built, the detailed route converges
 (0 markers in run E24, 1 in run E25), the new gated clocks are buffered at
 their flops, and run E26 repairs on the guides' parasitics before the
-detailed route. The routed ECO does not yet meet timing or slew on its
-extracted wires (run E25: setup -13.588 ns, hold -1.176 ns, 970 core pins
-over their slew limit). Revision 2 is therefore not signed off, and release
+detailed route (setup -6.976 to -0.280 ns and core pins over their slew limit
+560 to 23 on the guides; hold stays at -0.543 ns on a release 1.2 path). The
+routed ECO does not yet meet timing or slew on its extracted wires (run E25,
+before that repair: setup -13.588 ns, hold -1.176 ns, 970 core pins over
+their slew limit). Revision 2 is therefore not signed off, and release
 1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
