@@ -1,16 +1,24 @@
-Runs E22 to E24: the ECO's guides kept off the memories
-========================================================
+Runs E22 to E26: the ECO's guides kept off the memories, and repair on them
+===========================================================================
 
-Runs E22 to E24 are revision 2's ECO stage on the release 1.2 database that
+Runs E22 to E26 are revision 2's ECO stage on the release 1.2 database that
 run E20 rebuilt in this checkout (``build/flow/results/ihp-sg13g2/geneseo_trk/base/6_final.odb``),
 at eight threads. They look for a global route whose guides let the detailed
 router finish, after run E20 ended with 153 markers (shorts with the
 accumulator memories' supply pins, ``runs/e20.rst``) and run E21 stalled in
 its global route. Each idea was judged at global route, from the stage's log
-and the guides in the database; only run E24 went on to detailed routing. The
+and the guides in the database; runs E24, E25 and E26 went on to detailed
+routing. The
 runs with a letter (E22b, E22c, E23d, E24e) are copies of the stage's script
 run into a folder of their own (``FLOW_VARIANT``), changed as the table says,
 to measure one thing; they are not part of the flow.
+
+.. image:: e22/units.png
+
+The picture is run E26's database before its detailed route
+(``5_4_eco_groute.odb``) by unit: the accumulator memories stand at the east
+edge with the squarer (green) round them, where the patch's table and clock
+gates went.
 
 Runs
 ----
@@ -201,7 +209,30 @@ whose cells and nets the stage holds. The new cells before the detailed route
 number 1,956; the final incremental route ended with 2 units of overflow on
 Metal2.
 
-E26_RESULTS_PENDING
+Its detailed route (``make rev2-route``, started at 06:13) counted 17,672,
+5,050, 4,439, 1,468, 908, 523, 319, 260, 224, 118, 34, 7 and 7 markers after
+its first thirteen passes, about 4 minutes a pass: more than run E25 (13,789,
+3,003, 2,778, 60, 2) and falling more slowly, with 1,956 new cells against
+1,664 and 2 units of overflow left by the last incremental route. The route, its
+antenna rounds, the extraction and the repair rounds had not ended when this
+record was written; the session's stop ended the run.
+
+Decided
+-------
+
+* The detailed route of the ECO converges once the top metals are blocked
+  over the memories while its guides are built (runs E24, E25); blockages
+  near the memories' edges on Metal4 and Metal5, or a layer range, do not
+  serve the incremental route (runs E21 to E23).
+* The patch's clock nets need their own buffering at the flops (run E25).
+* Repair before the detailed route has to work on the guides' parasitics
+  (run E26: setup -6.976 to -0.280 ns, 560 to 23 core slew pins); the hold
+  miss that stays (-0.543 ns on a held release 1.2 path) is not explained,
+  and may come from the estimate on the nets that the stage holds.
+* ``cells_added`` misses its goal after three attempts and is pending
+  (``signoff/pending``).
+* Not reached: revision 2's repair rounds on extracted wires after run E26's
+  route, the finishing steps, its sign-off, and release 1.3.
 
 Goals
 -----

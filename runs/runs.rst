@@ -402,3 +402,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 1 after 15 passes (a TopMetal1 spacing with VDD), the same after each antenna round
      - 1,664 cells added before routing, 59 diodes
      - the new clock pins closed (4 over 0.19 ns against 136); 970 core pins over their slew limit, led by the patch's gates, since repair before the route works on straight-wire estimates; stopped in the first repair round; run E26 repairs on the guides' parasitics
+   * - E26
+     - 2026-12-25
+     - revision 2's ECO of commit 90684fd (repair on the guides' parasitics before the detailed route) into detailed route
+     - -0.280 on the guides (-6.976 before their repair)
+     - -
+     - -0.543 on the guides
+     - 2 (G, after the repairs)
+     - 7 after 13 passes (route not finished)
+     - 1,956 cells added before routing
+     - repair on the guides closes most of setup and slew before the route (23 core slew pins against 560); the route falls more slowly than run E25's; stopped by the session's stop in detailed routing

@@ -149,11 +149,11 @@ their slew limit). Revision 2 is therefore not signed off, and release
 | bench with the new runs (rescale, reset in mid-epoch, IDCODE) | pass | 16 of 16 items pass | revision 2 function run (`signoff run signoff/geneseo_trk_rev2.toml --only lock,design,bench,coverage,mutants`) |
 | line and branch coverage | 90% | 99.14% / 98.62% | same |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% (no mutant of the draw fell on the new lines) | same |
-| cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
+| cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers, 1,956 in run E26 after the repair on the guides; pending (`signoff/pending`) | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
 | cells removed | at most 436 | 436 | run E25, ECO log |
 | cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E25, ECO log; not yet judged by the sign-off |
 | nets rerouted | at most 3,000 | 2,970 routed again by the stage before the repair rounds | run E25, ECO log; not yet judged by the sign-off |
-| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25) | runs E24, E25 |
+| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25); 7 markers after 13 passes (run E26, route not finished) | runs E24, E25, E26 |
 | chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
 | timing and slew on extracted wires | met | **not met**: setup -13.588 ns, hold -1.176 ns, 970 core pins over their slew limit after the route, before the repair rounds | run E25 |
 | power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
