@@ -210,12 +210,15 @@ number 1,956; the final incremental route ended with 2 units of overflow on
 Metal2.
 
 Its detailed route (``make rev2-route``, started at 06:13) counted 17,672,
-5,050, 4,439, 1,468, 908, 523, 319, 260, 224, 118, 34, 7 and 7 markers after
-its first thirteen passes, about 4 minutes a pass: more than run E25 (13,789,
-3,003, 2,778, 60, 2) and falling more slowly, with 1,956 new cells against
-1,664 and 2 units of overflow left by the last incremental route. The route, its
-antenna rounds, the extraction and the repair rounds had not ended when this
-record was written; the session's stop ended the run.
+5,050, 4,439, 1,468, 908, 523, 319, 260, 224, 118, 34, 7, 7, 3, 3, 3 and 0
+markers after its seventeen passes, about 4 minutes a pass: more than run E25
+(13,789, 3,003, 2,778, 60, 2) and falling more slowly, with 1,956 new cells
+against 1,664 and 2 units of overflow left by the last incremental route, but
+ending clean, where run E25 kept one marker. The antenna check then found 35
+nets and inserted 58 diodes, and the route after them stood at 1,783 markers
+after its first pass when this record was written. The antenna rounds, the
+extraction and the repair rounds had not ended; the session's stop ended the
+run.
 
 Decided
 -------

@@ -409,6 +409,6 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - -0.543 on the guides
      - 2 (G, after the repairs)
-     - 7 after 13 passes (route not finished)
+     - 0 after 17 passes; 1,783 after the first pass of the route after 58 antenna diodes (not finished)
      - 1,956 cells added before routing
-     - repair on the guides closes most of setup and slew before the route (23 core slew pins against 560); the route falls more slowly than run E25's; stopped by the session's stop in detailed routing
+     - repair on the guides closes most of setup and slew before the route (23 core slew pins against 560); the route falls more slowly than run E25's and ends clean; stopped by the session's stop in the antenna round's route

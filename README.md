@@ -153,7 +153,7 @@ their slew limit). Revision 2 is therefore not signed off, and release
 | cells removed | at most 436 | 436 | run E25, ECO log |
 | cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E25, ECO log; not yet judged by the sign-off |
 | nets rerouted | at most 3,000 | 2,970 routed again by the stage before the repair rounds | run E25, ECO log; not yet judged by the sign-off |
-| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25); 7 markers after 13 passes (run E26, route not finished) | runs E24, E25, E26 |
+| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25); 0 markers after 17 passes, then 58 antenna diodes and a route not finished (run E26) | runs E24, E25, E26 |
 | chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
 | timing and slew on extracted wires | met | **not met**: setup -13.588 ns, hold -1.176 ns, 970 core pins over their slew limit after the route, before the repair rounds | run E25 |
 | power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
