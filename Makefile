@@ -285,8 +285,8 @@ ORFS_REV2 := $(ORFS) FLOW_VARIANT=rev2
 REV2_ECO_INPUTS := flow/config.mk flow/rev2_eco.tcl flow/rev2_procs.tcl flow/rev2_scan.tcl flow/clock_balance.tcl flow/global_route.tcl \
 	flow/post_global_route.tcl scripts/rev2_chains.py $(wildcard constraints/*.sdc)
 
-.PHONY: rev2-synth rev2-patch rev2-eco rev2-route rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco run-rev2_route \
-	run-rev2_finish
+.PHONY: rev2-synth rev2-patch rev2-eco rev2-detail rev2-route rev2-finish run-rev2_synth run-rev2_patch run-rev2_eco \
+	run-rev2_detail run-rev2_route run-rev2_finish
 
 # the frozen synthesis on the patched copy
 rev2-synth: synth rev2-sources
@@ -329,16 +329,29 @@ run-rev2_eco:
 	python3 scripts/rev2_chains.py $(RESULTS)/scan_chains.json $(REV2_RESULTS)/scan_insertions.txt \
 		--out $(REV2_RESULTS)/scan_chains.json
 
-rev2-route: rev2-eco
-	$(call stage,rev2_route,rev2_eco,flow/config.mk flow/rev2_route.tcl flow/rev2_repair.tcl flow/rev2_procs.tcl)
+rev2-detail: rev2-eco
+	$(call stage,rev2_detail,rev2_eco,flow/config.mk flow/rev2_route.tcl flow/rev2_procs.tcl)
 
-# Detailed routing, antenna repair and the filler cells, in a session of their own; then up
-# to three rounds of repair on the extracted wires, each routed again in a session of its own.
+rev2-route: rev2-detail
+	$(call stage,rev2_route,rev2_detail,flow/config.mk flow/rev2_route.tcl flow/rev2_repair.tcl flow/rev2_procs.tcl \
+		flow/clock_balance.tcl)
+
+# Detailed routing, antenna repair and the filler cells, in a session of their own; its
+# database and extracted wires are kept (5_4_eco_routed*), so that the repair rounds can run
+# again without it. Then up to three rounds of repair on the extracted wires, each routed
+# again in a session of its own.
 REV2_ROUTE = $(ORFS_REV2) $(BACKEND) $(DETAIL_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/rev2_route.tcl
-run-rev2_route:
-	rm -f $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/5_4_eco_repair.txt
+REV2_ROUTED := 5_route.odb:5_4_eco_routed.odb 5_route.sdc:5_4_eco_routed.sdc 5_4_eco_slow.spef:5_4_eco_routed_slow.spef \
+	5_4_eco_fast.spef:5_4_eco_routed_fast.spef 5_4_eco.spef:5_4_eco_routed.spef
+run-rev2_detail:
+	rm -f $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/5_4_eco_routed.odb
 	ECO_ROUTE_INPUT=5_4_eco_groute.odb $(REV2_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $(REV2_RESULTS)/5_route.odb
+	cd $(REV2_RESULTS) && for pair in $(REV2_ROUTED); do cp $${pair%:*} $${pair#*:} || exit 1; done
+
+run-rev2_route:
+	cd $(REV2_RESULTS) && for pair in $(REV2_ROUTED); do cp $${pair#*:} $${pair%:*} || exit 1; done
+	rm -f $(REV2_RESULTS)/5_4_eco_repair.txt
 	for round in 1 2 3; do \
 		$(ORFS_REV2) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/rev2_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$round \
 			|| exit 1; \

@@ -284,11 +284,20 @@ start cells left without a load.
   ring. The stage runs eight threads.
 * As in release 1.2's ECO stage, the routed result is extracted and repaired
   on its extracted wires: up to three rounds (``flow/rev2_repair.tcl``), each
-  in a session of its own that reads the extracted parasitics, adds buffers
-  for slew, setup and hold misses (every standing cell keeps its place and
-  takes its own master back), and routes the changed nets again in a further
-  session. No detailed route follows an extraction within one session, since
-  the stage's third run stopped on DRT-1010 where one did.
+  in a session of its own that reads the extracted parasitics, repairs slew,
+  setup and hold misses, and routes the changed nets again in a further
+  session. Release 1.2's cells keep their places and masters; setup repair
+  runs with them held, so that it sizes the patch's cells and the buffers of
+  earlier repair, which are then legalized and routed again with the new
+  buffers (run E27's first round, where every standing cell took its own
+  master back, undid 105 of its 125 resized cells). Each of the patch's gated
+  clock nets whose slowest load is over 0.3 ns takes a ``sg13g2_buf_8`` at its
+  gate's output (after run E27's first route, 1.47 ns at the sink buffers of
+  a gate whose four flops stand up to 840 um apart). No detailed route follows
+  an extraction within one session, since the stage's third run stopped on
+  DRT-1010 where one did. The first detailed route is a make stage of its own
+  (``rev2-detail``), whose result is kept, so that the repair rounds can run
+  again without it.
 
 Its own sign-off configuration holds the same limits, a ``[frozen]`` table that
 keeps ports, pin shapes and order, the outline, the placement of every start

@@ -1,11 +1,11 @@
 # One round of repair of revision 2's routed ECO on its extracted wires, as release 1.2's
 # ECO stage repairs its own, in a session of its own: it reads the parasitics that
 # flow/rev2_route.tcl extracted, and no detailed route follows an extraction in one session
-# (the stage's third run stopped on DRT-1010 where one had). Every cell that stands keeps
-# its place and takes its own master back after each repair step, so that repair adds only
-# buffers, which are legalized into free sites.
+# (the stage's third run stopped on DRT-1010 where one had). Release 1.2's cells keep their
+# places and masters; the patch's cells and the buffers of earlier repair may be resized,
+# and each resized cell is legalized and its nets routed again with the new buffers.
 # It writes its verdict to 5_4_eco_repair.txt: "clean" with nothing to repair, "unrepaired"
-# when repair added no buffer, and otherwise "repaired" with the new guides for
+# when repair changed no cell, and otherwise "repaired" with the new guides for
 # flow/rev2_route.tcl in 5_4_eco_repair_groute.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_4_eco_input.sdc
@@ -35,24 +35,166 @@ foreach net [$block getNets] {
 }
 set ::touched_nets [dict create]
 
+# Release 1.2's cells by name, from its final DEF, each with its own dont_touch flag.
+proc release_cell_names {} {
+    set path [file join [file dirname $::env(RESULTS_DIR)] base 6_final.def]
+    set def [open $path r]
+    set names [dict create]
+    set inside 0
+    while {[gets $def line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+            dict set names $name 0
+        }
+    }
+    close $def
+    if {[dict size $names] == 0} {
+        utl::error FLW 964 "eco: no cells read from $path"
+    }
+    set block [ord::get_db_block]
+    dict for {name flag} $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+            dict set names $name 1
+        }
+    }
+    return $names
+}
+
+# Holds release 1.2's cells (1) or gives them back the flag that they had (0): release
+# 1.2's macro buffers are dont_touch of their own (flow/macro_buffers.tcl).
+proc hold_release_cells {flag} {
+    set block [ord::get_db_block]
+    foreach name [dict keys $::release_cells] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch [expr {$flag || [dict get $::release_cells $name]}]
+        }
+    }
+}
+
+# Release 1.2's cells take their own masters back, should repair have resized one although
+# it was held; a release 1.2 cell that repair removed stops the round.
+proc restore_release_masters {} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master} $::start_masters {
+        if {![dict exists $::release_cells $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 965 "eco: repair removed release 1.2's cell $name"
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    puts "eco: $restored release 1.2 cells resized by repair took their own masters back"
+}
+
+# The patch's clock gates (sg13g2_lgcp_1) drive the clock sink buffers of their four flops,
+# which stand up to 840 um apart (the widest new clock net's half perimeter). After run
+# E27's first route the sink buffers' inputs on u_core.u_squarer.g_scale[5]'s gated clock
+# had 1.47 ns of slew against the limit of 0.75, and repair_design leaves clock nets alone.
+# Each of the patch's gated clock nets whose slowest load is over the target takes a
+# buffer at its gate's output, which drives all its loads.
+set ::clock_root_buffer sg13g2_buf_8
+proc repair_new_gate_slew {target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL" || ![string match eco2_* [$net getName]]} {
+            continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] eq "input"} {
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > $target} {
+            lappend slow [list $inst $net $worst]
+        }
+    }
+    puts "eco: [llength $slow] new gated clock nets with a load over $target ns"
+    foreach item $slow {
+        lassign $item inst net worst
+        set box [[$inst findITerm GCLK] getBBox]
+        puts [format "eco: %s, %.3f ns at its slowest load, takes a buffer at %s" [$net getName] $worst [$inst getName]]
+        insert_buffer -net [$net getName] -buffer_cell $::clock_root_buffer -location [list \
+            [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+            -buffer_name eco2_clock_root_ -net_name eco2_clock_root_net_
+    }
+    return [llength $slow]
+}
+
+# Setup repair runs with release 1.2's cells held, so that it sizes the patch's cells and
+# adds buffers: in run E27's first round, 105 of its 125 resized cells stood at the round's start,
+# whose masters went back after it. A step that stops with release 1.2's cells held
+# (RSZ-3006 where a held cell is a load that repair would buffer) runs again with them free.
+# Slew and hold repair run with them free; each step ends with release 1.2's masters restored.
+proc held_repair {command} {
+    hold_release_cells 1
+    set failed [catch {uplevel #0 $command} message]
+    hold_release_cells 0
+    if {$failed} {
+        puts "eco: with release 1.2's cells held the step stopped ($message): it runs again with them free"
+        uplevel #0 $command
+    }
+    restore_release_masters
+}
+
+set ::release_cells [release_cell_names]
+puts "eco: [dict size $::release_cells] release 1.2 cells read"
+
 source $::env(HOOKS)/global_route.tcl
 block_macro_top_layers
 global_route -start_incremental -verbose
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+if {[repair_new_gate_slew 0.3] > 0} {
+    global_connect
+    legalize_new_cells
+}
 repair_new_clock_slew 0.17 0
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-restore_start_masters
-repair_timing -setup -setup_margin 0.05 {*}$repair_args
-restore_start_masters
+restore_release_masters
+held_repair [list repair_timing -setup -setup_margin 0.05 {*}$repair_args]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
-restore_start_masters
+restore_release_masters
+
+# The patch's cells and earlier buffers that repair resized are legalized with the new ones.
+set resized 0
+dict for {name master} $::start_masters {
+    if {[dict exists $::release_cells $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        dict unset ::start_cells $name
+        incr resized
+    }
+}
+puts "eco: repair resized $resized cells of the patch and of earlier repair"
 legalize_new_cells
 global_connect
 
 set added [new_insts]
 if {[llength $added] == 0} {
-    puts "eco: repair added no buffer: what is left stays for the sign-off to judge"
+    puts "eco: repair changed no cell: what is left stays for the sign-off to judge"
     puts $verdict unrepaired
     close $verdict
     exit
@@ -79,7 +221,7 @@ foreach name [dict keys $::touched_nets] {
     }
     lappend routed_nets $net
 }
-puts "eco: repair on the extracted wires added [llength $added] buffers, [llength $routed_nets] nets to route again"
+puts "eco: repair on the extracted wires added or resized [llength $added] cells, [llength $routed_nets] nets to route again"
 set ::congestion_report $::env(REPORTS_DIR)/5_4_eco_repair_congestion.rpt
 global_route -end_incremental -congestion_report_file $::congestion_report -verbose
 guides_over_macros $routed_nets
