@@ -412,3 +412,23 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 after 17 passes; 1,783 after the first pass of the route after 58 antenna diodes (not finished)
      - 1,956 cells added before routing
      - repair on the guides closes most of setup and slew before the route (23 core slew pins against 560); the route falls more slowly than run E25's and ends clean; stopped by the session's stop in the antenna round's route
+   * - E27
+     - 2026-12-25
+     - revision 2's ECO of run E26 (commit f227ef2, ECO stage reused) through detailed route, antenna rounds, extraction and one repair round
+     - -1.960 (extracted, after route)
+     - -34.313
+     - -0.063 (extracted, after route)
+     - 2 (G, run E26)
+     - 0 after 17 passes, 0 after each of two antenna rounds (59 diodes)
+     - 1,956 cells added before routing
+     - the route repeats run E26's exactly and ends clean; on extracted wires 299 core slew pins, led by the patch's gated clocks (1.47 ns at their sink buffers), and a setup miss on the patch's channel selection; the repair round undid 105 of its 125 resized cells; stopped for run E28
+   * - E28
+     - 2026-12-25
+     - revision 2's repair rounds of commit 1772b03 (gated clock buffers at the gates, setup repair with release 1.2's cells held) from run E27's first route, three rounds
+     - -0.443 (extracted, after round 3)
+     - -10.455
+     - +0.051 (extracted, after round 3)
+     - -
+     - 0 after each round's route (30 more diodes)
+     - 343 cells added or resized by the rounds
+     - setup -1.960 to -0.443 ns and hold met, but setup stops at about -0.5 ns on paths whose release 1.2 cells would have to grow (16 of 19 have no room where they stand, E28b and E28c); 89 core slew pins stay, most on nets driven by release 1.2's cells, whose resizing is undone

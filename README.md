@@ -138,11 +138,14 @@ over the memories while its guides are built, the detailed route converges
 (0 markers in run E24, 1 in run E25), the new gated clocks are buffered at
 their flops, and run E26 repairs on the guides' parasitics before the
 detailed route (setup -6.976 to -0.280 ns and core pins over their slew limit
-560 to 23 on the guides; hold stays at -0.543 ns on a release 1.2 path). The
-routed ECO does not yet meet timing or slew on its extracted wires (run E25,
-before that repair: setup -13.588 ns, hold -1.176 ns, 970 core pins over
-their slew limit). Revision 2 is therefore not signed off, and release
-1.3 is not made.
+560 to 23 on the guides). Runs E27 and E28 (`runs/e27.rst`) routed that
+database clean and ran the three repair rounds on its extracted wires, which
+now buffer the patch's gated clocks at their gates and size the patch's cells
+with release 1.2's held: setup went from -1.960 to -0.443 ns and hold to
++0.051 ns, but 89 core pins stay over their slew limit, most on nets that
+release 1.2's cells drive, and setup stops at about -0.5 ns on paths through
+the patch's channel selection whose release 1.2 cells have no room to grow.
+Revision 2 is therefore not signed off, and release 1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
 |---|---|---|---|
@@ -153,9 +156,9 @@ their slew limit). Revision 2 is therefore not signed off, and release
 | cells removed | at most 436 | 436 | run E25, ECO log |
 | cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E25, ECO log; not yet judged by the sign-off |
 | nets rerouted | at most 3,000 | 2,970 routed again by the stage before the repair rounds | run E25, ECO log; not yet judged by the sign-off |
-| detailed routing | clean | 0 markers (run E24); 1 TopMetal1 spacing marker left (run E25); 0 markers after 17 passes, then 58 antenna diodes and a route not finished (run E26) | runs E24, E25, E26 |
+| detailed routing | clean | 0 markers after the first route and its antenna rounds (run E27) and after each repair round's route (run E28) | runs E27, E28 |
 | chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
-| timing and slew on extracted wires | met | **not met**: setup -13.588 ns, hold -1.176 ns, 970 core pins over their slew limit after the route, before the repair rounds | run E25 |
+| timing and slew on extracted wires | met | **not met**: setup -0.443 ns, 89 core pins over their slew limit after three repair rounds; hold +0.051 ns | run E28 |
 | power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
 
 ### Release 1.1
@@ -222,7 +225,7 @@ that is missing, and `make synth` and `make signoff` run it first.
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
 | `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
 | `make rev2-sources` | revision 2's RTL, model, bench and self-test manual: copies under `build/rev2/` with the patches of `eco/` applied |
-| `make rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-route`, `rev2-finish` | revision 2's ECO on release 1.2's `6_final.odb`: the frozen synthesis of the patched RTL, the functional patch (`build/rev2/patch/`), the patch placed, stitched, clocked, repaired and globally routed, then detailed routing with up to three repair rounds on extracted wires, and the finishing steps, into `build/flow/results/ihp-sg13g2/geneseo_trk/rev2/` |
+| `make rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-detail`, `rev2-route`, `rev2-finish` | revision 2's ECO on release 1.2's `6_final.odb`: the frozen synthesis of the patched RTL, the functional patch (`build/rev2/patch/`), the patch placed, stitched, clocked, repaired and globally routed, then detailed routing (its result kept, so that the rounds can run again alone) and up to three repair rounds on extracted wires, and the finishing steps, into `build/flow/results/ihp-sg13g2/geneseo_trk/rev2/` |
 | `make rev2-signoff` | `signoff run signoff/geneseo_trk_rev2.toml` with the own checks on revision 2's final netlist and its `core_clk` spread; `make signoff` runs it after release 1.2's |
 | `make rev2-frozen` | writes the `[frozen]` exceptions of `signoff/geneseo_trk_rev2.frozen.toml` again from the patch |
 | `make handoff` | the views for chip integration in `build/flow/handoff/` (GDS, netlists, LEF, Liberty, SPEF, SDC per mode, chain and MBIST descriptions), each read back, and revision 2's, named `geneseo_trk_rev2`, in `build/flow/handoff_rev2/` |
