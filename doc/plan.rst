@@ -293,7 +293,12 @@ start cells left without a load.
   master back, undid 105 of its 125 resized cells). Each of the patch's gated
   clock nets whose slowest load is over 0.3 ns takes a ``sg13g2_buf_8`` at its
   gate's output (after run E27's first route, 1.47 ns at the sink buffers of
-  a gate whose four flops stand up to 840 um apart). No detailed route follows
+  a gate whose four flops stand up to 840 um apart). Each net that slew
+  repair leaves over its limit, because it resized a release 1.2 driver that
+  then took its own master back or found a driver of the patch's already at
+  its largest size, takes a ``sg13g2_buf_8`` at its driver (added after run
+  E28, where 89 core pins stayed over their limit after three rounds; not yet
+  run through a route). No detailed route follows
   an extraction within one session, since the stage's third run stopped on
   DRT-1010 where one did. The first detailed route is a make stage of its own
   (``rev2-detail``), whose result is kept, so that the repair rounds can run

@@ -141,6 +141,50 @@ proc repair_new_gate_slew {target} {
     return [llength $slow]
 }
 
+# What slew repair leaves: it resizes a release 1.2 driver, which then takes its own master
+# back (28, 30 and 32 such cells in run E28's rounds), and some drivers of the patch's are
+# already at their largest size (the scan net of epoch_shift[18], 1.51 ns in every round of
+# run E28). Each net with a pin still over its limit takes a buffer at its driver that
+# drives all its loads; clock nets are left to the clock steps.
+set ::slew_buffer sg13g2_buf_8
+proc buffer_remaining_slew {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach name [eco_slew_pins] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        dict set nets [$db_net getName] [list $net $db_net]
+    }
+    set buffered 0
+    dict for {name item} $nets {
+        lassign $item net db_net
+        set driver [driver_of $db_net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] in [list $::clock_buffer $::clock_sink_buffer]
+            || [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [$driver getBBox]
+        if {[catch {insert_buffer -net [get_full_name $net] -buffer_cell $::slew_buffer -location [list \
+                [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+                -buffer_name eco2_slew_ -net_name eco2_slew_net_} message]} {
+            puts "eco: $name not buffered: $message"
+        } else {
+            incr buffered
+        }
+    }
+    puts "eco: [dict size $nets] nets left over their slew limit by slew repair, $buffered of them buffered at their driver"
+}
+
 # Setup repair runs with release 1.2's cells held, so that it sizes the patch's cells and
 # adds buffers: in run E27's first round, 105 of its 125 resized cells stood at the round's start,
 # whose masters went back after it. A step that stops with release 1.2's cells held
@@ -172,6 +216,7 @@ repair_new_clock_slew 0.17 0
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_release_masters
+buffer_remaining_slew
 held_repair [list repair_timing -setup -setup_margin 0.05 {*}$repair_args]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
 restore_release_masters

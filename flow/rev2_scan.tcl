@@ -263,9 +263,12 @@ while {[llength $sce_left] > 0} {
     }
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
+    # The buffer's input finds its branch before its output drives the group: a group of
+    # fewer than eight is itself a branch with room, and in run E28 the last buffer
+    # (eco2_scan_enable_buffer_17, two loads) took its own output as its input.
     [$buffer findITerm A] connect $scan_enable
     rehome [$buffer findITerm A] 8
+    [$buffer findITerm X] connect $net
     dict set ::touched_nets [$net getName] 1
     dict set ::touched_nets [[[$buffer findITerm A] getNet] getName] 1
     incr sce_buffers
