@@ -166,3 +166,84 @@ and 16 of them have no room at their own place, which the frozen placement
 keeps. These figures are in-session: the round's new nets have no parasitics
 (EST-0027), and round 1 read -0.139 ns in its session against -0.842 ns on
 its extracted wires.
+
+Finish and sign-off of run E28
+------------------------------
+
+``make rev2-finish`` (fill, GDS with its seal ring, front-end fill, clock report
+and the unit picture) and ``make -j4 rev2-signoff`` ran on run E28's routed
+database, without ``--record``. The picture shows the finished revision by
+unit:
+
+.. image:: e27/units.png
+
+Its checks, as far as the sign-off had reached when this record was written
+(``e27/signoff.txt``):
+
+* Pass: lock (compared), design, size, placement, crossings, antenna, bench
+  (16 of 16), grid, parasitics, electrical (the kit's slew limits; the flow's
+  own 0.75 ns target is stricter), corners, routing, exceptions, clocks, sdc,
+  LVS (28 of 28) and macros.
+* Fail, setup (slack): -0.443 ns at the slow corner in ``func``, ``capture``
+  and ``mbist``, from ``term_shift[0]`` to ``write_data[19]``; 32 of 17,428
+  endpoints miss, by 10.45 ns in all. Hold passes.
+* Fail, frozen clock tree: 176 changes, exactly the 144 clock sink buffers and
+  32 gate buffers that the stage adds under the patch's clock gates; the
+  frozen table excepts only the new sinks.
+* Fail, structure, constrained, equiv and rtl, on one fault of the ECO stage:
+  the last scan enable branch buffer, ``eco2_scan_enable_buffer_17``, drives
+  its own input, a loop that leaves the SCE pins of ``term_shift[1]`` and
+  ``term_shift[3]`` undriven from ``scan_en``. The project's own checks found
+  it too: ``scripts/check_scan_enable.py`` (2 of 8,189 SCE pins) and the gate
+  scan test (chains 0 and 1 unload unknown values; 6 of 8 chains pass), and
+  three of the gate tests' failing-case runs, which expect one broken chain,
+  found two.
+* Fail, equiv, besides the loop: 22 registers of lane 1
+  (``run_i4[33]`` to ``run_i4[54]``) have no partner in revision 2's
+  synthesized netlist, which holds ``part_second_i3[11]`` instead; the patch
+  keeps release 1.2's registers where the two syntheses merged equal
+  registers differently. Not yet resolved.
+* Fail, rtl, besides the loop: ``read_valid1`` of both lanes and their
+  memories' ``A_REN`` differ from the RTL, and ``ls_ren`` of both lanes has no
+  partner. Release 1.2's sign-off passed this check; the cause in revision 2
+  was not traced.
+* Own checks: floorplan, MBIST IR drop, scan description, gate X check and
+  gate MBIST (9 of 9 macros, IDCODE 0x20E50001) pass; the ``core_clk``
+  register spread is 1.544 ns against release 1.2's 1.329 ns
+  (``scripts/clock_limit.py``: from ``seed_data[35]`` to ``epoch_shift[88]``,
+  whose clock passes the gate buffer and a sink buffer), a fail.
+
+Decided
+-------
+
+* The repair rounds on extracted wires close hold and take setup to about
+  -0.45 ns; the setup left is set by where the ECO placed the patch beside
+  release 1.2's cells, which cannot grow where they stand (runs E28, E28b,
+  E28c). Slew over the flow's 0.75 ns target stays on nets that release 1.2's
+  cells drive.
+* The patch's gated clocks cannot be buffered in the clock tree: the sign-off
+  counts every buffer under a new gate as a change to the frozen clock tree,
+  where only the new sinks are excepted, as the revision's brief asks. Each
+  gate's four flops must stand near it instead, so that the gate drives them
+  directly (next run).
+* The ECO stage's last scan enable branch buffer drove its own input (fixed
+  in ``flow/rev2_scan.tcl``: the buffer's input finds its branch before its
+  output drives its group).
+* ``flow/rev2_repair.tcl`` now also buffers, at their drivers, the nets that
+  slew repair leaves over the flow's 0.75 ns target. A session on a copy of
+  round 2's database ran it through legalization (19 of 20 such nets
+  buffered); it has not been through a route. The sign-off's own slew limit
+  is the kit's, which run E28 meets.
+* Not reached: revision 2's sign-off passing, and release 1.3.
+
+Next
+----
+
+1. Place each new clock gate's four flops together, near the gate and the
+   channel selection, so that the gate drives them directly: no clock
+   buffers under the gates, a shorter channel selection for setup, and a
+   smaller ``core_clk`` spread. This changes the ECO stage, so it and the
+   first route run again.
+2. Resolve the register matching of the equivalence and RTL checks
+   (``run_i4`` of lane 1, ``read_valid1``, ``ls_ren``).
+3. Route the repair rounds with the slew buffering, then the sign-off.

@@ -145,6 +145,11 @@ with release 1.2's held: setup went from -1.960 to -0.443 ns and hold to
 +0.051 ns, but 89 core pins stay over their slew limit, most on nets that
 release 1.2's cells drive, and setup stops at about -0.5 ns on paths through
 the patch's channel selection whose release 1.2 cells have no room to grow.
+Run E28's sign-off (`runs/e27.rst`) also found a scan enable buffer of the
+ECO stage that drives its own input, 176 clock buffers under the patch's
+clock gates that the frozen clock tree does not allow, a `core_clk` register
+spread of 1.544 ns, and register mismatches in the equivalence and RTL
+checks; LVS, antenna, routing, electrical, clocks and the bench pass.
 Revision 2 is therefore not signed off, and release 1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
@@ -159,7 +164,13 @@ Revision 2 is therefore not signed off, and release 1.3 is not made.
 | detailed routing | clean | 0 markers after the first route and its antenna rounds (run E27) and after each repair round's route (run E28) | runs E27, E28 |
 | chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
 | timing and slew on extracted wires | met | **not met**: setup -0.443 ns, 89 core pins over their slew limit after three repair rounds; hold +0.051 ns | run E28 |
-| power (61 mW), IR, DRC, LVS, antennas, `core_clk` spread (1.329 ns) | as release 1.2 | not measured | — |
+| LVS, antennas, routing, electrical, clock slew | as release 1.2 | pass | run E28 sign-off |
+| frozen clock tree (new sinks only) | unchanged but for the new sinks | **fails**: 176 clock buffers added under the patch's gates | run E28 sign-off |
+| equivalence with the synthesized netlist and the RTL | pass | **fails**: a scan enable loop (fixed in the stage since), 22 unmatched lane registers, `read_valid1` and `A_REN` of both lanes | run E28 sign-off |
+| scan through every chain, final netlist | pass | **fails**: chains 0 and 1 unknown, from the scan enable loop | run E28, `scripts/gate_scan.py` |
+| MBIST and IDCODE on the final netlist, X check | pass | pass: 9 of 9 macros, IDCODE 0x20E50001 | run E28, `scripts/gate_mbist.py`, `scripts/gate_xcheck.py` |
+| `core_clk` register spread at slow | at most 1.329 ns | **1.544 ns** | run E28, `scripts/clock_limit.py` |
+| power (61 mW), IR, DRC | as release 1.2 | not read when this was written | run E28 sign-off |
 
 ### Release 1.1
 
