@@ -177,8 +177,9 @@ unit:
 
 .. image:: e27/units.png
 
-Its checks, as far as the sign-off had reached when this record was written
-(``e27/signoff.txt``):
+Its verdict is SIGNOFF FAIL: 20 checks passed; gatesim, equiv, rtl,
+structure, frozen, power, ir, slack, constrained, goals and record did not
+(``e27/signoff.txt``; 11:39 to 12:55):
 
 * Pass: lock (compared), design, size, placement, crossings, antenna, bench
   (16 of 16), grid, parasitics, electrical (the kit's slew limits; the flow's
@@ -198,6 +199,14 @@ Its checks, as far as the sign-off had reached when this record was written
   scan test (chains 0 and 1 unload unknown values; 6 of 8 chains pass), and
   three of the gate tests' failing-case runs, which expect one broken chain,
   found two.
+* Error, power, ir and gatesim (final netlist): their benches do not build,
+  since Verilator stops on the same loop (``wire x=x``). Power, IR drop and
+  the gate-level workload were therefore not measured.
+* Fail, goals: ``nets_rerouted`` is 5,708 against 3,000; ``cells_added`` is
+  2,079 against 1,500 (pending); ``cells_removed`` and ``cells_moved`` pass;
+  ``power_mw`` has no figure (power did not run).
+* Error, record: ``runs/signoff.csv`` has no row for ``geneseo_trk_rev2``,
+  since the run was not made with ``--record``.
 * Fail, equiv, besides the loop: 22 registers of lane 1
   (``run_i4[33]`` to ``run_i4[54]``) have no partner in revision 2's
   synthesized netlist, which holds ``part_second_i3[11]`` instead; the patch
@@ -208,7 +217,8 @@ Its checks, as far as the sign-off had reached when this record was written
   partner. Release 1.2's sign-off passed this check; the cause in revision 2
   was not traced.
 * Own checks: floorplan, MBIST IR drop, scan description, gate X check and
-  gate MBIST (9 of 9 macros, IDCODE 0x20E50001) pass; the ``core_clk``
+  gate MBIST (9 of 9 macros, IDCODE 0x20E50001) pass; the excerpt script
+  stopped, as it should, on gatesim's error status; the ``core_clk``
   register spread is 1.544 ns against release 1.2's 1.329 ns
   (``scripts/clock_limit.py``: from ``seed_data[35]`` to ``epoch_shift[88]``,
   whose clock passes the gate buffer and a sink buffer), a fail.
@@ -247,3 +257,7 @@ Next
 2. Resolve the register matching of the equivalence and RTL checks
    (``run_i4`` of lane 1, ``read_valid1``, ``ls_ren``).
 3. Route the repair rounds with the slew buffering, then the sign-off.
+4. ``nets_rerouted`` (5,708 against 3,000) is missed on its first attempt:
+   each repair round and its neighbouring start nets add to it (941, 282 and
+   77 nets in run E28's rounds), so fewer rounds and fewer neighbours routed
+   again are the next attempts.

@@ -431,4 +431,4 @@ route), and DRC is the detailed router's count of markers after its last round.
      - -
      - 0 after each round's route (30 more diodes)
      - 343 cells added or resized by the rounds
-     - setup -1.960 to -0.443 ns and hold met, but setup stops at about -0.5 ns on paths whose release 1.2 cells would have to grow (16 of 19 have no room where they stand, E28b and E28c); 89 core pins stay over the flow's 0.75 ns slew target, most on nets driven by release 1.2's cells, whose resizing is undone; its sign-off fails on setup, the frozen clock tree (176 buffers under the new gates), a scan enable loop of the ECO stage (fixed since) and register mismatches in equiv and rtl, while LVS, antenna, routing, electrical and clocks pass
+     - setup -1.960 to -0.443 ns and hold met, but setup stops at about -0.5 ns on paths whose release 1.2 cells would have to grow (16 of 19 have no room where they stand, E28b and E28c); 89 core pins stay over the flow's 0.75 ns slew target, most on nets driven by release 1.2's cells, whose resizing is undone; its sign-off (SIGNOFF FAIL) fails on setup, the frozen clock tree (176 buffers under the new gates), a scan enable loop of the ECO stage (fixed since; power, IR and gatesim did not build on it), nets rerouted (5,708 against 3,000) and register mismatches in equiv and rtl, while LVS, DRC, antenna, routing, electrical and clocks pass

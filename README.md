@@ -149,7 +149,9 @@ Run E28's sign-off (`runs/e27.rst`) also found a scan enable buffer of the
 ECO stage that drives its own input, 176 clock buffers under the patch's
 clock gates that the frozen clock tree does not allow, a `core_clk` register
 spread of 1.544 ns, and register mismatches in the equivalence and RTL
-checks; LVS, antenna, routing, electrical, clocks and the bench pass.
+checks; its verdict is SIGNOFF FAIL, with nets rerouted at 5,708 against
+3,000, and power and IR drop not measured; LVS, DRC, antenna, routing,
+electrical, clocks and the bench pass.
 Revision 2 is therefore not signed off, and release 1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
@@ -158,9 +160,9 @@ Revision 2 is therefore not signed off, and release 1.3 is not made.
 | line and branch coverage | 90% | 99.14% / 98.62% | same |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% (no mutant of the draw fell on the new lines) | same |
 | cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers, 1,956 in run E26 after the repair on the guides; pending (`signoff/pending`) | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
-| cells removed | at most 436 | 436 | run E25, ECO log |
-| cells moved | 0 | 0 start cells moved by the stage (every start cell locked) | run E25, ECO log; not yet judged by the sign-off |
-| nets rerouted | at most 3,000 | 2,970 routed again by the stage before the repair rounds | run E25, ECO log; not yet judged by the sign-off |
+| cells removed | at most 436 | 436 | run E28 sign-off |
+| cells moved | 0 | 0 | run E28 sign-off |
+| nets rerouted | at most 3,000 | **5,708** (first sign-off of the revision; 2,970 routed by the stage before the repair rounds in run E25) | run E28 sign-off |
 | detailed routing | clean | 0 markers after the first route and its antenna rounds (run E27) and after each repair round's route (run E28) | runs E27, E28 |
 | chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
 | timing and slew on extracted wires | met | **not met**: setup -0.443 ns, 89 core pins over their slew limit after three repair rounds; hold +0.051 ns | run E28 |
@@ -170,7 +172,8 @@ Revision 2 is therefore not signed off, and release 1.3 is not made.
 | scan through every chain, final netlist | pass | **fails**: chains 0 and 1 unknown, from the scan enable loop | run E28, `scripts/gate_scan.py` |
 | MBIST and IDCODE on the final netlist, X check | pass | pass: 9 of 9 macros, IDCODE 0x20E50001 | run E28, `scripts/gate_mbist.py`, `scripts/gate_xcheck.py` |
 | `core_clk` register spread at slow | at most 1.329 ns | **1.544 ns** | run E28, `scripts/clock_limit.py` |
-| power (61 mW), IR, DRC | as release 1.2 | not read when this was written | run E28 sign-off |
+| DRC (density included) | clean | pass | run E28 sign-off |
+| power (61 mW), static IR drop, gate-level workload | as release 1.2 | **not measured**: the benches did not build on the scan enable loop | run E28 sign-off |
 
 ### Release 1.1
 
