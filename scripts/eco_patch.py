@@ -931,7 +931,10 @@ def similar(first, second):
 
 def match_registers(old, new, inversions, arguments, log):
     """Registers that synthesis renamed or merged, matched by master and by the signatures, then the simulated
-    functions, of their inputs; a register that feeds itself is matched by trying the pair as one register."""
+    functions, of their inputs; a register that feeds itself is matched by trying the pair as one register.
+    A register of the new netlist that the old netlist had merged into a twin which the new netlist keeps as
+    well stays unmatched unless --keep-merged is given: the patch then adds it as a register of its own, so
+    that every register of the new netlist has a partner of its own name in the patched database."""
     old_alias, new_alias = {}, {}
     tentative_old, tentative_new = {}, {}
     tried = set()
@@ -980,7 +983,7 @@ def match_registers(old, new, inversions, arguments, log):
             for name in sorted(new_registers - old_registers - set(new_alias)):
                 candidates = old_keys.get(register_key(new, new_values, name), [])
                 renamed = [other for other in candidates if other not in new_registers and other not in taken]
-                merged = [other for other in candidates if other in new_registers]
+                merged = [other for other in candidates if other in new_registers] if arguments.keep_merged else []
                 if renamed or merged:
                     new_alias[name] = (renamed or merged)[0]
                     taken.add(new_alias[name])
@@ -2433,6 +2436,9 @@ def main():
                         help="copy every structurally new net instead of reusing start nets proven equal")
     parser.add_argument("--no-rewire", dest="rewire", action="store_false",
                         help="copy the changed cones instead of rewiring start gates of the same function")
+    parser.add_argument("--keep-merged", action="store_true",
+                        help="let a register that the old netlist merged into a twin stay merged in the patched "
+                             "database, instead of adding it as a register of its own")
     parser.add_argument("--conflicts", type=int, default=2000, help="conflict limit of one proof")
     parser.add_argument("--cone", type=int, default=4000, help="gate limit of one proof")
     parser.add_argument("--unproven", choices=("keep", "patch"), default="patch",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,6 +14,35 @@ NEW_SINKS = ["u_core.u_squarer.epoch_shift*", "u_core.u_squarer.term_shift*", "u
 
 class PatchError(Exception):
     pass
+
+
+def new_flops(text):
+    """Names of the patch's new registers (eco_flops), without the escapes of Tcl."""
+    match = re.search(r"^set eco_flops \{\n(.*?)^\}", text, re.S | re.M)
+    if not match:
+        if re.search(r"^set eco_flops \{\}$", text, re.M):
+            return []
+        raise PatchError("the patch has no list eco_flops")
+    names = []
+    for line in match.group(1).splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        row = re.fullmatch(r"\{\{(\S+)\} (\S+) (\S+)\}", line)
+        if not row:
+            raise PatchError(f"unparsed line in eco_flops: '{line}'")
+        names.append(row.group(1).replace("\\", ""))
+    return names
+
+
+def sink_patterns(flops):
+    """The fixed patterns of the new sinks, and one for each new register that none of them names: its
+    name up to the register suffix, with each bracket matched by '?' since '[' opens a set in a pattern."""
+    patterns = list(NEW_SINKS)
+    for name in flops:
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            patterns.append(re.sub(r"[\[\]]", "?", name.split("$")[0]) + "*")
+    return patterns
 
 
 def tcl_list(text, name):
@@ -45,22 +75,23 @@ def main():
         with open(arguments.patch) as handle:
             text = handle.read()
         removed = tcl_list(text, "eco_removed") + tcl_list(text, "eco_dead") + tcl_list(text, "eco_idle_ties")
+        patterns = sink_patterns(new_flops(text))
     except (OSError, PatchError) as error:
         print(f"rev2_frozen: {error}", file=sys.stderr)
         return 1
     if len(set(removed)) != len(removed):
         print("rev2_frozen: a start cell is removed twice", file=sys.stderr)
         return 1
-    names = ",\n".join(f'    "{name}"' for name in NEW_SINKS + sorted(removed))
+    names = ",\n".join(f'    "{name}"' for name in patterns + sorted(removed))
     with open(arguments.out, "w") as handle:
         handle.write(HEADER)
         handle.write(f'\n[frozen]\nstart = "{arguments.start}"\n')
         handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         handle.write(f"except = [\n{names}\n]\n")
-        handle.write(f'reason = "revision 2 is a functional ECO: {len(NEW_SINKS)} patterns name the new flops and clock '
+        handle.write(f'reason = "revision 2 is a functional ECO: {len(patterns)} patterns name the new flops and clock '
                      f'gates, the only new sinks of the clock tree, and {len(removed)} start cells that the patch '
                      f'leaves without a load are removed"\n')
-    print(f"rev2_frozen: {len(removed)} removed start cells and {len(NEW_SINKS)} new sink patterns in {arguments.out}")
+    print(f"rev2_frozen: {len(removed)} removed start cells and {len(patterns)} new sink patterns in {arguments.out}")
     return 0
 
 

@@ -180,6 +180,32 @@ def test_renamed_register_and_remapped_gate_give_no_patch(tmp_path):
     assert summary["registers_renamed"] == {"u_x.r2_renamed$_DFF_PN0_": R2}
 
 
+def test_register_merged_in_the_old_netlist_gets_a_flop_of_its_own(tmp_path):
+    # the old synthesis merged r2b into its equal twin r2, which the new synthesis keeps apart: the patch
+    # adds r2b on the start net of its input, and the port that reads it moves to it, so that each register of the new netlist has a partner of its name
+    twin = "  sg13g2_dfrbpq_1 \\u_x.r2$_DFF_PN0_  (.CLK(clk), .D(n3), .Q(q2), .RESET_B(rst_n));"
+    new = new_netlist(twin + "\n  sg13g2_buf_2 _4_ (.A(q2), .X(y));",
+                      "  sg13g2_xor2_1 _5_ (.A(c), .B(q1), .X(n5));\n" + twin +
+                      "\n  sg13g2_dfrbpq_1 \\u_x.r2b$_DFF_PN0_  (.CLK(clk), .D(n5), .Q(q5), .RESET_B(rst_n));"
+                      "\n  sg13g2_buf_2 _4_ (.A(q5), .X(y));")
+    flop = "u_x.r2b$_DFF_PN0_"
+    run, out = patch(tmp_path, new)
+    assert run.returncode == 0
+    lists, summary = read(out)
+    assert summary["registers_merged_in_old"] == {}
+    assert [name for name, _, _ in lists["eco_flops"]] == [flop]
+    pins = {(name, pin): net for name, pin, net in lists["eco_pins"]}
+    assert pins[(flop, "D")] == "n3"
+    assert lists["eco_port_moves"] == [("y", pins[(flop, "Q")])]
+    assert summary["check"]["failures"] == []
+    # kept merged on request: no patch, and the pair is reported
+    run, out = patch(tmp_path, new, extra=("--keep-merged",))
+    assert run.returncode == 0
+    lists, summary = read(out)
+    assert all(not items for items in lists.values()), lists
+    assert summary["registers_merged_in_old"] == {flop: R2}
+
+
 def test_difference_that_random_patterns_miss_is_patched(tmp_path):
     # an and of 64 inputs is 1 in no random pattern, so only the proof sees the change
     gates = [f"  sg13g2_and4_1 _a{k}_ (.A(i[{4 * k}]), .B(i[{4 * k + 1}]), .C(i[{4 * k + 2}]), .D(i[{4 * k + 3}]), "
@@ -228,6 +254,6 @@ def test_check_fails_on_a_patch_that_leaves_out_a_move(tmp_path, monkeypatch):
     arguments = argparse.Namespace(old=str(tmp_path / "old.v"), new=str(tmp_path / "new.v"),
                                    start=str(tmp_path / "start.v"), out=str(tmp_path / "out"), liberty=None,
                                    passes=4, width=256, seed=1, reuse=True, rewire=True, conflicts=2000, cone=4000,
-                                   unproven="patch")
+                                   unproven="patch", keep_merged=False)
     with pytest.raises(eco_patch.PatchError, match="differs from the new netlist at 1 endpoints, first u_x.r2"):
         eco_patch.run(arguments, print)

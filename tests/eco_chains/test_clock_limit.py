@@ -34,7 +34,8 @@ FROZEN = os.path.join(ROOT, "scripts", "rev2_frozen.py")
 
 def test_frozen_table_lists_dead_cells(tmp_path):
     patch = tmp_path / "eco_patch.tcl"
-    patch.write_text("set eco_removed {}\nset eco_dead {\n    _1_\n    {u_core.a\\[3\\]}\n}\nset eco_idle_ties {}\n")
+    patch.write_text("set eco_flops {}\nset eco_removed {}\nset eco_dead {\n    _1_\n    {u_core.a\\[3\\]}\n}\n"
+                     "set eco_idle_ties {}\n")
     out = tmp_path / "frozen.toml"
     result = subprocess.run([sys.executable, FROZEN, str(patch), "--start", "s.odb", "--out", str(out)],
                             capture_output=True, text=True)
