@@ -244,6 +244,17 @@ differs only in its inputs is kept and rewired. What remains is the patch:
 879 gates, 138 flops and 32 clock gates added, 421 start pins moved and 436
 start cells left without a load.
 
+Release 1.2's synthesis merged lane 1's ``part_second_i3[11]`` into its equal
+twin ``part_second_q3[11]``, which revision 2's synthesis keeps apart. The
+patch first took the two as one register, and run E28's sign-off then found
+the twin without a partner of its name, and the 22 registers that read it
+(``run_i4[33]`` to ``run_i4[54]``) different in equivalence. Since run E29 a
+register that the old netlist merged into a twin that the new netlist keeps
+gets a flop of its own, and the cones that read it come from the new
+netlist: 993 gates, 139 flops and 32 clock gates added, and 534 start cells
+left without a load. The goals below stay as they were set from the first
+patch.
+
 ``flow/rev2_eco.tcl`` applies it to the start database:
 
 * The metal fill and the filler cells come out. Every start cell keeps its
@@ -262,10 +273,20 @@ start cells left without a load.
   chain, and take the nearest branch of the scan enable tree with room; those
   that find none share new branch buffers, eight to one (18 buffers in run
   E24).
-* Each new clock gate and its flops start at their common mean, and the gate
-  moves to the mean of its flops once they are legalized; every clock pin of
-  a new flop over 0.17 ns on the estimates takes a buffer at the pin, on the
-  patch's own clock nets only (run E25).
+* Each new clock gate and its four flops are placed together as a cluster
+  into free sites near their common mean, ahead of the other new cells: the
+  first flop at the free place nearest the mean, the others nearest it, and
+  the gate nearest the mean of its flops, tried from the mean and from eight
+  points 30 um round it, keeping the trial with the smallest half perimeter
+  plus half its distance from the mean. The other new cells then take the
+  mean of their pins again and are legalized round the clusters. Nothing is
+  inserted under a new gate. Until run E28 the gate and its flops were
+  legalized with the other new cells, its flops stood up to 300 um apart (a
+  gated clock spanned 834 um), and each slow clock pin took a buffer, as did
+  each slow gate output in the repair rounds: the sign-off's frozen clock
+  tree, which admits only the new sinks, failed on those 176 buffers. A probe
+  of the stage's placement alone (E29a) put the widest cluster at 179 um and the
+  slowest new clock pin at 0.31 ns on the estimates.
 * Repair of slew, setup and hold works only on new and touched nets. A start
   cell that it resizes takes its own master back, and no start buffer is
   removed. It runs on the placement estimates, and again on the guides'
@@ -290,10 +311,8 @@ start cells left without a load.
   runs with them held, so that it sizes the patch's cells and the buffers of
   earlier repair, which are then legalized and routed again with the new
   buffers (run E27's first round, where every standing cell took its own
-  master back, undid 105 of its 125 resized cells). Each of the patch's gated
-  clock nets whose slowest load is over 0.3 ns takes a ``sg13g2_buf_8`` at its
-  gate's output (after run E27's first route, 1.47 ns at the sink buffers of
-  a gate whose four flops stand up to 840 um apart). Each net that slew
+  master back, undid 105 of its 125 resized cells). The patch's gated clock
+  nets are not buffered (run E28 did, see the clusters above). Each net that slew
   repair leaves over its limit, because it resized a release 1.2 driver that
   then took its own master back or found a driver of the patch's already at
   its largest size, takes a ``sg13g2_buf_8`` at its driver (added after run

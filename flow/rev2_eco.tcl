@@ -153,75 +153,62 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc mean_placement {names placed rounds} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                continue
+            }
+            set sum_w 0.0
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
+                }
+                set others {}
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    set other_name [$other_inst getName]
+                    if {$other_inst eq $inst} {
+                        continue
+                    }
+                    if {[dict exists $placed $other_name] && ![dict get $placed $other_name]} {
+                        continue
+                    }
+                    lappend others $other
+                }
+                if {[llength $others] == 0} {
+                    continue
+                }
+                set weight [expr {1.0 / [llength $others]}]
+                foreach other $others {
+                    lassign [pin_center $other] x y
+                    set sum_w [expr {$sum_w + $weight}]
+                    set sum_x [expr {$sum_x + $weight * $x}]
+                    set sum_y [expr {$sum_y + $weight * $y}]
+                }
+            }
+            if {$sum_w > 0.0} {
+                set x [expr {int($sum_x / $sum_w)}]
+                set y [expr {int($sum_y / $sum_w)}]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                dict set placed $name 1
+            }
+        }
+    }
+    return $placed
+}
+
 set placed [dict create]
 foreach name $new_cells {
     dict set placed $name 0
 }
-for {set round 0} {$round < 20} {incr round} {
-    foreach name $new_cells {
-        set inst [$block findInst $name]
-        set sum_w 0.0
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            set others {}
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                set other_name [$other_inst getName]
-                if {$other_inst eq $inst} {
-                    continue
-                }
-                if {[dict exists $placed $other_name] && ![dict get $placed $other_name]} {
-                    continue
-                }
-                lappend others $other
-            }
-            if {[llength $others] == 0} {
-                continue
-            }
-            set weight [expr {1.0 / [llength $others]}]
-            foreach other $others {
-                lassign [pin_center $other] x y
-                set sum_w [expr {$sum_w + $weight}]
-                set sum_x [expr {$sum_x + $weight * $x}]
-                set sum_y [expr {$sum_y + $weight * $y}]
-            }
-        }
-        if {$sum_w > 0.0} {
-            set x [expr {int($sum_x / $sum_w)}]
-            set y [expr {int($sum_y / $sum_w)}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            dict set placed $name 1
-        }
-    }
-}
-foreach name $new_cells {
-    set inst [$block findInst $name]
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set group [list $inst]
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $placed [[$iterm getInst] getName]]} {
-            lappend group [$iterm getInst]
-        }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach member $group {
-        lassign [$member getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    foreach member $group {
-        $member setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    }
-}
+set placed [mean_placement $new_cells $placed 20]
 
 set unplaced 0
 dict for {name done} $placed {
@@ -233,10 +220,13 @@ if {$unplaced > 0} {
     utl::error FLW 945 "eco: $unplaced new cells have no placed neighbour"
 }
 
+# Each new clock gate and its flops go together into free sites at their mean (see
+# place_gate_clusters); the other new cells then take the mean of their pins again, so that
+# the logic around the clusters follows them, and are legalized around them.
+place_gate_clusters $new_cells
+mean_placement $new_cells $placed 5
 legalize_new_cells
-report_new_clock_spread $new_cells
-puts "eco: [center_new_gates $new_cells] new clock gates moved to the mean of their flops"
-legalize_new_cells
+release_clusters $new_cells
 report_new_clock_spread $new_cells
 
 # New loads on a start net join the branch of its buffer tree whose driver stands nearest,
@@ -380,7 +370,7 @@ puts "eco: $hung new clock sinks hung on the tree"
 # clock, so that every chain grows by about as many.
 source $::env(PROJECT_DIR)/flow/rev2_scan.tcl
 
-repair_new_clock_slew 0.17 1
+report_new_clock_slew 0.17 1
 report_new_clock_spread $new_cells
 
 write_db $::env(RESULTS_DIR)/5_4_eco_patched.odb

@@ -385,62 +385,244 @@ proc report_new_clock_spread {names} {
         [expr {double($widest) / $dbu}]]
 }
 
-# Clock pins of new flops whose slew is over the target, on the patch's own gated clock
-# nets (named eco2_*): each takes a buffer at the pin, as release 1.2's ECO stage buffers
-# its slow sinks (flow/eco.tcl), and the buffers are legalized as new cells. Release 1.2's
-# clock nets are not touched, so that its clock tree stays as it was. The patch's flops
-# stand where legalization found room in a full region, up to about 300 um from the mean
-# of their pins (run E25), so a gate's flops lie apart.
-proc repair_new_clock_slew {target estimated} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set round 0} {$round < 3} {incr round} {
-        if {$estimated} {
-            estimate_parasitics -placement
-        }
-        set slow {}
-        foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
-            set slew [get_property $pin slew_max]
-            set net [get_nets -quiet -of_objects $pin]
-            if {$slew ne "" && $slew > $target && [llength $net] == 1 && [string match eco2_* [get_full_name $net]]} {
-                lappend slow $pin
-            }
-        }
-        puts "eco: [llength $slow] clock pins of new flops over $target ns"
-        if {[llength $slow] == 0} {
-            return
-        }
-        foreach pin $slow {
-            set box [[sta::sta_to_db_pin $pin] getBBox]
-            insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-                -buffer_cell $::clock_sink_buffer -location [list [expr {double([$box xCenter]) / $dbu}] \
-                [expr {double([$box yCenter]) / $dbu}]] -buffer_name eco2_clock_sink_ -net_name eco2_clock_sink_net_
-        }
-        global_connect
-        legalize_new_cells
+# Slew at the clock pins of the patch's flops, on its own gated clock nets (named eco2_*).
+# Nothing is inserted under the new gates: the sign-off's frozen clock tree admits only the
+# new sinks, and run E28's 144 sink and 32 root buffers failed it. Each gate stands in a
+# cluster with its flops (place_gate_clusters), so that a gate drives its four flops over a
+# few microns; a pin over the target is reported for the record.
+proc report_new_clock_slew {target estimated} {
+    if {$estimated} {
+        estimate_parasitics -placement
     }
-}
-
-# Each new clock gate moves to the mean of its flops once they are legalized.
-proc center_new_gates {names} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set slow 0
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1 || ![string match eco2_* [get_full_name $net]]} {
             continue
         }
-        set xs {}
-        set ys {}
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend xs [lindex [[$iterm getInst] getLocation] 0]
-                lappend ys [lindex [[$iterm getInst] getLocation] 1]
-            }
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            continue
         }
-        if {[llength $xs] > 0} {
-            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            incr moved
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $target} {
+            incr slow
         }
     }
-    return $moved
+    puts [format "eco: %d clock pins of new flops over %s ns, the slowest at %.3f ns" $slow $target $worst]
+    return $slow
+}
+
+# Clusters: each new clock gate and the flops on its gated clock go together into free sites
+# near their common mean: the first flop at the free place nearest that mean, the other
+# flops nearest the first, and the gate nearest the mean of its flops, so that the gate
+# drives its flops over a few microns and needs no buffer under it. Free rows wide enough for
+# a scan flop are scarcer than for the gate: with the gate placed first, a probe on run
+# E28's start found flops up to 200 um from their gate. A cell keeps
+# one free site on each side, from start cells and from the other cells of its cluster, as
+# legalize_new_cells asks, and the clusters stand FIRM while the other new cells are
+# legalized around them. Run E28 let the legalizer place the flops: they stood up to 300 um
+# from their mean, a gated clock spanned 834 um, and 176 buffers under the new gates failed
+# the sign-off's frozen clock tree.
+proc occupied_rows {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getSite] [$row getOrient] {}]
+    }
+    set ys [lsort -integer [dict keys $rows]]
+    set taken [dict create]
+    foreach y $ys {
+        dict set taken $y {}
+    }
+    set height [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set x1 [expr {$x1 - [$halo xMin]}]
+            set y1 [expr {$y1 - [$halo yMin]}]
+            set x2 [expr {$x2 + [$halo xMax]}]
+            set y2 [expr {$y2 + [$halo yMax]}]
+        }
+        lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set first [lindex $ys 0]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set index [expr {max(0, ($y1 - $first) / $height - 1)}]
+        for {} {$index < [llength $ys]} {incr index} {
+            set y [lindex $ys $index]
+            if {$y >= $y2} {
+                break
+            }
+            if {$y + $height > $y1} {
+                dict lappend taken $y [list $x1 $x2]
+            }
+        }
+    }
+    dict for {y spans} $taken {
+        dict set taken $y [lsort -integer -index 0 $spans]
+    }
+    return [list $rows $taken $height]
+}
+
+# the free place nearest (tx, ty) for a cell of width w with pad free units each side, on
+# rows within reach of ty; returns {x y} or {} when no row in reach has room
+proc nearest_free {rows taken height w pad tx ty reach} {
+    set best {}
+    set best_cost 0
+    dict for {y row} $rows {
+        set dy [expr {abs($y - $ty)}]
+        if {$dy > $reach || ($best ne {} && $dy >= $best_cost)} {
+            continue
+        }
+        lassign $row row_x1 row_x2 site
+        set step [$site getWidth]
+        set left $row_x1
+        foreach span [concat [dict get $taken $y] [list [list $row_x2 $row_x2]]] {
+            lassign $span x1 x2
+            set lo [expr {$left + $pad}]
+            set hi [expr {$x1 - $pad - $w}]
+            if {$hi >= $lo} {
+                set x [expr {min(max($tx, $lo), $hi)}]
+                set x [expr {$row_x1 + (($x - $row_x1 + $step - 1) / $step) * $step}]
+                if {$x > $hi} {
+                    set x [expr {$x - $step}]
+                }
+                if {$x >= $lo} {
+                    set cost [expr {abs($x - $tx) + $dy}]
+                    if {$best eq {} || $cost < $best_cost} {
+                        set best [list $x $y]
+                        set best_cost $cost
+                    }
+                }
+            }
+            set left [expr {max($left, $x2)}]
+        }
+    }
+    return $best
+}
+
+# One cluster placed from a first target on a copy of the free rows: the places of its
+# members, the rows as they are then, and the cluster's half perimeter.
+proc try_cluster {rows taken height pad group tx ty} {
+    set places {}
+    set xs {}
+    set ys {}
+    foreach member $group {
+        set w [[$member getMaster] getWidth]
+        set place [nearest_free $rows $taken $height $w $pad $tx $ty [expr {40 * $height}]]
+        if {$place eq {}} {
+            set place [nearest_free $rows $taken $height $w $pad $tx $ty [expr {1000 * $height}]]
+        }
+        if {$place eq {}} {
+            utl::error FLW 949 "eco: no free row for [$member getName]"
+        }
+        lassign $place x y
+        dict set taken $y [lsort -integer -index 0 [concat [dict get $taken $y] \
+            [list [list [expr {$x - $pad}] [expr {$x + $w + $pad}]]]]]
+        lappend places $place
+        lappend xs $x
+        lappend ys $y
+        if {[llength $xs] == 1} {
+            set tx $x
+            set ty $y
+        }
+        if {[llength $xs] == [llength $group] - 1} {
+            set tx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set ty [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list $places $taken $span]
+}
+
+# Each cluster is tried from its mean and from eight first targets 30 um around it, and the
+# trial with the smallest half perimeter plus half its distance from the mean is kept: with
+# one trial from the mean, one cluster of a probe on run E28's start spanned 280 um, where
+# the free rows near its first flop were taken by clusters placed before it.
+proc place_gate_clusters {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [occupied_rows] rows taken height
+    set pad [[lindex [dict get $rows [lindex [dict keys $rows] 0]] 2] getWidth]
+    set step [expr {30 * $dbu}]
+    set clusters 0
+    set cells 0
+    set widest 0
+    foreach name $names {
+        set gate [$block findInst $name]
+        if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set group {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend group [$iterm getInst]
+            }
+        }
+        lappend group $gate
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign [$member getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set mx [expr {$sum_x / [llength $group]}]
+        set my [expr {$sum_y / [llength $group]}]
+        set best {}
+        foreach dx {0 -1 1} {
+            foreach dy {0 -1 1} {
+                set trial [try_cluster $rows $taken $height $pad $group \
+                    [expr {$mx + $dx * $step}] [expr {$my + $dy * $step}]]
+                lassign [lindex $trial 0 0] x y
+                set cost [expr {[lindex $trial 2] + (abs($x - $mx) + abs($y - $my)) / 2}]
+                if {$best eq {} || $cost < $best_cost} {
+                    set best $trial
+                    set best_cost $cost
+                }
+            }
+        }
+        lassign $best places taken span
+        foreach member $group place $places {
+            lassign $place x y
+            $member setOrient [lindex [dict get $rows $y] 3]
+            $member setLocation $x $y
+            $member setPlacementStatus FIRM
+            incr cells
+        }
+        set widest [expr {max($widest, $span)}]
+        incr clusters
+    }
+    puts [format "eco: %d clusters of a new clock gate and its flops placed (%d cells), the widest spans %.1f um" \
+        $clusters $cells [expr {double($widest) / $dbu}]]
+    return $clusters
+}
+
+# cells of the clusters go back to PLACED once the rest are legalized
+proc release_clusters {names} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![dict exists $::start_cells [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }

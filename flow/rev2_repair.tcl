@@ -97,50 +97,6 @@ proc restore_release_masters {} {
     puts "eco: $restored release 1.2 cells resized by repair took their own masters back"
 }
 
-# The patch's clock gates (sg13g2_lgcp_1) drive the clock sink buffers of their four flops,
-# which stand up to 840 um apart (the widest new clock net's half perimeter). After run
-# E27's first route the sink buffers' inputs on u_core.u_squarer.g_scale[5]'s gated clock
-# had 1.47 ns of slew against the limit of 0.75, and repair_design leaves clock nets alone.
-# Each of the patch's gated clock nets whose slowest load is over the target takes a
-# buffer at its gate's output, which drives all its loads.
-set ::clock_root_buffer sg13g2_buf_8
-proc repair_new_gate_slew {target} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set slow {}
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL" || ![string match eco2_* [$net getName]]} {
-            continue
-        }
-        set worst 0.0
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-            if {[get_property $pin direction] eq "input"} {
-                set slew [get_property $pin slew_max]
-                if {$slew ne "" && $slew > $worst} {
-                    set worst $slew
-                }
-            }
-        }
-        if {$worst > $target} {
-            lappend slow [list $inst $net $worst]
-        }
-    }
-    puts "eco: [llength $slow] new gated clock nets with a load over $target ns"
-    foreach item $slow {
-        lassign $item inst net worst
-        set box [[$inst findITerm GCLK] getBBox]
-        puts [format "eco: %s, %.3f ns at its slowest load, takes a buffer at %s" [$net getName] $worst [$inst getName]]
-        insert_buffer -net [$net getName] -buffer_cell $::clock_root_buffer -location [list \
-            [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
-            -buffer_name eco2_clock_root_ -net_name eco2_clock_root_net_
-    }
-    return [llength $slow]
-}
-
 # What slew repair leaves: it resizes a release 1.2 driver, which then takes its own master
 # back (28, 30 and 32 such cells in run E28's rounds), and some drivers of the patch's are
 # already at their largest size (the scan net of epoch_shift[18], 1.51 ns in every round of
@@ -208,11 +164,7 @@ source $::env(HOOKS)/global_route.tcl
 block_macro_top_layers
 global_route -start_incremental -verbose
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-if {[repair_new_gate_slew 0.3] > 0} {
-    global_connect
-    legalize_new_cells
-}
-repair_new_clock_slew 0.17 0
+report_new_clock_slew 0.17 0
 set repair_args {-skip_buffer_removal -skip_size_down -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -verbose}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 restore_release_masters
