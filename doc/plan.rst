@@ -248,12 +248,19 @@ Release 1.2's synthesis merged lane 1's ``part_second_i3[11]`` into its equal
 twin ``part_second_q3[11]``, which revision 2's synthesis keeps apart. The
 patch first took the two as one register, and run E28's sign-off then found
 the twin without a partner of its name, and the 22 registers that read it
-(``run_i4[33]`` to ``run_i4[54]``) different in equivalence. Since run E29 a
-register that the old netlist merged into a twin that the new netlist keeps
-gets a flop of its own, and the cones that read it come from the new
-netlist: 993 gates, 139 flops and 32 clock gates added, and 534 start cells
-left without a load. The goals below stay as they were set from the first
-patch.
+(``run_i4[33]`` to ``run_i4[54]``) different in equivalence. Run E29 gave
+such a register a flop of its own and took the cones that read it from the
+new netlist (993 gates, 139 flops and 32 clock gates added, 534 start cells
+left without a load); its equivalence check passed. Since then the register
+is split from its twin instead: it takes a flop of its own on its twin's
+input, and each start load of the twin whose fan-out reaches only registers
+that read the split register in the new netlist moves to it; a start gate
+that serves both is copied onto the new flop's side, up to eight gates deep.
+On the two syntheses this gives 890 gates (879 and 11 copies), 139 flops and
+32 clock gates added, 433 start pins moved and 436 start cells left without
+a load, and the patch's own check finds the patched database equal to the
+new netlist at every endpoint (probe E29c); it has not yet been through the
+ECO stage. The goals below stay as they were set from the first patch.
 
 ``flow/rev2_eco.tcl`` applies it to the start database:
 
@@ -286,7 +293,15 @@ patch.
   each slow gate output in the repair rounds: the sign-off's frozen clock
   tree, which admits only the new sinks, failed on those 176 buffers. A probe
   of the stage's placement alone (E29a) put the widest cluster at 179 um and the
-  slowest new clock pin at 0.31 ns on the estimates.
+  slowest new clock pin at 0.31 ns on the estimates. In run E29 the frozen
+  clock tree then failed only on the split register, whose name the table
+  gave wrongly, and the sign-off read 8 of the patch's clock pins over its
+  limit of 150 ps at the typical corner (up to 243 ps, the two widest
+  clusters), since the gate, ``sg13g2_slgcp_1``, the kit's only clock gate,
+  drives its flops unbuffered; a cluster must span well under 100 um. The
+  clusters also moved the patch's channel selection away from its loads, and
+  setup ended at -2.626 ns against run E28's -0.443 ns
+  (``runs/e29.rst``).
 * Repair of slew, setup and hold works only on new and touched nets. A start
   cell that it resizes takes its own master back, and no start buffer is
   removed. It runs on the placement estimates, and again on the guides'

@@ -933,8 +933,7 @@ def match_registers(old, new, inversions, arguments, log):
     """Registers that synthesis renamed or merged, matched by master and by the signatures, then the simulated
     functions, of their inputs; a register that feeds itself is matched by trying the pair as one register.
     A register of the new netlist that the old netlist had merged into a twin which the new netlist keeps as
-    well stays unmatched unless --keep-merged is given: the patch then adds it as a register of its own, so
-    that every register of the new netlist has a partner of its own name in the patched database."""
+    well is matched to that twin (see split_merged)."""
     old_alias, new_alias = {}, {}
     tentative_old, tentative_new = {}, {}
     tried = set()
@@ -983,7 +982,7 @@ def match_registers(old, new, inversions, arguments, log):
             for name in sorted(new_registers - old_registers - set(new_alias)):
                 candidates = old_keys.get(register_key(new, new_values, name), [])
                 renamed = [other for other in candidates if other not in new_registers and other not in taken]
-                merged = [other for other in candidates if other in new_registers] if arguments.keep_merged else []
+                merged = [other for other in candidates if other in new_registers]
                 if renamed or merged:
                     new_alias[name] = (renamed or merged)[0]
                     taken.add(new_alias[name])
@@ -1832,6 +1831,94 @@ class Patch:
             self.pins.append((name, pin, value))
 
 
+def reached_registers(netlist, net, limit=20000):
+    """Boundary cells and output ports that net reaches through combinational cells."""
+    reached, seen, todo = set(), set(), [net]
+    while todo:
+        current = todo.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            raise PatchError(f"the fan-out of {net} passes more than {limit} nets")
+        for load, _ in netlist.loads.get(current, []):
+            if load is PORT:
+                reached.add(("port", current))
+                continue
+            master_name, pins = netlist.cells[load]
+            master = netlist.library[master_name]
+            if master.kind in BOUNDARY_KINDS:
+                reached.add(load)
+                continue
+            todo.extend(pins.get(pin) for pin in master.outputs)
+    return reached
+
+
+def split_merged(new, start, patch, pairs, log):
+    """A register of the new netlist that the old netlist merged into its twin (equal next state from the same
+    reset) gets a flop of its own, and the start loads of the twin's output whose fan-out reaches only registers
+    that read the register in the new netlist move to it, so that each register of the new netlist has a partner
+    of its own name. A start gate that serves both is copied onto the new flop's side, up to eight gates deep;
+    deeper sharing stops the patch. Returns the number of load pins moved."""
+    moved = 0
+    for name, twin in sorted(pairs.items()):
+        master = new.master(name)
+        if len(master.outputs) != 1 or start.master(twin).kind != master.kind:
+            raise PatchError(f"merged register {name} and its twin {twin} are not alike")
+        output = master.outputs[0]
+        own = reached_registers(new, new.cells[name][1].get(output))
+        other = reached_registers(new, new.cells[twin][1].get(output))
+        only_own = own - other
+        patch.add_register(name)
+        net = patch.new_net_name()
+        patch.pins.append((name, output, net))
+
+        def split(start_net, own_net, depth):
+            count = 0
+            for load, pin in list(start.loads.get(start_net, [])):
+                if load is PORT:
+                    raise PatchError(f"merged register {name}: port {pin} reads its twin's output")
+                load_master = start.master(load)
+                if load_master.kind in BOUNDARY_KINDS:
+                    # a register or macro on the twin's output: it moves when its pin reads the register in
+                    # the new netlist; scan inputs, which the new netlist lacks, stay on the twin
+                    new_load = new.cells.get(load)
+                    if new_load and new_load[1].get(pin) == new.cells[name][1].get(output):
+                        patch.moves.append((load, pin, own_net))
+                        count += 1
+                    continue
+                reach = set()
+                for out in load_master.outputs:
+                    reach |= reached_registers(start, start.cells[load][1].get(out))
+                if not reach & own:
+                    continue
+                if reach <= only_own:
+                    patch.moves.append((load, pin, own_net))
+                    count += 1
+                    continue
+                if len(load_master.outputs) != 1 or depth >= 8:
+                    raise PatchError(f"merged register {name}: start gate {load} serves it and its twin {twin}")
+                # the shared gate is copied: the copy reads the new flop's side where the gate reads the
+                # twin's, and the gate's other inputs as they are
+                copy = patch.new_cell_name()
+                copy_net = patch.new_net_name()
+                load_pins = start.cells[load][1]
+                patch.cells.append((copy, start.cells[load][0], None))
+                for input_pin in load_master.inputs:
+                    patch.pins.append((copy, input_pin, own_net if load_pins.get(input_pin) == start_net
+                                       else load_pins.get(input_pin)))
+                patch.pins.append((copy, load_master.outputs[0], copy_net))
+                count += split(load_pins.get(load_master.outputs[0]), copy_net, depth + 1)
+            return count
+
+        count = split(start.cells[twin][1].get(output), net, 0)
+        if count == 0:
+            raise PatchError(f"merged register {name}: no start load of its twin {twin} moves to it")
+        log(f"merged register {name} split from {twin}: {count} load pins move to it")
+        moved += count
+    return moved
+
+
 def group_of(name):
     parts = re.split(r"\.(?![^\[]*\])", name.replace("\\", ""))
     if len(parts) == 1:
@@ -2021,7 +2108,8 @@ def check_patch(start, new, patch, removed, dead, facts, arguments, log):
     patched = patched_netlist(start, patch, removed, dead)
     old_alias, new_alias = facts["old_alias"], facts["new_alias"]
     inversions = facts["inversions"]
-    patched_signatures = Signatures(patched, old_alias, inversions)
+    # a register split from its merged twin is its twin's equal, as the matching found
+    patched_signatures = Signatures(patched, {**old_alias, **facts["splits"]}, inversions)
     new_signatures = facts["new_signatures"]
     sweep = None
     if arguments.passes > 0:
@@ -2222,6 +2310,9 @@ def run(arguments, log):
         role = start.master(target).roles.get(target_pin, "data")
         patch.connect(target, target_pin, result, role, move=True)
     patch.rewire()
+    splits = {} if arguments.keep_merged else \
+        {name: twin for name, twin in new_alias.items() if twin in new_registers and twin in start.cells}
+    split_merged(new, start, patch, splits, log)
     for rows in (patch.moves, patch.marked, patch.constants):
         rows[:] = list(dict.fromkeys(rows))
     dead, idle_ties = dead_cells(start, patch, removed, protected)
@@ -2235,7 +2326,7 @@ def run(arguments, log):
     # check
     mark = time.time()
     check = check_patch(start, new, patch, removed, dead,
-                        {"old_alias": old_alias, "new_alias": new_alias, "inversions": inversions,
+                        {"old_alias": old_alias, "new_alias": new_alias, "inversions": inversions, "splits": splits,
                          "new_signatures": new_signatures, "new_points": new_points, "kept_in_start": kept_in_start},
                         arguments, log)
     timings["check"] = time.time() - mark
@@ -2245,7 +2336,7 @@ def run(arguments, log):
              "unproven": unproven, "verdicts": dict(verdicts), "sweep": dict(sweep.counts) if sweep else {},
              "removed": removed, "lost_in_start": lost_in_start, "dead": dead, "idle_ties": idle_ties,
              "kept_in_start": kept_in_start, "conflicts": conflicts, "old_alias": old_alias, "new_alias": new_alias,
-             "loops": loops, "patterns": patterns, "timings": timings, "endpoints": len(new_points)}
+             "loops": loops, "patterns": patterns, "timings": timings, "endpoints": len(new_points), "splits": splits}
     summary = summarise(netlists, patch, facts)
     summary["check"] = check
     write_outputs(arguments, patch, summary, removed, dead, idle_ties, bypass)
@@ -2296,6 +2387,7 @@ def summarise(netlists, patch, facts):
         "registers_renamed": {name: twin for name, twin in sorted(facts["new_alias"].items()) if twin not in new_cells},
         "registers_merged_in_new": dict(sorted(facts["old_alias"].items())),
         "registers_merged_in_old": {name: twin for name, twin in sorted(facts["new_alias"].items()) if twin in new_cells},
+        "registers_split": dict(sorted(facts["splits"].items())),
         "registers_added": len(patch.flops),
         "registers_added_by_master": dict(sorted(registers.items())),
         "cells_added": len(patch.cells),
@@ -2409,7 +2501,8 @@ def report(summary):
               f"combinational loops cut: {summary['combinational_loops']}", ""]
     for title, key in (("registers renamed by synthesis (new: start)", "registers_renamed"),
                        ("registers merged in the new netlist (start: kept twin)", "registers_merged_in_new"),
-                       ("registers merged in the old netlist (new: start twin)", "registers_merged_in_old")):
+                       ("registers merged in the old netlist (new: start twin)", "registers_merged_in_old"),
+                       ("registers split from their twin, with the loads that read them", "registers_split")):
         lines.append(title)
         lines += [f"  {name}: {alias}" for name, alias in summary[key].items()] or ["  none"]
         lines.append("")
@@ -2438,7 +2531,7 @@ def main():
                         help="copy the changed cones instead of rewiring start gates of the same function")
     parser.add_argument("--keep-merged", action="store_true",
                         help="let a register that the old netlist merged into a twin stay merged in the patched "
-                             "database, instead of adding it as a register of its own")
+                             "database, instead of splitting it off with the loads that read it")
     parser.add_argument("--conflicts", type=int, default=2000, help="conflict limit of one proof")
     parser.add_argument("--cone", type=int, default=4000, help="gate limit of one proof")
     parser.add_argument("--unproven", choices=("keep", "patch"), default="patch",

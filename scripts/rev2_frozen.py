@@ -36,12 +36,13 @@ def new_flops(text):
 
 
 def sink_patterns(flops):
-    """The fixed patterns of the new sinks, and one for each new register that none of them names: its
-    name up to the register suffix, with each bracket matched by '?' since '[' opens a set in a pattern."""
+    """The fixed patterns of the new sinks, and the full name of each new register that none of them
+    names. The sign-off reads a name's brackets as they stand: run E29's '?' in their place matched
+    nothing, and the register failed the frozen clock tree."""
     patterns = list(NEW_SINKS)
     for name in flops:
         if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
-            patterns.append(re.sub(r"[\[\]]", "?", name.split("$")[0]) + "*")
+            patterns.append(name)
     return patterns
 
 

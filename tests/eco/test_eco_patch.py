@@ -180,30 +180,80 @@ def test_renamed_register_and_remapped_gate_give_no_patch(tmp_path):
     assert summary["registers_renamed"] == {"u_x.r2_renamed$_DFF_PN0_": R2}
 
 
-def test_register_merged_in_the_old_netlist_gets_a_flop_of_its_own(tmp_path):
-    # the old synthesis merged r2b into its equal twin r2, which the new synthesis keeps apart: the patch
-    # adds r2b on the start net of its input, and the port that reads it moves to it, so that each register of the new netlist has a partner of its name
-    twin = "  sg13g2_dfrbpq_1 \\u_x.r2$_DFF_PN0_  (.CLK(clk), .D(n3), .Q(q2), .RESET_B(rst_n));"
-    new = new_netlist(twin + "\n  sg13g2_buf_2 _4_ (.A(q2), .X(y));",
-                      "  sg13g2_xor2_1 _5_ (.A(c), .B(q1), .X(n5));\n" + twin +
-                      "\n  sg13g2_dfrbpq_1 \\u_x.r2b$_DFF_PN0_  (.CLK(clk), .D(n5), .Q(q5), .RESET_B(rst_n));"
-                      "\n  sg13g2_buf_2 _4_ (.A(q5), .X(y));")
+# the old synthesis merged r2b into its equal twin r2, whose output an inverter takes to both the output
+# buffer and r3; the new synthesis keeps r2b apart and reads it at the output only
+MERGED_OLD = OLD.replace("  sg13g2_buf_2 _4_ (.A(q2), .X(y));",
+                         "  sg13g2_inv_1 _5_ (.A(q2), .Y(n5));\n  sg13g2_inv_1 _6_ (.A(n5), .Y(n6));\n"
+                         "  sg13g2_dfrbpq_1 \\u_x.r3$_DFF_PN0_  (.CLK(clk), .D(n6), .Q(q3), .RESET_B(rst_n));\n"
+                         "  sg13g2_buf_2 _4_ (.A(n5), .X(y));\n  sg13g2_buf_2 _7_ (.A(q3), .X(z));")
+MERGED_OLD = MERGED_OLD.replace("(clk, rst_n, a, b, c, i, y);", "(clk, rst_n, a, b, c, i, y, z);").replace(
+    "  output y;\n", "  output y;\n  output z;\n")
+MERGED_START = START.replace("  sg13g2_buf_2 output1 (.A(q2), .X(y));",
+                             "  sg13g2_inv_1 _5_ (.A(q2), .Y(n5));\n  sg13g2_inv_1 _6_ (.A(n5), .Y(n6));\n"
+                             "  sg13g2_sdfrbp_1 \\u_x.r3$_DFF_PN0_  (.CLK(clknet_0), .D(n6), .Q(q3), .Q_N(), "
+                             ".RESET_B(rst_n), .SCD(q2), .SCE(scan_low));\n"
+                             "  sg13g2_buf_2 output1 (.A(n5), .X(y));\n  sg13g2_buf_2 output2 (.A(q3), .X(z));")
+MERGED_START = MERGED_START.replace("(clk, rst_n, a, b, c, i, y);", "(clk, rst_n, a, b, c, i, y, z);").replace(
+    "  output y;\n", "  output y;\n  output z;\n")
+MERGED_NEW = MERGED_OLD.replace("  sg13g2_buf_2 _4_ (.A(n5), .X(y));",
+                                "  sg13g2_dfrbpq_1 \\u_x.r2b$_DFF_PN0_  (.CLK(clk), .D(n3), .Q(q4), .RESET_B(rst_n));\n"
+                                "  sg13g2_inv_1 _8_ (.A(q4), .Y(n8));\n  sg13g2_buf_2 _4_ (.A(n8), .X(y));")
+
+
+def test_register_merged_in_the_old_netlist_is_split_with_its_loads(tmp_path):
+    # the patch adds r2b on the start net of its twin's input, copies the shared inverter onto its side and
+    # moves the output buffer there; r3 and the scan input stay on the twin
     flop = "u_x.r2b$_DFF_PN0_"
-    run, out = patch(tmp_path, new)
+    run, out = patch(tmp_path, MERGED_NEW, old=MERGED_OLD, start=MERGED_START)
     assert run.returncode == 0
     lists, summary = read(out)
-    assert summary["registers_merged_in_old"] == {}
+    assert summary["registers_split"] == {flop: R2}
     assert [name for name, _, _ in lists["eco_flops"]] == [flop]
+    assert lists["eco_cells"] == [("eco2_1", "sg13g2_inv_1")]
     pins = {(name, pin): net for name, pin, net in lists["eco_pins"]}
     assert pins[(flop, "D")] == "n3"
-    assert lists["eco_port_moves"] == [("y", pins[(flop, "Q")])]
+    assert pins[("eco2_1", "A")] == pins[(flop, "Q")]
+    assert lists["eco_moves"] == [("output1", "A", pins[("eco2_1", "Y")])]
+    assert lists["eco_dead"] == [] and lists["eco_removed"] == []
     assert summary["check"]["failures"] == []
-    # kept merged on request: no patch, and the pair is reported
-    run, out = patch(tmp_path, new, extra=("--keep-merged",))
+    # kept merged on request: no patch
+    run, out = patch(tmp_path, MERGED_NEW, old=MERGED_OLD, start=MERGED_START, extra=("--keep-merged",))
     assert run.returncode == 0
     lists, summary = read(out)
     assert all(not items for items in lists.values()), lists
     assert summary["registers_merged_in_old"] == {flop: R2}
+
+
+def test_merged_register_whose_twin_shares_a_wide_gate_gets_a_copy(tmp_path):
+    # a two-input gate that serves both registers is copied, its other input kept
+    old = MERGED_OLD.replace("sg13g2_inv_1 _5_ (.A(q2), .Y(n5));", "sg13g2_nand2_1 _5_ (.A(q2), .B(c), .Y(n5));")
+    start = MERGED_START.replace("sg13g2_inv_1 _5_ (.A(q2), .Y(n5));", "sg13g2_nand2_1 _5_ (.A(q2), .B(c), .Y(n5));")
+    new = old.replace("  sg13g2_buf_2 _4_ (.A(n5), .X(y));",
+                      "  sg13g2_dfrbpq_1 \\u_x.r2b$_DFF_PN0_  (.CLK(clk), .D(n3), .Q(q4), .RESET_B(rst_n));\n"
+                      "  sg13g2_nand2_1 _8_ (.A(q4), .B(c), .Y(n8));\n  sg13g2_buf_2 _4_ (.A(n8), .X(y));")
+    run, out = patch(tmp_path, new, old=old, start=start)
+    assert run.returncode == 0
+    lists, summary = read(out)
+    pins = {(name, pin): net for name, pin, net in lists["eco_pins"]}
+    assert lists["eco_cells"] == [("eco2_1", "sg13g2_nand2_1")]
+    assert pins[("eco2_1", "A")] == pins[("u_x.r2b$_DFF_PN0_", "Q")] and pins[("eco2_1", "B")] == "c"
+    assert lists["eco_moves"] == [("output1", "A", pins[("eco2_1", "Y")])]
+    assert summary["check"]["failures"] == []
+
+
+def test_merged_register_shared_deeper_than_eight_gates_fails(tmp_path):
+    # a chain of ten inverters serves both registers: the split stops at eight copies and says where
+    chain = "".join(f"  sg13g2_inv_1 _c{k}_ (.A({'q2' if k == 0 else f'c{k - 1}'}), .Y(c{k}));\n" for k in range(10))
+    old = MERGED_OLD.replace("  sg13g2_inv_1 _5_ (.A(q2), .Y(n5));\n", chain + "  sg13g2_inv_1 _5_ (.A(c9), .Y(n5));\n")
+    start = MERGED_START.replace("  sg13g2_inv_1 _5_ (.A(q2), .Y(n5));\n",
+                                 chain + "  sg13g2_inv_1 _5_ (.A(c9), .Y(n5));\n")
+    new = old.replace("  sg13g2_buf_2 _4_ (.A(n5), .X(y));",
+                      "  sg13g2_dfrbpq_1 \\u_x.r2b$_DFF_PN0_  (.CLK(clk), .D(n3), .Q(q4), .RESET_B(rst_n));\n"
+                      + chain.replace("q2", "q4").replace("_c", "_d").replace("(c", "(d")
+                      + "  sg13g2_inv_1 _8_ (.A(d9), .Y(n8));\n  sg13g2_buf_2 _4_ (.A(n8), .X(y));")
+    run, out = patch(tmp_path, new, old=old, start=start)
+    assert run.returncode == 1
+    assert "eco_patch: FAIL" in run.stderr and "start gate _c8_ serves it and its twin" in run.stderr
 
 
 def test_difference_that_random_patterns_miss_is_patched(tmp_path):

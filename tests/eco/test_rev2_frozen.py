@@ -17,7 +17,7 @@ def test_a_new_register_outside_the_fixed_patterns_gets_a_pattern_of_its_own():
     flops = rev2_frozen.new_flops(PATCH)
     assert flops == ["u_core.u_squarer.epoch_shift[0]$_DFF_PN0_", "u_core.g_lane[1].u_lane.part_second_i3[11]$_DFF_PN0_"]
     patterns = rev2_frozen.sink_patterns(flops)
-    assert patterns == rev2_frozen.NEW_SINKS + ["u_core.g_lane?1?.u_lane.part_second_i3?11?*"]
+    assert patterns == rev2_frozen.NEW_SINKS + ["u_core.g_lane[1].u_lane.part_second_i3[11]$_DFF_PN0_"]
 
 
 def test_unparsed_register_row_fails():
