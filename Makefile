@@ -387,6 +387,9 @@ REV2_STEPS := rev2-signoff-run rev2-signoff-floorplan rev2-signoff-ir rev2-signo
 	rev2-signoff-gate-tests rev2-signoff-clock rev2-signoff-frozen-list
 # release 1.2's core_clk register spread at the slow corner, run P19, which the new sinks must not widen
 REV2_MAX_SKEW := 1.3292
+# checks that the sign-off of revision 2 runs side by side; 'make rev2-signoff SIGNOFF_JOBS=8' when
+# nothing else runs (the verdict does not depend on it)
+SIGNOFF_JOBS ?= 4
 
 .PHONY: rev2-signoff rev2-signoff-start rev2-signoff-excerpt $(REV2_STEPS)
 
@@ -396,7 +399,7 @@ rev2-signoff-start: preflight rev2-finish
 	@mkdir -p $(REV2_SIGNOFF); rm -f $(REV2_SIGNOFF)/*.failed
 
 rev2-signoff-run: rev2-signoff-start
-	signoff run $(REV2_CONFIG) -D work=$(BUILD) -j 4 --out $(REV2_SIGNOFF)/full $(SIGNOFF_ARGS) \
+	signoff run $(REV2_CONFIG) -D work=$(BUILD) -j $(SIGNOFF_JOBS) --out $(REV2_SIGNOFF)/full $(SIGNOFF_ARGS) \
 		|| touch $(REV2_SIGNOFF)/signoff.failed
 
 rev2-signoff-floorplan: rev2-signoff-start

@@ -432,3 +432,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 after each round's route (30 more diodes)
      - 343 cells added or resized by the rounds
      - setup -1.960 to -0.443 ns and hold met, but setup stops at about -0.5 ns on paths whose release 1.2 cells would have to grow (16 of 19 have no room where they stand, E28b and E28c); 89 core pins stay over the flow's 0.75 ns slew target, most on nets driven by release 1.2's cells, whose resizing is undone; its sign-off (SIGNOFF FAIL) fails on setup, the frozen clock tree (176 buffers under the new gates), a scan enable loop of the ECO stage (fixed since; power, IR and gatesim did not build on it), nets rerouted (5,708 against 3,000) and register mismatches in equiv and rtl, while LVS, DRC, antenna, routing, electrical and clocks pass
+   * - E29
+     - 2026-12-25
+     - revision 2's ECO of commit 0dec509 (clock gates placed in clusters with their flops and nothing under them, the scan enable loop mended, lane 1's merged ``part_second_i3[11]`` given its own flop), first route and three repair rounds, finish and sign-off
+     - -2.626 (extracted, after round 3)
+     - -12.949
+     - +0.050 (extracted, after round 3)
+     - -
+     - 22 after the first route and its antenna round, 0 after each round's route
+     - 1,164 cells of the patch
+     - the clusters clear the frozen clock tree but for one register named wrongly in the table, and the loop's fix and the register's flop clear structure, constraints, equivalence, RTL, power, IR and the gate-level runs; the rounds swing (-2.069, -3.031, -1.216, -2.626 ns) as each route of the resized cells reads worse on extracted wires, the channel selection now spread between clusters that stand where wide free rows were found; 8 clock pins over 150 ps at the typical corner; SIGNOFF FAIL (``runs/e29.rst``)

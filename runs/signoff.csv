@@ -13,3 +13,17 @@ geneseo_trk,setup_slack_ns,0.467064
 geneseo_trk,synth_cells,112231
 geneseo_trk,timed_endpoints,106247
 geneseo_trk,wire_length_um,4.49778e+06
+geneseo_trk_rev2,bench_channel_msps,1952.8
+geneseo_trk_rev2,cell_area_um2,1.23383e+06
+geneseo_trk_rev2,core_area_um2,3.74562e+06
+geneseo_trk_rev2,die_area_um2,7.08624e+06
+geneseo_trk_rev2,excepted_endpoints,35870
+geneseo_trk_rev2,exceptions,21
+geneseo_trk_rev2,hold_slack_ns,0.050164
+geneseo_trk_rev2,max_delays_ns,7.5
+geneseo_trk_rev2,period_ns,7.518
+geneseo_trk_rev2,power_mw,54.5364
+geneseo_trk_rev2,setup_slack_ns,-2.62634
+geneseo_trk_rev2,synth_cells,113139
+geneseo_trk_rev2,timed_endpoints,108234
+geneseo_trk_rev2,wire_length_um,4.88975e+06

@@ -149,9 +149,18 @@ Run E28's sign-off (`runs/e27.rst`) also found a scan enable buffer of the
 ECO stage that drives its own input, 176 clock buffers under the patch's
 clock gates that the frozen clock tree does not allow, a `core_clk` register
 spread of 1.544 ns, and register mismatches in the equivalence and RTL
-checks; its verdict is SIGNOFF FAIL, with nets rerouted at 5,708 against
-3,000, and power and IR drop not measured; LVS, DRC, antenna, routing,
-electrical, clocks and the bench pass.
+checks. Run E29 (`runs/e29.rst`) mended the loop, gave lane 1's
+`part_second_i3[11]`, which release 1.2's synthesis had merged into its
+twin, a flop of its own, and placed each new clock gate with its four flops
+as a cluster with nothing under the gate. Its sign-off passes structure,
+constraints, equivalence, RTL, power, IR drop, the gate-level runs, LVS,
+routing and the bench, and fails on setup (-2.626 ns: the repair rounds
+swung as each route of resized cells read worse, with the patch's channel
+selection spread between the clusters), on 8 of the patch's clock pins over
+150 ps at the typical corner, on the split register that its `[frozen]`
+table named wrongly, on the `core_clk` spread (1.481 ns) and on the goals.
+The patch now splits such a register from its twin with the loads that read
+it (436 start cells dead again), which has not yet been through the stage.
 Revision 2 is therefore not signed off, and release 1.3 is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
@@ -159,21 +168,22 @@ Revision 2 is therefore not signed off, and release 1.3 is not made.
 | bench with the new runs (rescale, reset in mid-epoch, IDCODE) | pass | 16 of 16 items pass | revision 2 function run (`signoff run signoff/geneseo_trk_rev2.toml --only lock,design,bench,coverage,mutants`) |
 | line and branch coverage | 90% | 99.14% / 98.62% | same |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% (no mutant of the draw fell on the new lines) | same |
-| cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers, 1,956 in run E26 after the repair on the guides; pending (`signoff/pending`) | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
-| cells removed | at most 436 | 436 | run E28 sign-off |
-| cells moved | 0 | 0 | run E28 sign-off |
-| nets rerouted | at most 3,000 | **5,708** (first sign-off of the revision; 2,970 routed by the stage before the repair rounds in run E25) | run E28 sign-off |
-| detailed routing | clean | 0 markers after the first route and its antenna rounds (run E27) and after each repair round's route (run E28) | runs E27, E28 |
-| chains within 2% | within 2% | 8 chains of 1,005 flops each | run E25, `scripts/rev2_chains.py` |
-| timing and slew on extracted wires | met | **not met**: setup -0.443 ns, 89 core pins over their slew limit after three repair rounds; hold +0.051 ns | run E28 |
-| LVS, antennas, routing, electrical, clock slew | as release 1.2 | pass | run E28 sign-off |
-| frozen clock tree (new sinks only) | unchanged but for the new sinks | **fails**: 176 clock buffers added under the patch's gates | run E28 sign-off |
-| equivalence with the synthesized netlist and the RTL | pass | **fails**: a scan enable loop (fixed in the stage since), 22 unmatched lane registers, `read_valid1` and `A_REN` of both lanes | run E28 sign-off |
-| scan through every chain, final netlist | pass | **fails**: chains 0 and 1 unknown, from the scan enable loop | run E28, `scripts/gate_scan.py` |
-| MBIST and IDCODE on the final netlist, X check | pass | pass: 9 of 9 macros, IDCODE 0x20E50001 | run E28, `scripts/gate_mbist.py`, `scripts/gate_xcheck.py` |
-| `core_clk` register spread at slow | at most 1.329 ns | **1.544 ns** | run E28, `scripts/clock_limit.py` |
-| DRC (density included) | clean | pass | run E28 sign-off |
-| power (61 mW), static IR drop, gate-level workload | as release 1.2 | **not measured**: the benches did not build on the scan enable loop | run E28 sign-off |
+| cells added by the ECO | at most 1,500 | **missed** after three attempts: 1,560 (run E20), 1,552 (run E22, scan enable branch buffers), 1,535 (run E24, placement weighted by net) before routing; 1,664 in run E25 with the clock pin buffers, 1,956 in run E26 after the repair on the guides, 1,992 at run E29's sign-off; pending (`signoff/pending`) | runs E20, E22, E24, E25, ECO logs (`runs/e22.rst`, section Goals) |
+| cells removed | at most 436 | **534** in run E29, whose patch copied the cones that read the merged register; 436 in run E28 and in the split patch since (probe E29c, not yet through the stage) | runs E28, E29 sign-off |
+| cells moved | 0 | 0 | run E29 sign-off |
+| nets rerouted | at most 3,000 | **5,667** (run E28: 5,708; the stage routes about 2,950 before the repair rounds, 849 of them neighbouring start nets) | run E29 sign-off |
+| detailed routing | clean | 0 markers after each repair round's route; run E29's first route stalled at 22, which its first round's route cleared | runs E27 to E29 |
+| chains within 2% | within 2% | 8 chains of 1,005 to 1,006 scan cells | run E29 sign-off, `scripts/check_floorplan.py` |
+| timing and slew on extracted wires | met | **not met**: setup -2.626 ns (run E28: -0.443 ns), 2 pins over the kit's slew limit; hold +0.050 ns | run E29 sign-off |
+| LVS, antennas, routing | as release 1.2 | pass | run E29 sign-off |
+| clock slew at typical, sinks | 150 ps | **242.5 ps**, 8 of 8,066 pins over: the flops of the two widest clusters behind an unbuffered clock gate | run E29 sign-off |
+| frozen clock tree (new sinks only) | unchanged but for the new sinks | **fails** on one new register that the table named wrongly (named in full since); run E28's 176 buffers under the new gates are gone | run E29 sign-off |
+| equivalence with the synthesized netlist and the RTL | pass | pass: equiv 6 of 6, rtl 6 of 6 | run E29 sign-off |
+| scan through every chain, final netlist | pass | pass: 8 of 8 chains | run E29, `scripts/gate_scan.py` |
+| MBIST and IDCODE on the final netlist, X check | pass | pass: 9 of 9 macros, IDCODE 0x20E50001 | run E29, `scripts/gate_mbist.py`, `scripts/gate_xcheck.py` |
+| `core_clk` register spread at slow | at most 1.329 ns | **1.481 ns** (run E28: 1.544), the new flops about 0.15 ns early | run E29, `scripts/clock_limit.py` |
+| DRC (density included) | clean | pass | run E29 sign-off |
+| power, static IR drop, gate-level workload | 61 mW, as release 1.2 | pass: 54.54 mW, IR drop and gatesim pass | run E29 sign-off |
 
 ### Release 1.1
 
