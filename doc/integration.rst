@@ -156,11 +156,12 @@ Clock        Side   func, capture and mbist   shift
 ``tck``      north  50 ns (20 MHz) at most    40 ns
 ============ ====== ========================= ==========
 
-``core_clk`` is free running. ``smp_clk`` comes from the L2 front end with the
-sample data, both launched on its rising edge. Timing takes every clock at a
-50% duty cycle and allows 3% of its period as setup uncertainty (0.226 ns,
-0.367 ns and 1.5 ns, and 1.2 ns in shift) and 50 ps for hold. The jitter of
-the clock sources must fit inside these.
+``core_clk`` is free running, at 133 MHz at most. A slower core clock keeps
+every figure in core cycles (*geneseo-trk interface*, Pins). ``smp_clk`` comes
+from the L2 front end with the sample data, both launched on its rising edge.
+Timing takes every clock at a 50% duty cycle and allows 3% of its period as
+setup uncertainty (0.226 ns, 0.367 ns and 1.5 ns, and 1.2 ns in shift) and
+50 ps for hold. The jitter of the clock sources must fit inside these.
 
 ``rst_n`` is active low and asynchronous. It resets all three domains at once,
 and each domain leaves reset on its own clock, two edges after ``rst_n`` rises,
@@ -353,6 +354,12 @@ follows its functional enable, so a capture pulse reaches a gated register only
 where the loaded state opens its gate, as in function. A pattern generator
 must therefore model the gates' latches and enables, and launch-on-capture
 patterns test the enable logic too.
+
+The shift mode's hold exceptions, from ``tck`` and ``smp_clk`` into the
+``core_clk`` domain (*geneseo-trk plan*, section Timing of shift), rest on each
+stuck-at capture pulsing exactly one clock and each transition capture pulsing
+``core_clk`` alone. A pattern set that pulses two clocks in one capture is not
+covered by the signed-off hold figures.
 
 In run P19 setup and hold in ``shift`` are met at every corner. The worst
 setup is 2.314 ns, the recovery of a sample port register from ``rst_n`` at

@@ -28,14 +28,19 @@ Port           Dir   Side   Function
                             driven only in Shift-IR and Shift-DR
 ``rst_n``      in    north  chip reset, asynchronous, active low
 ``epoch``      in    north  measurement epoch, asynchronous, rising edge
-``core_clk``   in    south  core clock, 133 MHz
-``scan_en``    in    south  scan shift enable, read only while ``test_mode`` is high
+``core_clk``   in    south  core clock, 133 MHz at most
+``scan_en``    in    south  scan shift enable, must be low while ``test_mode`` is
+                            low
 ``test_mode``  in    south  test mode, static during a test
 ============== ===== ====== ===================================================
 
 The sample port is captured on the rising edge of ``smp_clk``. Data is valid
 from 5.5 ns after that edge until the next edge, as the board forwards the clock
 with the data.
+
+``core_clk`` may run below 133 MHz. At a lower rate every figure in core cycles
+holds and times in microseconds grow with the period. Banks overrun once the
+processing of a bank outlasts its fill (25 us).
 
 Samples
 ~~~~~~~
@@ -52,9 +57,15 @@ synchronized level marks the sample that is captured on the same ``smp_clk``
 edge as the first high synchronized level, two to three sample clocks after the
 pin rises. The pin must stay high for at least two sample clocks and low for at
 least two sample clocks between marks. A mark less than 4,096 samples after the
-previous accepted mark is dropped and sets the sticky status bit
-``epoch_too_soon``. The first mark after reset is always accepted. The edge detector resets to high, so a pin that is already
-high when ``rst_n`` ends gives no mark.
+previous accepted mark, counting every sample clock outside a packer reset, is
+dropped and sets the sticky status bit ``epoch_too_soon``. The first mark after
+reset is always accepted. The edge detector resets to high, so a pin that is
+already high when ``rst_n`` ends gives no mark.
+
+An edge during a packer reset gives no mark. A mark in a word that is dropped
+(an overrun, the MBIST halt, or a core still in reset) is accepted at the pin
+and starts the 4,096-sample spacing, but it is lost, so EPOCH_COUNT and
+LAST_MARK do not change.
 
 Resets
 ------
@@ -75,7 +86,11 @@ Test-Logic-Reset (five TCK with   Resets only the TAP controller and its instruc
                                   word is dropped. The first word after the bit is
                                   cleared carries a restart flag, and every channel
                                   is reported unlocked until its aiding word is
-                                  written again.
+                                  written again. The restart flag changes no
+                                  channel's state or sums, and an epoch across it
+                                  can still be valid. The channels run on, off the
+                                  signal by the samples lost, so the host seeds
+                                  them again.
 ================================= ===================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -167,7 +182,8 @@ Register map
 ------------
 
 Ring addresses are 12-bit word addresses and data is 32 bits. Unmapped
-addresses read as zero and ignore writes.
+addresses read as zero and ignore writes. Bits that a table does not list read
+as zero, and writes to them are ignored. SEED_CMD reads as zero.
 
 =============== ============ ====== ============================================
 Address         Name         Access Contents
@@ -187,7 +203,8 @@ Address         Name         Access Contents
                                     [26:16] its sample within the bank
 0x104           EPOCH_COUNT  RO     [15:0] marks accepted since reset; the first
                                     accepted mark has epoch count 1
-0x105           BANK_COUNT   RO     [15:0] number of the bank being written
+0x105           BANK_COUNT   RO     [15:0] number of the bank being written,
+                                    steps when the bank's last word is written
 0x106           BANK_CYCLES  RO     [15:0] core cycles taken to process the last
                                     bank, from its first load to its last store
 0x107           UNLOCKED     RO     [15:0] channels reported unlocked
@@ -206,6 +223,9 @@ unlocked. A reset sets neither
 ``restart`` nor any ``unlocked`` flag, so STATUS reads ``0x40`` once the
 initialization has ended.
 
+EPOCH_COUNT and LAST_MARK change, and a dropped mark sets ``epoch_too_soon``,
+when the word that holds the mark reaches the core and is written to its bank.
+
 Host timing rules
 ~~~~~~~~~~~~~~~~~
 
@@ -219,6 +239,9 @@ keeps to these rules, stated in stream samples:
 * A change of the channel enables applies from the first mark that the
   channel's pass crosses after the write; a write completed before the bank
   that holds the mark is full is certain to apply there.
+* A channel is enabled only once its seed has been taken. The host keeps its
+  code rate, as written or as the loop sets it, from 2^28 to 3 * 2^28. Outside
+  that range the results are undefined.
 * Base rates, aiding and gains are read by the loop update for a mark in bank
   ``b``, which runs while bank ``b + 1`` is processed. A write completed before
   bank ``b`` is full is used by that update.
@@ -324,7 +347,9 @@ Word  Name             Owner   Contents
 Words 7 to 9 are written when the channel's pass crosses the mark. Words 3 to 6
 and 10 to 15 are written once the bank that holds the mark has been processed,
 and STATUS is written last, so a host that sees a new epoch count in STATUS
-reads a consistent set.
+reads a consistent set. Words 7 to 9 hold the mark of that epoch count until the
+channel's pass crosses the next mark, and the other words until the next
+update, so a host reads a channel's set within the epoch.
 
 Seed
 ~~~~
@@ -379,7 +404,8 @@ reader on a bank            the reader reads only a full one. When the writer
                             finishes a bank and the next bank is not yet free,
                             words are dropped until it is, ``overrun`` is set, the
                             next bank carries the restart flag and every channel
-                            is reported unlocked.
+                            is reported unlocked. The channels keep their state
+                            and run on, as after a packer reset (see Resets).
 lane store and loop-engine  The lane writes words 0 to 6 of a channel, the loop
 rate write on a lane-state  engine only word 7, so they never write one word. On
 word                        the single port the lane has priority, and the engine
@@ -403,4 +429,6 @@ Sample 0 of bank 0 is the value on ``smp_data`` at the third rising edge of
 ``smp_clk`` after ``rst_n`` rises, when ``rst_n`` rises more than 2 ns before a
 rising edge of ``smp_clk``. From then on every rising edge takes one sample, so
 sample ``s`` of the stream is sample ``s mod 2048`` of bank ``s / 2048`` for as
-long as no word is dropped.
+long as no word is dropped. If ``core_clk`` starts after ``rst_n`` rises, bank 0
+begins with the first word completed after the core leaves reset, a whole
+number of words after the third rising edge.

@@ -53,8 +53,9 @@ Code NCO and arm offsets
 
 The code NCO holds a 32-bit fraction ``f`` of the prompt chip ``n`` and a rate
 ``rate_k`` in chips per sample times 2^32. Rates from 2^28 to 3 * 2^28 (0.0625
-to 0.1875 chips a sample, nominal 2^29) are supported. For ``k`` from -1 to 7,
-with exact products:
+to 0.1875 chips a sample, nominal 2^29) are supported, and the host keeps every
+enabled channel's rate in that range (*geneseo-trk interface*, Host timing
+rules). For ``k`` from -1 to 7, with exact products:
 
 * ``ofs_P(k) = floor((f + k * rate_k) / 2^32)``
 * ``ofs_E(k) = floor((f + k * rate_k + 2^31) / 2^32)``
@@ -158,6 +159,8 @@ At the crossing the lane also:
   2^32``, the prompt chip ``(t - 2 + ofs_P(j)) mod 15,345,000`` and the flags
   ``active`` and ``seeded`` of the epoch that closes.
 
+An inactive channel's NCOs, code generator and snapshot run as for an active
+one, so words 7 to 9 are written for all 16 channels at each crossing.
 ``seeded`` is set when the lane takes a seed and cleared at the next crossing.
 
 Squarer and accumulators
@@ -375,6 +378,8 @@ read from the closed parity:
 * ``CODE_INTEG += (e_k * Ki_k) >> 10``, then ``CODE_RATE = CODE_BASE +
   CODE_INTEG + ((e_k * Kp_k) >> 10) + (((aid + CARRIER_INTEG) * 546) >> 16)``,
   where 546 is 1/120 in Q16, the ratio of code to L2 carrier Doppler.
+  ``aid + CARRIER_INTEG`` is taken as a signed 32-bit value, modulo 2^32,
+  before the product.
 * Words 0 to 6 and the accumulator words are two's complement. ``E - L`` and
   ``E + L`` are formed exactly, without wrapping. The code update uses the
   carrier integrator after its own update. The rates and integrators wrap
@@ -1226,23 +1231,31 @@ clock to another at a D pin is not. On a shift edge every scan flop takes SCD,
 and a capture pulse clocks one domain alone, so no single edge launches a D
 input in one domain and captures it in another.
 
-The shift mode therefore excepts hold between different clocks at D pins, and
-only there. With ``test_mode`` high and the TAP held in reset, the one pair of
-clocks that meets at D pins in shift is ``tck`` into ``core_clk``, so the
-exception runs from ``tck`` to the D pins of the ``core_clk`` registers. Hold
-within one clock, hold at the SCD pins and lockup latches, and every check of
-the other three modes stay in force. A first form, from each clock to each
-other through every scan-flop D pin, held pairs that no path joins, and the
-sign-off's exception check rejected it.
+The shift mode therefore excepts hold between different clocks into the
+``core_clk`` domain, in three exceptions:
 
-The exception rests on the scan enable network, which
+* hold from ``tck`` to the D pins of every ``core_clk`` register;
+* hold from ``smp_clk`` to the D pins of every ``core_clk`` register;
+* hold from ``tck`` and ``smp_clk`` to the GATE pins of the ``core_clk`` clock
+  gates, whose SCE pins take ``scan_en``, so in shift every gate is open
+  whatever GATE holds.
+
+The ``core_clk`` registers include the lockup latches and head retiming flops
+of that domain. No D pin of an ``smp_clk`` or ``tck`` register is covered, so
+hold into those two domains stays timed, as do hold within one clock, hold at
+the SCD pins and every check of the other three modes. A first form, from each
+clock to each other through every scan-flop D pin, held pairs that no path
+joins, and the sign-off's exception check rejected it.
+
+The exceptions rest on the scan enable network, which
 ``scripts/check_scan_enable.py`` proves on the final netlist. Every SCE pin of
 a scan flop and of a clock gate must be driven from the ``scan_en`` pad through
 buffers alone, with no inverter and no other logic, so that ``scan_en`` high
 selects SCD in every scan flop. The script fails on any SCE pin reached in
 another way. It also lists the scan flops whose D fan-in, traced through the
-combinational logic, reaches a register of another clock, which are the pins
-the exception covers.
+combinational logic, reaches a register of another clock. The rows into
+``core_clk`` are the flops whose hold across clocks the exceptions remove, and
+the rows into ``tck`` and ``smp_clk`` stay timed.
 
 .. list-table:: Scan flops whose D pin sees another clock, run P11
    :header-rows: 1

@@ -423,8 +423,9 @@ the chip's netlist).
 Scan enable and the shift hold exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``shift`` mode excepts hold between different clocks at the D pins of
-scan flops (*geneseo-trk plan*, section Timing of shift). The exception rests on
+The ``shift`` mode excepts hold from ``tck`` and from ``smp_clk`` to the D pins
+of every ``core_clk`` register and to the GATE pins of the ``core_clk`` clock
+gates (*geneseo-trk plan*, section Timing of shift). The exceptions rest on
 every scan flop taking SCD whenever ``scan_en`` is high, and
 ``check_scan_enable.py`` proves that on the final netlist. A path of buffers
 alone from the pad to every SCE pin can neither invert nor gate ``scan_en``. Any SCE
@@ -432,8 +433,9 @@ pin reached otherwise, an open SCE pin, a cell with an SCE pin that is neither a
 scan flop nor a clock gate, a ``scan_en`` net that the input pad does not drive
 and a combinational loop in a D fan-in all fail the check. Ports and tie cells
 bring no clock into a fan-in. The list of scan flops whose D pin sees another
-clock is written for review. The constraint covers every scan-flop D pin by
-query, so the list is not compared with it.
+clock is written for review. The constraints find their pins by query, every
+``core_clk`` register's D pin and every ``core_clk`` gate's GATE pin, so the
+list is not compared with them.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
