@@ -146,7 +146,7 @@ SIGNOFF_CONFIG := signoff/geneseo_trk.toml
 test: test-model test-function test-flow equiv test-rev2
 
 test-model:
-	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv \
+	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv tests/rtl \
 		tests/eco tests/eco_chains
 
 test-function:

@@ -557,6 +557,10 @@ self-test manual, a facts file and empty views, and CI runs them.
      - ``test_net_without_parasitics_fails`` (one net dropped from the slow
        SPEF)
      - by hand, with ``HANDOFF_DIR``
+   * - ``check_rtl_modules.py``
+     - ``test_unused_module_fails`` (a module that nothing instantiates) and
+       ``test_broken_source_fails`` (a module without ``endmodule``)
+     - CI
    * - ``clock_report.py``, ``unit_picture.py``, ``signoff_excerpt.py``
      - ``test_clock_report_fails_without_database``,
        ``test_unit_picture_fails_without_database``,
@@ -618,6 +622,11 @@ in reset (design review G-1 and G-2), and it assumes that both designs start
 in step from reset. ``tests/equiv`` shows it failing on a wrong enable, a
 wrong enable behind a lane gate and a renamed register.
 
+``scripts/check_rtl_modules.py`` elaborates ``rtl/`` with its hierarchy kept
+and fails when a module defined there is not instantiated under
+``geneseo_trk``, or when the elaboration fails. ``make test`` runs it on the
+RTL through ``tests/rtl``.
+
 ``make preflight`` (``scripts/preflight.py``) checks, ahead of ``synth`` and
 of the sign-off, every tool, Python module, kit folder and flow folder that
 they use, and lists what is missing. ``tests/gate/test_preflight.py`` shows it
@@ -676,17 +685,20 @@ failure stops that stage.
 Where the checks run
 --------------------
 
-``make test`` is the CI command. It runs four parts:
+``make test`` is the CI command. It runs five parts:
 
 1. ``pytest -m 'not gate'`` over ``model``, ``tests/check_floorplan``,
-   ``tests/gate``, ``tests/reports``, ``tests/handoff`` and ``tests/equiv``:
-   the model's tests and the failing cases marked CI above.
+   ``tests/gate``, ``tests/reports``, ``tests/handoff``, ``tests/equiv``,
+   ``tests/rtl``, ``tests/eco`` and ``tests/eco_chains``: the model's tests,
+   the RTL module check and the failing cases marked CI above.
 2. ``signoff run --only lock,design,bench,coverage,mutants``.
 3. The flow through global placement (synthesis, floorplan, global placement
    with the chains stitched), then ``check_floorplan.py --placed`` on
    ``3_3_place_gp.odb``, ``pytest tests/ir``, and ``signoff run --early`` on
    ``3_3_place_gp.odb``.
 4. ``make equiv``.
+5. ``make test-rev2``, the model's tests and ``signoff run --only
+   lock,design,bench`` on revision 2's patched copies.
 
 The IR case reads the detailed placement (``3_place.odb``), which the CI flow
 does not build. On a clean checkout it therefore finds no database and fails,
