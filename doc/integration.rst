@@ -504,8 +504,8 @@ corner cells and bond pads), which the GDS does contain. Antenna diodes stay in
 both, because the SPEF names their pins. The supply check covers VDD and VSS
 only, so the pad cells' IOVDD and IOVSS connections are not checked. In run
 P19 the netlist held 73,264 instances and 30 ports. The flat SDC of each mode
-names the pins of this netlist, and the ``shift`` file lists each scan-flop D
-pin of its hold exception, so a netlist with other instance names needs the
+names the pins of this netlist, and the ``shift`` file lists each D and GATE
+pin of its hold exceptions, so a netlist with other instance names needs the
 constraints in ``constraints/`` instead. The ``6_final.sdc`` beside the
 database is the flow's own view, with the test controls untimed, and is not a
 sign-off constraint.

@@ -420,8 +420,8 @@ retiming flop's old value. With loads of that length ``gate_scan`` fails
 (``test_old_model_fails`` on the small chip, ``test_chip_old_model_fails`` on
 the chip's netlist).
 
-Scan enable and the shift hold exception
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan enable and the shift hold exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``shift`` mode excepts hold from ``tck`` and from ``smp_clk`` to the D pins
 of every ``core_clk`` register and to the GATE pins of the ``core_clk`` clock
