@@ -442,3 +442,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 22 after the first route and its antenna round, 0 after each round's route
      - 1,164 cells of the patch
      - the clusters clear the frozen clock tree but for one register named wrongly in the table, and the loop's fix and the register's flop clear structure, constraints, equivalence, RTL, power, IR and the gate-level runs; the rounds swing (-2.069, -3.031, -1.216, -2.626 ns) as each route of the resized cells reads worse on extracted wires, the channel selection now spread between clusters that stand where wide free rows were found; 8 clock pins over 150 ps at the typical corner; SIGNOFF FAIL (``runs/e29.rst``)
+   * - P20
+     - 2026-12-26
+     - S with and without ``rtl/signed_square.sv`` (commits 9a3f925 and 6841292), then release 1.2 to sign-off from that synthesis (make finish, make -j4 signoff-excerpt, lock compared)
+     - +0.467 sign-off
+     - 0 (sign-off)
+     - +0.051 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC)
+     - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
+     - the unused module's removal leaves the synthesized database byte-equal; SIGNOFF PASS (30 passed, record 16 of 16), excerpt equal to run P19's; release 1.2 stands for the tree without the file (``runs/p20.rst``)

@@ -38,6 +38,11 @@ the leaves to their loads. Workload power fell from 81.18 mW to **53.86 mW**
 at the typical corner, against the goal of 61 mW, with every target of the
 specification kept.
 
+The `rtl/` folder of main lacks one file of commit 78f97be, a module that
+nothing instantiated. Synthesis gives the same database without it, and run
+P20 signed the rebuilt design off again with run P19's figures
+(`runs/p20.rst`).
+
 ### Release 1.2
 
 Run P19 is one `make -j8 signoff SIGNOFF_ARGS=--record` in a clean clone of
