@@ -63,9 +63,9 @@ reset is always accepted. The edge detector resets to high, so a pin that is
 already high when ``rst_n`` ends gives no mark.
 
 An edge during a packer reset gives no mark. A mark in a word that is dropped
-(an overrun, the MBIST halt, or a core still in reset) is accepted at the pin
-and starts the 4,096-sample spacing, but it is lost, so EPOCH_COUNT and
-LAST_MARK do not change.
+(an overrun, the MBIST halt, or a core clock that has not yet started) is
+accepted at the pin and starts the 4,096-sample spacing, but it is lost, so
+EPOCH_COUNT and LAST_MARK do not change.
 
 Resets
 ------
@@ -97,8 +97,9 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * A ring request sent while the core is in reset or still initializing is
   dropped, and ``update_dropped`` is set in the RING data register.
-* Samples arriving while the core is in reset or the packer is in reset are
-  discarded, and no bank write takes place.
+* Samples arriving while the packer is in reset are discarded, and so are the
+  words that the packer hands over before ``core_clk`` first rises after
+  ``rst_n``. No bank write takes place for them.
 * An MBIST start sent while the core is in reset is dropped.
 
 Handshake toggles and their references are reset by ``rst_n`` alone, and each
@@ -430,5 +431,7 @@ Sample 0 of bank 0 is the value on ``smp_data`` at the third rising edge of
 rising edge of ``smp_clk``. From then on every rising edge takes one sample, so
 sample ``s`` of the stream is sample ``s mod 2048`` of bank ``s / 2048`` for as
 long as no word is dropped. If ``core_clk`` starts after ``rst_n`` rises, bank 0
-begins with the first word completed after the core leaves reset, a whole
-number of words after the third rising edge.
+begins with the first word that the packer hands to the core after the first
+rising edge of ``core_clk``. The packer hands each word over one sample clock
+after its last sample, so bank 0 begins a whole number of words after the third
+rising edge.
