@@ -147,6 +147,7 @@ test: test-model test-function test-flow equiv test-rev2
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider -m 'not gate' model tests/check_floorplan tests/gate tests/reports tests/handoff tests/equiv tests/rtl \
+		tests/drc \
 		tests/eco tests/eco_chains
 
 test-function:
@@ -169,15 +170,15 @@ test-flow: gplace
 # lists the failures.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-ir signoff-scan-description signoff-scan-enable \
-	signoff-gate-scan signoff-gate-xcheck signoff-gate-mbist signoff-gate-tests
+	signoff-gate-scan signoff-gate-xcheck signoff-gate-mbist signoff-gate-tests signoff-wide-space
 
 .PHONY: signoff signoff-start signoff-excerpt $(SIGNOFF_STEPS)
 
 # the committed excerpt of a run: every check, every failing item, the worst paths per mode
 signoff-excerpt: $(SIGNOFF_STEPS)
 	python3 scripts/signoff_excerpt.py build/signoff/full --out build/signoff/excerpt.txt \
-		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests,\
-		build/signoff/$(step).log) || touch build/signoff/excerpt.failed
+		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests \
+		wide_space,build/signoff/$(step).log) || touch build/signoff/excerpt.failed
 
 # release 1.2 and revision 2, the revision's ECO running beside release 1.2's sign-off
 signoff: signoff-excerpt rev2-signoff-excerpt
@@ -223,6 +224,10 @@ signoff-gate-mbist: signoff-start
 signoff-gate-tests: signoff-start
 	$(call own,gate_tests,GATE_NETLIST=$(CURDIR)/$(FINAL_NETLIST) GATE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.json \
 		python3 -m pytest -q -p no:cacheprovider -m gate tests/gate)
+
+# TopMetal2 wide-line spacing (TM2.bR), which the kit's deck reports only beside a narrow line
+signoff-wide-space: signoff-start
+	$(call own,wide_space,$(PYTHON_EXE) scripts/check_wide_space.py $(RESULTS)/6_final.gds --top geneseo_trk)
 
 # equivalence of the RTL with release 1.1, each clock gate taken as a load enable
 EQUIV_RELEASE := 501c669
@@ -384,7 +389,7 @@ REV2_NETLIST := $(REV2_RESULTS)/6_final.v
 REV2_SIGNOFF := build/signoff/rev2
 REV2_STEPS := rev2-signoff-run rev2-signoff-floorplan rev2-signoff-ir rev2-signoff-scan-description \
 	rev2-signoff-scan-enable rev2-signoff-gate-scan rev2-signoff-gate-xcheck rev2-signoff-gate-mbist \
-	rev2-signoff-gate-tests rev2-signoff-clock rev2-signoff-frozen-list
+	rev2-signoff-gate-tests rev2-signoff-clock rev2-signoff-frozen-list rev2-signoff-wide-space
 # release 1.2's core_clk register spread at the slow corner, run P19, which the new sinks must not widen
 REV2_MAX_SKEW := 1.3292
 # checks that the sign-off of revision 2 runs side by side; 'make rev2-signoff SIGNOFF_JOBS=8' when
@@ -439,10 +444,13 @@ rev2-signoff-frozen-list: rev2-signoff-start
 	$(call rev2-own,frozen_list,python3 scripts/rev2_frozen.py $(REV2)/patch/eco_patch.tcl --start '$(REV2_START)' \
 		--out $(REV2_SIGNOFF)/frozen.toml && diff $(REV2_FROZEN) $(REV2_SIGNOFF)/frozen.toml)
 
+rev2-signoff-wide-space: rev2-signoff-start
+	$(call rev2-own,wide_space,$(PYTHON_EXE) scripts/check_wide_space.py $(REV2_RESULTS)/6_final.gds --top geneseo_trk)
+
 rev2-signoff-excerpt: $(REV2_STEPS)
 	python3 scripts/signoff_excerpt.py $(REV2_SIGNOFF)/full --out $(REV2_SIGNOFF)/excerpt.txt \
 		--own $(foreach step,floorplan ir_mbist scan_description scan_enable gate_scan gate_xcheck gate_mbist gate_tests \
-		clock_limit frozen_list,$(REV2_SIGNOFF)/$(step).log) || touch $(REV2_SIGNOFF)/excerpt.failed
+		clock_limit frozen_list wide_space,$(REV2_SIGNOFF)/$(step).log) || touch $(REV2_SIGNOFF)/excerpt.failed
 
 rev2-signoff: rev2-signoff-excerpt
 	@failed=$$(cd $(REV2_SIGNOFF) && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' '); \

@@ -11,8 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid: ring on both top metals, a mesh over the core and rails along the rows
 # The ring is tied to the supply pads by the pad strap script. It is 16 um wide because
 # it carries each pad's current along the core edge, and it still clears the pad cells.
+# Its VDD and VSS lines stand 5 um apart: on the north and south sides they are TopMetal2
+# lines wider than 5 um over the whole side, which need 5 um between them (TM2.bR, a rule
+# that the deck runs among its recommended rules).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 4.0 -core_offsets 4.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 16.0 -spacings 5.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 60.48 -offset 15.12 \
     -extend_to_core_ring
