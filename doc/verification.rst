@@ -561,6 +561,12 @@ self-test manual, a facts file and empty views, and CI runs them.
      - ``test_unused_module_fails`` (a module that nothing instantiates) and
        ``test_broken_source_fails`` (a module without ``endmodule``)
      - CI
+   * - ``check_wide_space.py``
+     - ``test_lines_4um_apart_fail`` (two 16 um TopMetal2 lines 4 um apart
+       over 100 um, as the core ring's lines stood, and a 3 um line as close
+       to a 16 um one), ``test_no_topmetal2_cannot_run`` and
+       ``test_missing_file_or_cell_cannot_run``
+     - CI
    * - ``clock_report.py``, ``unit_picture.py``, ``signoff_excerpt.py``
      - ``test_clock_report_fails_without_database``,
        ``test_unit_picture_fails_without_database``,
@@ -595,6 +601,20 @@ check. No test covers ``--placed`` itself.
 
 ``scripts/ir_mbist.py`` is the static IR check of the MBIST case, described in
 *geneseo-trk plan*, section Power.
+
+``scripts/check_wide_space.py`` checks rule TM2.bR of the SG13G2 layout rules
+(section 5.25, TopMetal2) on a GDS: two TopMetal2 lines stand at least 5 um
+apart where one of them is wider than 5 um and they run side by side for more
+than 50 um. The kit's deck runs that rule among its recommended rules as a
+separation between the layer and its wide part, which reports a narrow line
+beside a wide one but not two wide lines side by side, since their edges lie
+in both inputs. The check takes both cases on the merged drawing layer and
+prints each marker with its place; a missing file, top cell or layer fails it.
+The kit's deck checks M1.e, M1.f, Mn.e and Mn.f, the wide-line spacing rules
+of Metal1 to Metal5, in the same way: a probe with two 12 um Metal2 lines
+0.5 um apart over 20 um (Mn.f wants 0.6 um) gave no marker from the deck's
+``metaln`` table. No check of the project takes those rules for two wide
+lines.
 
 ``make handoff`` runs ``scripts/handoff.py``, which builds the views for chip
 integration from the routed database and reads each back once. A view fails
@@ -678,9 +698,10 @@ failure stops that stage.
      - ``make signoff``
      - every sign-off check with its status and failing items, the verdict,
        and the worst setup and hold path of each mode at its worst corner,
-       whose slack must match the report within 0.1 ps. It fails when the
-       report, a section of it, a timing report or a path is missing.
-       ``make signoff`` does not pass it the logs of the project's own checks.
+       whose slack must match the report within 0.1 ps, and the verdict lines
+       of the project's own checks from their logs. It fails when the report,
+       a section of it, a timing report, a path or an own check's log is
+       missing.
 
 Where the checks run
 --------------------
@@ -689,7 +710,7 @@ Where the checks run
 
 1. ``pytest -m 'not gate'`` over ``model``, ``tests/check_floorplan``,
    ``tests/gate``, ``tests/reports``, ``tests/handoff``, ``tests/equiv``,
-   ``tests/rtl``, ``tests/eco`` and ``tests/eco_chains``: the model's tests,
+   ``tests/rtl``, ``tests/drc``, ``tests/eco`` and ``tests/eco_chains``: the model's tests,
    the RTL module check and the failing cases marked CI above.
 2. ``signoff run --only lock,design,bench,coverage,mutants``.
 3. The flow through global placement (synthesis, floorplan, global placement
@@ -735,6 +756,8 @@ runs even when another fails, and the last line names the failed steps.
      - ``gate_mbist.py``
    * - ``signoff-gate-tests``
      - ``pytest -m gate tests/gate`` on ``6_final.v``
+   * - ``signoff-wide-space``
+     - ``check_wide_space.py`` on ``6_final.gds``
    * - ``signoff-excerpt``
      - ``signoff_excerpt.py``, after all the steps above
 
