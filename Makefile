@@ -390,8 +390,9 @@ REV2_SIGNOFF := build/signoff/rev2
 REV2_STEPS := rev2-signoff-run rev2-signoff-floorplan rev2-signoff-ir rev2-signoff-scan-description \
 	rev2-signoff-scan-enable rev2-signoff-gate-scan rev2-signoff-gate-xcheck rev2-signoff-gate-mbist \
 	rev2-signoff-gate-tests rev2-signoff-clock rev2-signoff-frozen-list rev2-signoff-wide-space
-# release 1.2's core_clk register spread at the slow corner, run P19, which the new sinks must not widen
-REV2_MAX_SKEW := 1.3292
+# the core_clk register spread at the slow corner of the database that the ECO starts from, which the
+# new sinks must not widen: main's, with the core ring 5 um apart, in run P21 (release 1.2's, run P19: 1.3292)
+REV2_MAX_SKEW := 1.3246
 # checks that the sign-off of revision 2 runs side by side; 'make rev2-signoff SIGNOFF_JOBS=8' when
 # nothing else runs (the verdict does not depend on it)
 SIGNOFF_JOBS ?= 4

@@ -452,7 +452,7 @@ that design.
    * - R2-7
      - The plan gave the 40 new clock sinks no hang point; a gate hung on a queue gate's net would put its flops ahead of the earliest register and widen the spread.
      - moderate
-     - New flops hang on the nearest register leaf of the core clock tree with room, new gates on the nearest leaf where release 1.2 hung its gates, and the revision's own clock check bounds the ``core_clk`` spread by release 1.2's 1.3292 ns.
+     - New flops hang on the nearest register leaf of the core clock tree with room, new gates on the nearest leaf where release 1.2 hung its gates, and the revision's own clock check bounds the ``core_clk`` spread by that of the database the ECO starts from: release 1.2's 1.3292 ns (run P19), and 1.3246 ns since the core ring stands 5 um apart (run P21).
      - own check ``clock_limit`` on the revision's clock report
    * - R2-8
      - The plan's stage count for the load margin was wrong.

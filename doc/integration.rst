@@ -514,7 +514,7 @@ Revision 2
 ----------
 
 Revision 2 is release 1.2 with one functional change, made as an ECO on
-release 1.2's routed database (*geneseo-trk plan*, sections Epoch scale of
+release 1.2's routed database, now with the core ring 5 um apart (*geneseo-trk plan*, sections Epoch scale of
 revision 2 and ECO of revision 2). For the board, the tester and the host it
 differs from revision 1 only as follows (*geneseo-trk interface*, sections
 Host timing rules and Epoch scale):

@@ -235,7 +235,9 @@ ECO of revision 2
 ~~~~~~~~~~~~~~~~~
 
 Revision 2 is made on release 1.2's routed and filled database, whose RTL,
-constraints and flow stay as they are. The build copies the RTL, the model,
+constraints and flow stay as they are. Since the core ring's lines stand 5 um
+apart (section Power), that database is main's, built by the same flow with
+the wider ring (run P21); the stage has not yet run on it. The build copies the RTL, the model,
 the bench and the self-test manual and applies the patches of ``eco/`` to the
 copies. The patched RTL goes through release 1.2's synthesis unchanged.
 ``scripts/eco_patch.py`` then compares the two synthesized netlists endpoint by
@@ -988,8 +990,11 @@ table.
 Power
 -----
 
-The core ring is 16 um wide on TopMetal1 and TopMetal2, and each of the twelve
-core supply pads feeds it through one 30 um strap of its own. The ring is not
+The core ring is 16 um wide on TopMetal1 and TopMetal2, its VDD and VSS lines
+5 um apart, and each of the twelve core supply pads feeds it through one 30 um
+strap of its own. On the south and north sides the two lines are TopMetal2
+lines wider than 5 um over the whole side, which rule TM2.bR of the SG13G2
+layout rules (section 5.25) wants 5 um apart. The ring is not
 joined to the pad ring by the grid generator, because those joins reach every
 pad cell and cut most of the TopMetal2 stripes off the west and east ring
 sides. The mesh is 3 um TopMetal1 and 10 um TopMetal2 stripes at a 60.48 um

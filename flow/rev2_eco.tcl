@@ -1,4 +1,5 @@
-# Functional ECO of revision 2 on release 1.2's routed database. The patch comes from
+# Functional ECO of revision 2 on the routed database of release 1.2's design (main's, with the
+# core ring 5 um apart). The patch comes from
 # scripts/eco_patch.py, which compares the synthesized netlists of both revisions: cells
 # to add with their nets, start pins that move to a new net, and start cells left dead.
 # Every start cell stays where it is; the new cells go into free sites near their loads.

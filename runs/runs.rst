@@ -452,3 +452,13 @@ route), and DRC is the detailed router's count of markers after its last round.
      - 0 (router); 0 (sign-off routing and DRC)
      - 1,204,174 um2 cells, 51.26% of a 7.086 mm2 die
      - the unused module's removal leaves the synthesized database byte-equal; SIGNOFF PASS (30 passed, record 16 of 16), excerpt equal to run P19's; release 1.2 stands for the tree without the file (``runs/p20.rst``)
+   * - P21
+     - 2026-12-27
+     - release 1.2 with the core ring's VDD and VSS lines 5 um apart (commit 96dd1dd), S to sign-off in a clean clone (make -j8 signoff-excerpt SIGNOFF_ARGS=--record)
+     - +0.299 sign-off
+     - 0 (sign-off)
+     - +0.048 (sign-off, every mode)
+     - 0
+     - 0 (router); 0 (sign-off routing and DRC); TM2.bR 0 by the own check (release 1.2 had 2 markers)
+     - 1,204,495 um2 cells, 51.27% of a 7.086 mm2 die
+     - the 5 um ring clears TM2.bR; the routing near the pads changes with it, and the ECO closes at +0.299 ns setup and +0.048 ns hold; SIGNOFF PASS (28 passed), every own check passes, lock compared in the checkout; ``smp_clk`` registers spread 0.383 ns against the plan's 0.35 (``runs/p21.rst``)

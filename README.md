@@ -11,9 +11,9 @@ loop engine closes a half-wavelength carrier loop and an early-minus-late power
 code loop once per epoch. The host configures, seeds and reads the channels
 through the TAP, which also runs memory self-test.
 
-![routed layout, run P19](runs/p19/layout.png)
+![routed layout, run P21](runs/p21/layout.png)
 
-The picture is the routed design of run P19: the bank macros and lane state 0
+The picture is the routed design of run P21: the bank macros and lane state 0
 in the west column, lane state 1 and the loop state on the north edge, the
 accumulators at the east edge, the keep-out in the northeast corner and the
 pad ring around them.
@@ -30,7 +30,15 @@ check on 9 sinks (`runs/release-1.0.rst`).
 
 ## Status
 
-Main holds release 1.2. Against release 1.1 it puts a clock gate
+Main holds release 1.2 with one change to its layout: the core ring's VDD and
+VSS lines stand 5 um apart, where release 1.2's stood 4 um apart and broke
+rule TM2.bR of the layout rules (Known issues). Run P21 built main from a
+clean clone and signed it off: SIGNOFF PASS (28 passed), every own check
+passed, the new TopMetal2 spacing check among them, with setup +0.299 ns,
+hold +0.048 ns and 53.83 mW (`runs/p21.rst`). No release has been made of it;
+the figures below are release 1.2's.
+
+Release 1.2, against release 1.1, puts a clock gate
 (`clock_gate`, an `sg13g2_slgcp_1` with `scan_en` on SCE) on every register
 group of eight bits or more, 113 gates in all, proven equal to release 1.1's
 RTL by `make equiv`, and its clock stage hangs the gates on the tree and sizes
@@ -94,13 +102,17 @@ square, derived in the plan from the routed cells of run P13 (1.44 times the
 synthesized logic), and is the same in releases 1.1 and 1.2.
 
 **Open items of release 1.2.** Its sign-off left nothing open. Listed outside
-it:
+it (and the TM2.bR markers under Known issues):
 - the plan's `core_clk` skew target is missed: the registers spread 1.329 ns
   at the slow corner against 0.5 ns, from the spread between gate groups
   (run P19, `runs/p19/clock_report.txt`); `smp_clk` (0.343 ns) and `tck`
   (0.254 ns) meet their 0.35 ns, and setup and hold, which the target
   protects, are met path by path;
 - the mutation survivors listed in run M5.
+
+On main (run P21) the `core_clk` registers spread 1.325 ns and the `smp_clk`
+registers 0.383 ns, so the plan's 0.35 ns target for `smp_clk` is missed too,
+by 0.033 ns; `tck` spreads 0.254 ns (`runs/p21/clock_report.txt`).
 
 **CI** runs `make -j3 test`: the model and check tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
@@ -123,7 +135,7 @@ section Workload power).
 Revision 2 holds each channel's `power_shift` for a whole epoch, so that the
 host may change it while channels track, and reads IDCODE `0x20E50001`
 (*geneseo-trk interface*, sections Host timing rules and Epoch scale). It is
-made as a functional ECO on release 1.2's routed database: release 1.2's RTL,
+made as a functional ECO on the routed database of release 1.2's design: release 1.2's RTL,
 bench, cases, constraints, flow scripts and sign-off configuration are
 unchanged, the RTL, model, bench and self-test manual changes are patches in
 `eco/` that `make rev2-sources` applies to copies under `build/rev2`, and the
@@ -165,8 +177,18 @@ selection spread between the clusters), on 8 of the patch's clock pins over
 150 ps at the typical corner, on the split register that its `[frozen]`
 table named wrongly, on the `core_clk` spread (1.481 ns) and on the goals.
 The patch now splits such a register from its twin with the loads that read
-it (436 start cells dead again), which has not yet been through the stage.
-Revision 2 is therefore not signed off, and release 1.3 is not made.
+it (436 start cells dead again), which no run here has taken through the
+stage. A sign-off of commit 50eb53d from a clean checkout on another machine,
+with that patch, failed on setup (-0.600 ns in func, capture and mbist,
+`product_address[7]` to `term_shift[4]`, 36 endpoints), clock slew (224.3 ps
+on 12 of 8,066 pins at the typical corner, in every mode), the `core_clk` port
+skew in shift mode (1.664 ns against 1.2), nets rerouted (5,170 against
+3,000) and two record figures, which hold run E29's; these stand in the
+pending list with their figures. Since commit 96dd1dd the stage starts from
+main's routed database, whose core ring stands 5 um apart (run P21), and it
+has not run on it; its own clock check bounds the `core_clk` spread by that
+database's 1.3246 ns. Revision 2 is therefore not signed off, and release 1.3
+is not made.
 
 | Target (revision 2) | Goal | Measured | Run |
 |---|---|---|---|
@@ -186,7 +208,7 @@ Revision 2 is therefore not signed off, and release 1.3 is not made.
 | equivalence with the synthesized netlist and the RTL | pass | pass: equiv 6 of 6, rtl 6 of 6 | run E29 sign-off |
 | scan through every chain, final netlist | pass | pass: 8 of 8 chains | run E29, `scripts/gate_scan.py` |
 | MBIST and IDCODE on the final netlist, X check | pass | pass: 9 of 9 macros, IDCODE 0x20E50001 | run E29, `scripts/gate_mbist.py`, `scripts/gate_xcheck.py` |
-| `core_clk` register spread at slow | at most 1.329 ns | **1.481 ns** (run E28: 1.544), the new flops about 0.15 ns early | run E29, `scripts/clock_limit.py` |
+| `core_clk` register spread at slow | at most the start database's: 1.329 ns (release 1.2, run P19), 1.325 ns on main (run P21) | **1.481 ns** (run E28: 1.544), the new flops about 0.15 ns early | run E29, `scripts/clock_limit.py` |
 | DRC (density included) | clean | pass | run E29 sign-off |
 | power, static IR drop, gate-level workload | 61 mW, as release 1.2 | pass: 54.54 mW, IR drop and gatesim pass | run E29 sign-off |
 
@@ -234,6 +256,39 @@ it:
   protect, are met, as are the sign-off's skew limits on the port registers;
 - the mutation survivors listed in run M4.
 
+## Known issues
+
+A fault of the layout that the sign-off does not report, and rules that no
+check of the project judges:
+
+- **`geneseo_trk:drc:rule/TM2.bR`, releases 1.0, 1.1 and 1.2.** The core
+  ring's VDD and VSS lines stood 4 um apart. On the south and north sides they
+  are 16 um TopMetal2 lines side by side over the whole side, which rule TM2.bR
+  of the SG13G2 layout rules (section 5.25) wants 5 um apart. A check of
+  commit 50eb53d's layout (release 1.2's, as runs P19 and P20 built it) on
+  another machine found two markers, at (1330.56, 340.88) and
+  (1330.56, 2320.24), the middle of each gap (`runs/p21.rst` places them on
+  the old ring). Releases 1.0 and 1.1 were built
+  with the same ring, and so are revision 2's layouts of runs E20 to E29. Their
+  sign-offs passed DRC: the kit's deck runs TM2.bR as a separation between the
+  layer and its wide part, which reports a narrow line beside a wide one but
+  not two wide lines, and run on two 16 um lines 4 um apart it gives no marker.
+  Main spaces the ring 5 um (commit 96dd1dd), and the own check
+  `scripts/check_wide_space.py`, a step of both sign-offs, takes both cases;
+  it passes on run P21's GDS.
+- **Wide-line spacing on Metal1 to Metal5 is not checked for two wide
+  lines.** The kit's deck runs M1.e, M1.f, Mn.e and Mn.f in the same way: two
+  12 um Metal2 lines 0.5 um apart over 20 um (Mn.f wants 0.6 um) gave no
+  marker from its `metaln` table. No check of the project covers that case. A
+  probe of the same form as the TopMetal2 check, not committed, found no
+  marker of those rules on run P21's GDS (`runs/p21.rst`).
+- **The kit's recommended rule Pad.fR** (a metal exit of at least 7 um from a
+  pad) has 727 markers in the sign-off's DRC report of run P21, at the inner
+  edge of the bond pads, and the `drc` check passes. They were not examined
+  further, and release 1.2's report was not read for them.
+
+Revision 2's sign-off misses stand in the pending list (`signoff/pending`).
+
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-
@@ -252,9 +307,9 @@ that is missing, and `make synth` and `make signoff` run it first.
 | `make power-estimate` | the workload's power on the clock-tree database (or `POWER_DATABASE=...`) before routing: the locked bench's workload on that netlist, its activity and estimated wires at the typical corner, by group and by unit |
 | `make -j3 test` | the test command, as CI runs it: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check and the IR check's failing case on a legalized copy, `signoff run --early`, and `make equiv` |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow/`, each stage redone only when its inputs' content changes; `eco` repairs the routed database on extracted parasitics and routes it again; `finish` adds fill and the seal ring to the GDS |
-| `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
+| `make -j8 signoff` | the whole flow to GDS, then `signoff run` side by side with the project's own checks (floorplan and hold buffers, MBIST IR drop, scan description and scan-enable proof, scan shift, X check, MBIST and IDCODE in gate-level simulation, TopMetal2 wide-line spacing), and the run excerpt in `build/signoff/excerpt.txt`; the last line lists what failed |
 | `make rev2-sources` | revision 2's RTL, model, bench and self-test manual: copies under `build/rev2/` with the patches of `eco/` applied |
-| `make rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-detail`, `rev2-route`, `rev2-finish` | revision 2's ECO on release 1.2's `6_final.odb`: the frozen synthesis of the patched RTL, the functional patch (`build/rev2/patch/`), the patch placed, stitched, clocked, repaired and globally routed, then detailed routing (its result kept, so that the rounds can run again alone) and up to three repair rounds on extracted wires, and the finishing steps, into `build/flow/results/ihp-sg13g2/geneseo_trk/rev2/` |
+| `make rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-detail`, `rev2-route`, `rev2-finish` | revision 2's ECO on main's `6_final.odb` (release 1.2's design, the core ring 5 um apart): the frozen synthesis of the patched RTL, the functional patch (`build/rev2/patch/`), the patch placed, stitched, clocked, repaired and globally routed, then detailed routing (its result kept, so that the rounds can run again alone) and up to three repair rounds on extracted wires, and the finishing steps, into `build/flow/results/ihp-sg13g2/geneseo_trk/rev2/` |
 | `make rev2-signoff` | `signoff run signoff/geneseo_trk_rev2.toml` with the own checks on revision 2's final netlist and its `core_clk` spread; `make signoff` runs it after release 1.2's |
 | `make rev2-frozen` | writes the `[frozen]` exceptions of `signoff/geneseo_trk_rev2.frozen.toml` again from the patch |
 | `make handoff` | the views for chip integration in `build/flow/handoff/` (GDS, netlists, LEF, Liberty, SPEF, SDC per mode, chain and MBIST descriptions), each read back, and revision 2's, named `geneseo_trk_rev2`, in `build/flow/handoff_rev2/` |
